@@ -1,0 +1,158 @@
+Chapala-MDP interface guide
+===========================
+
+This guide gives what you see at the ports and registers of ``chapala_mdp``. The formats of records, program
+words and table entries are in the specification.
+
+Ports
+-----
+
+=================== ===== ====== ========= ===============================================================
+Port                Dir   Width  Clock     Meaning
+=================== ===== ====== ========= ===============================================================
+clk_core            in    1                900 MHz root clock
+div_sync            in    1      clk_core  divider sync pulse
+rst_core_n          in    1      async     core domain reset, active low
+rst_mac_n           in    1      async     mac domain reset, active low
+rst_fab_n           in    1      async     fab domain reset, active low
+ingress_valid       in    1      clk_mac   beat offered
+ingress_ready       out   1      clk_mac   beat taken when valid and ready at a clk_mac edge
+ingress_data        in    512    clk_mac   payload bytes, byte 0 in bits 7:0
+ingress_start       in    1      clk_mac   first beat of a payload
+ingress_end         in    1      clk_mac   last beat of a payload
+ingress_bytes       in    7      clk_mac   bytes in an end beat, 1 to 64
+ingress_venue       in    3      clk_mac   venue, read with ingress_start
+egress_valid        out   1      clk_mac   beat offered
+egress_ready        in    1      clk_mac   beat taken when valid and ready at a clk_mac edge
+egress_data         out   512    clk_mac   record 0 in bits 255:0, record 1 in bits 511:256
+egress_count        out   2      clk_mac   records in the beat, 1 or 2
+ahb_hsel            in    1      clk_fab   AHB-Lite slave select
+ahb_haddr           in    16     clk_fab   byte address
+ahb_htrans          in    2      clk_fab   IDLE, BUSY, NONSEQ, SEQ
+ahb_hwrite          in    1      clk_fab
+ahb_hsize           in    3      clk_fab   only 2 (32 bits) is supported
+ahb_hwdata          in    32     clk_fab
+ahb_hready          in    1      clk_fab   bus ready
+ahb_hreadyout       out   1      clk_fab   this slave's ready
+ahb_hresp           out   1      clk_fab   0 OKAY, 1 ERROR
+ahb_hrdata          out   32     clk_fab
+scan_clk            in    1                100 MHz scan shift clock
+scan_mode           in    1      static    1 in every scan mode
+scan_en             in    1      scan_clk  1 in shift
+scan_in             in    16     scan_clk  chain inputs
+scan_out            out   16     scan_clk  chain outputs, 0 while scan_mode is 0
+=================== ===== ====== ========= ===============================================================
+
+``clk_mac`` and ``clk_fab`` are made on the block. At the boundary, the ingress and egress ports are timed
+against ``clk_mac`` and the AHB ports against ``clk_fab``, both of which rise with ``clk_core`` when the
+divider count returns to 0 after ``div_sync``.
+
+Ingress and egress
+------------------
+
+Both ports are valid/ready. ``ingress_ready``, ``egress_valid``, ``egress_data`` and ``egress_count`` come
+straight from registers. While ``egress_valid`` is high and ``egress_ready`` low, the egress beat does not
+change. ``ingress_ready`` and ``egress_valid`` are 0 while the mac or the core domain is in reset.
+
+AHB-Lite slave
+--------------
+
+Only 32-bit accesses to word-aligned addresses are supported. A transfer is started by an address phase
+with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY transfers get a zero-wait OKAY.
+An ERROR response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+
+A transfer gets ERROR, and changes nothing, when:
+
+- ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
+- the address is not mapped, or is a read-only register and the transfer is a write;
+- it is a table access or a configuration write while the core domain is in reset, or the core enters reset
+  while the transfer waits;
+- it writes a slot 0 or slot 1 instruction whose ``scale`` is not 0 and whose ``width`` field is 4 or more
+  (a field wider than 4 bytes);
+- it was addressed while ``rst_fab_n`` was asserted.
+
+ID, STATUS and counter reads, and writes of staged table words, complete with no wait state. Configuration
+writes and table accesses insert wait states until the core has done them.
+
+Address map
+-----------
+
+================ ============================ ============ ==========================================
+Address          Contents                     Entry bytes  Access
+================ ============================ ============ ==========================================
+0x0000 - 0x00FF  registers (below)                         see below
+0x1000 - 0x17FF  directory way 0, 256 entries 8            read, write
+0x1800 - 0x1FFF  directory way 1              8            read, write
+0x2000 - 0x23FF  sequencer program, 256 words 4            read, write
+0x4000 + 0x400s  slot s instructions (s below SLOT_COUNT), 256 words, 4 bytes each; read, write
+0x8000 - 0x83FF  slot 0 constants, 128 entries 8           read, write
+0x8400 - 0x87FF  slot 1 constants, 128 entries 8           read, write
+0xC000 - 0xCFFF  remap way 0, 256 entries     16           read, write
+0xD000 - 0xDFFF  remap way 1, 256 entries     16           read, write
+================ ============================ ============ ==========================================
+
+Word ``j`` of entry ``i`` lies at ``base + i * size + 4j`` and holds entry bits ``32j+31:32j``.
+
+Wide entries: a write to any word of an entry other than its last goes to a staging register for that
+word position (three words, shared by all tables, cleared by ``rst_fab_n``) and completes at once. A write to
+an entry's last word writes the whole entry, from the staged words and the last word, in one table access.
+A read of any word reads the entry from the table in its own access and returns that word.
+
+Registers
+~~~~~~~~~
+
+======== =============== ====== =========================================================================
+Address  Name            Access Content
+======== =============== ====== =========================================================================
+0x00     ID              RO     0x4D445000 + SLOT_COUNT
+0x04     STATUS          RO     bit 0 core domain in reset, bit 1 mac domain in reset
+0x08     CONTROL         WO     bit 0: write 1 to clear every counter (reads as 0)
+0x20+4v  VENUE[v]        RW     bits 5:0 header_length, bits 11:8 template_offset, bits 23:16
+                                directory_base; other bits read 0. v is 0 to 7. Reset value 0.
+0x40     PAYLOADS        RO     payloads started
+0x44     MESSAGES        RO     messages dispatched (directory hits)
+0x48     RECORDS         RO     records committed, error records included
+0x4C     DIR_MISS        RO     messages dropped on a directory miss
+0x50     SHORT_LENGTH    RO     payloads cut by a length below template_offset + 1
+0x54     TRUNCATED       RO     payloads that ended inside a header, a length prefix or a message
+0x58     FIELD_ERROR     RO     messages dropped for a field past their end
+0x5C     ORPHAN_BEATS    RO     beats dropped outside a payload
+0x60     MAC_RESET_DROPS RO     payloads dropped by a mac domain reset
+0x64     FIFO_FLUSHES    RO     mac domain resets seen by the core
+0x68     REMAP_MISS      RO     records with a remap miss
+0x6C     BEATS           RO     beats taken by the core
+======== =============== ====== =========================================================================
+
+Counters are 32 bits, wrap, and are cleared by a core reset or by ``CONTROL``. A counter read returns the
+value at the ``clk_fab`` edge that ends the read's data phase.
+
+Where requests meet
+-------------------
+
+==================================================== ========================================================
+Case                                                 Outcome
+==================================================== ========================================================
+Host write and lookup of one table entry             The lookup sees the old entry if it passes the table's
+                                                     stage before the bubble, the new one after. Never half.
+Host table access or configuration write during a    ERROR; nothing is written. Reads of ID, STATUS and
+core reset                                           counters complete.
+Both directory ways hit                              Way 0 is used.
+Both remap ways hit                                  Way 0 is used.
+Two slots write one record byte                      The higher slot's byte is kept.
+Two slots set the remap flag                         The higher slot's field is the key.
+Remap miss                                           Global ID 0, remap-miss flag set, ``REMAP_MISS`` counts.
+Directory miss                                       The message is dropped and counted in ``DIR_MISS``.
+Message that runs past its payload's end             The message and the rest of the payload are dropped and
+                                                     counted in ``TRUNCATED``. None of its records leave,
+                                                     unless the FIFO rule committed some, which are then
+                                                     followed by an error record.
+Field past the message's end                         The message is dropped and counted in ``FIELD_ERROR``,
+                                                     as above.
+``div_sync`` during traffic                          Not allowed. The divided clocks can lose an edge; reset
+                                                     the block by the initialization sequence afterwards.
+                                                     A pulse that finds the count at 3 changes nothing.
+FIFO read and write of one row                       The read side reads only whole rows, or a half row
+                                                     that the write side has closed.
+Start beat while a payload is open                   The open payload ends there; an incomplete message is
+                                                     truncated.
+==================================================== ========================================================
