@@ -77,19 +77,21 @@ writes and table accesses insert wait states until the core has done them.
 Address map
 -----------
 
-================ ============================ ============ ==========================================
-Address          Contents                     Entry bytes  Access
-================ ============================ ============ ==========================================
-0x0000 - 0x00FF  registers (below)                         see below
-0x1000 - 0x17FF  directory way 0, 256 entries 8            read, write
-0x1800 - 0x1FFF  directory way 1              8            read, write
-0x2000 - 0x23FF  sequencer program, 256 words 4            read, write
-0x4000 + 0x400s  slot s instructions (s below SLOT_COUNT), 256 words, 4 bytes each; read, write
-0x8000 - 0x83FF  slot 0 constants, 128 entries 8           read, write
-0x8400 - 0x87FF  slot 1 constants, 128 entries 8           read, write
-0xC000 - 0xCFFF  remap way 0, 256 entries     16           read, write
-0xD000 - 0xDFFF  remap way 1, 256 entries     16           read, write
-================ ============================ ============ ==========================================
+================ =============================== =========== ===========
+Address          Contents                        Entry bytes Access
+================ =============================== =========== ===========
+0x0000 - 0x00FF  registers (below)                           see below
+0x1000 - 0x17FF  directory way 0, 256 entries    8           read, write
+0x1800 - 0x1FFF  directory way 1, 256 entries    8           read, write
+0x2000 - 0x23FF  sequencer program, 256 words    4           read, write
+0x4000 + 0x400s  slot s instructions, 256 words  4           read, write
+0x8000 - 0x83FF  slot 0 constants, 128 entries   8           read, write
+0x8400 - 0x87FF  slot 1 constants, 128 entries   8           read, write
+0xC000 - 0xCFFF  remap way 0, 256 entries        16          read, write
+0xD000 - 0xDFFF  remap way 1, 256 entries        16          read, write
+================ =============================== =========== ===========
+
+Slot ``s`` is mapped for ``s`` below ``SLOT_COUNT`` only.
 
 Word ``j`` of entry ``i`` lies at ``base + i * size + 4j`` and holds entry bits ``32j+31:32j``.
 

@@ -158,6 +158,9 @@ The sequencer holds its PC, and issues no word, while any of these is true:
 - the word emits and the egress FIFO could not take its record after every record in flight, committed or not,
   and one half row kept in reserve (see `Egress FIFO`_).
 
+A word whose view lies wholly past the message's end needs no bytes. When the end beat shows that the
+running message is truncated, its program ends at once, even while it is held for its view.
+
 The window never slides past bytes that an issued or queued word still needs. Nothing after the VLIW read
 stalls: the holds above replace back-pressure, so no stall signal fans out across the die.
 
@@ -278,8 +281,9 @@ changes nothing. The counter and the sync register are reset by nothing else, so
 or shifts a clock. The core keeps its own copy of the count to know where each ``clk_mac`` and ``clk_fab``
 edge falls, so the divider flops drive only the clock muxes.
 
-All three functional clocks are synchronous. Every path between them is timed with its own edges, in one core
-period, so no crossing has a synchronizer, false path or multicycle path.
+All three functional clocks are synchronous. Every path between them is timed with its own edges: one core
+period between ``clk_core`` and either divided clock, and one ``clk_mac`` period between ``clk_mac`` and
+``clk_fab``. No crossing has a synchronizer, false path or multicycle path.
 
 In scan shift (``scan_mode`` and ``scan_en`` high) three clock muxes put ``scan_clk`` on the root and on both
 divided clocks. The muxes select on ``scan_mode`` alone. Every SRAM wrapper holds its enables low while
@@ -385,3 +389,309 @@ and the sequencer runs one word per core cycle. The testbench's workload run str
 of 32-byte messages with one field per slot, ``ingress_valid`` held high, and no table access in the
 measured window. It prints ``FIGURE throughput_gbps`` as 512 bits times the beats accepted, over the
 simulated nanoseconds of its steady state. The target of 230 Gb/s allows one lost beat in 576.
+
+Floorplan
+---------
+
+The block is placed flat in a 1.3:1 rectangle, wider than tall, and the data flows from west to east. Payload
+beats enter on the west edge, the parsing logic fills the middle under a row of program memories on the north
+edge, and records leave through the FIFO on the east side. The host, the clock entry and the test pins are on
+the south edge. The drawing is roughly to scale for the planned core of 210 x 162 um.
+
+::
+
+                  0            50           100          150            210 um
+            162  +------------------------------------------------------+
+                 |                                      |               |
+                 | D0  D1 S0 S1 S2 S3 Q S4 S5 S6 S7     |               |
+                 |                                      |               |
+                 | north row                            |               |
+                 |--------------------------------------+               |
+                 | aligner, dispatcher  next-address logic              |
+                 |        +---------+                                   |
+                 |        | C0  C1  |                 +--------------+  |
+                 |        +---------+   +---------+   | FIFO         |  |   east
+                 |        multipliers   | R0  R1  |asm| 4 columns    |eg|   egress
+          west   |                      |         |   | of 2         |  |   pins
+        ingress  | ingress register,    | remap   |   |              |  |
+           pins  | skid buffer,         | pair    |   +--------------+  |
+                 | handoff              |         |                     |
+                 |                      |         |                     |
+                 |                      +---------+                     |
+                 | host, load engine, clock entry and divider, resets   |
+              0  +------------------------------------------------------+
+                          AHB pins    clock, sync, resets    scan pins
+
+    D0 D1  directory ways       S0-S7  slot instructions    Q    sequencer program
+    C0 C1  constant copies      R0 R1  remap ways           asm  assembler
+    eg     egress register
+
+=============================== ===== =============== ======================================================
+Macro                           Count Size (um)       Place
+=============================== ===== =============== ======================================================
+fakeram_256x64 (directory)      2     16.72 x 42.0    north row, west end
+fakeram7_256x32 (slots)         8     8.36 x 42.0     north row, half on each side of the sequencer
+fakeram7_256x32 (sequencer)     1     8.36 x 42.0     north row, between the slot halves
+fakeram7_128x64 (constants)     2     16.72 x 21.6    a facing pair under slots 0 and 1, below the
+                                                      next-address band
+fakeram_256x128 (remap)         2     16.72 x 84.0    a facing pair on the south side, west of the assembler
+fakeregfile_64x64 (FIFO)        8     8.36 x 28.0     east side, four columns of two, centred north to south
+=============================== ===== =============== ======================================================
+
+The sizes are the SIZE lines of the kit's LEF views. The nine VLIW memories stand side by side against the
+north edge with the sequencer's between the two halves of the slots, so the branch address reaches the
+farthest of them within about 50 um and the next-address logic sits right below them. The directory takes the
+row's west end, over the logic that indexes it in cycle 0. The constant copies sit under slots 0 and 1, so each
+scaling slot reads its own copy beside its multiplier, with a band of about 20 um left between them and the
+north row for the next-address logic and the slot shifters. The remap pair is kept off the north row to
+spread the macro power. It stands on the south side between the slot logic and the assembler, above a band of
+about 13 um along the south edge for the host, the load engine and the clock entry. The FIFO block is about
+60 x 56 um with its pin channels. The assembler lies west of it, and a 10 um strip between it and the east
+edge holds the egress register.
+
+Every kit macro has all of its signal pins on its west edge, on M4, and its supply straps run east to west on
+M4. Macros are therefore placed R0 (pins west) or MY (pins east), and never turned by 90 degrees, which would
+put the pins and straps across the preferred direction of M4. Macros face in pairs across a common pin channel
+6.48 um wide, room for about five hold buffers on each input. A macro without a partner, such as the sequencer
+and each FIFO column, keeps a channel of its own. The channels are soft placement blockages, left to the pin
+and hold buffers and to the routes into the pins. Standard-cell rows stop 1.08 um short of every macro.
+
+Pins are placed by interface, each group spread evenly over its stretch of edge on whole tracks:
+
+========== ======================================================= ====== ======== ==================
+Edge       Interface                                               Pins   Layer    Stretch
+========== ======================================================= ====== ======== ==================
+west       ingress                                                 526    M4       below the north row
+east       egress                                                  516    M4       whole edge
+south      host                                                    90     M5       10% to 46%
+south      clock, sync and resets                                  5      M5       48% to 52%
+south      test                                                    35     M5       54% to 90%
+north      none                                                    0
+========== ======================================================= ====== ======== ==================
+
+The south stretches are fractions of the core width, from the west. The west edge carries about 4.6 pins per
+um and the east about 3.2, well within the 21 M4 tracks per um. ``clk_core`` enters at the middle of the south
+edge, so that the tree starts from the centre of the block.
+
+Signals route on M1 to M7. A third of the M7 tracks over the whole block are reserved for the chip's bypass
+bus. M7 runs north to south at a 64 nm pitch, and the flow blocks bands of 100 tracks (6.4 um) in every 300
+(19.2 um), from the west edge of the die across the whole block. The LEF abstract leaves these bands open for
+the chip, while the rest of M7 is shown as obstruction. M8 and M9 carry only power. The grid runs from the M1
+and M2 rails through M5, M6 and M7 straps, the M7 straps in the free tracks, to an M8 and M9 mesh. The mesh is
+fed at the chip's bump sites, given in the integration notes, and not over every strap. The macros' M4 straps
+join the M5 straps above them.
+
+Sizes and margins
+-----------------
+
+The kit's SRAM macros have a typical view only (0.7 V, 25 C), so their timing carries a 10% derate. Every
+figure below that rests on that view is marked as an estimate.
+
+Outline
+~~~~~~~
+
+The core is sized at 52% starting utilization of the synthesized scan netlist with its macros:
+
+::
+
+    core area  = (cell area + macro area) / 0.52
+    core width = sqrt(1.3 * core area)
+    height     = width / 1.3
+
+The plan uses about 7,700 um2 of standard cells. The macros take 9,968 um2 at ``SLOT_COUNT`` = 8:
+
+======================= ===== ========== =============
+Macro                   Count Each (um2) Total (um2)
+======================= ===== ========== =============
+fakeram_256x64          2     702.24     1,404.48
+fakeram7_256x32         9     351.12     3,160.08
+fakeram7_128x64         2     361.15     722.30
+fakeram_256x128         2     1,404.48   2,808.96
+fakeregfile_64x64       8     234.08     1,872.64
+Total                   23               9,968.46
+======================= ===== ========== =============
+
+This gives a core of about 33,980 um2, or 210.2 x 161.7 um. The 1.3:1 ratio applies to the core, and the die
+adds a margin of about 2 um, a whole number of rows, on each side. The figure is fixed at RTL freeze from the real scan netlist, and the
+outline then stays as it is. Standard cells fill about 40% of the core outside the macros and their halos at
+the start, which leaves room for the hold, tree and repair buffers.
+
+The plan fits the outline. The north row holds 108.7 um of macros and, with its six pin channels, is 147.6 um
+long against the 210 um width. At the remap pair the south band, the pair and the north row take
+13 + 84 + 42 = 139 um of the 162 um height, which leaves about 23 um between the pair and the row. The FIFO
+block, centred on the east side, ends about 11 um below the north row.
+
+Multiway branch
+~~~~~~~~~~~~~~~
+
+The branch loop runs from the sequencer macro's clock pin, through its read data and the next-address select,
+to the address pins of the nine VLIW macros, in one core cycle. The macro figures are those of the
+``fakeram7_256x32`` Liberty view, which gives 218 ps from ``clk`` to ``rd_out`` and 50 ps of setup on
+``addr_in``, each derated by 10%.
+
+====================================== ==========
+Item                                   ps
+====================================== ==========
+Core period                            1,111
+Setup uncertainty                      -30
+Macro clock to output (218 + 10%)      -240 (estimate)
+Macro address setup (50 + 10%)         -55 (estimate)
+Skew between macro clock pins          -80
+Left for the select and the wire       706 (estimate)
+====================================== ==========
+
+With the 5% late derate on cells and nets, this is about 670 ps of underated delay. The select and a wire of
+up to 50 um use a small part of it, so the loop may hold nothing else.
+
+Boundary tracker
+~~~~~~~~~~~~~~~~
+
+The tracker's loop selects the 16-bit length at the current offset with a 64:1 byte select and adds it to the
+offset in one adder. At SS the scan flop ``SDFHx1_ASAP7_75t_L`` takes about 75 ps from clock to output and
+25 ps of setup, so the loop has 1,111 - 30 - 80 - 75 - 25 = 901 ps for the select, the adder and their wire,
+with the whole 80 ps skew allowed although its registers sit together. That is about 860 ps before the 5%
+derate.
+
+Port budgets
+~~~~~~~~~~~~
+
+What is left for the block is the period less the specification's external delay and the capturing clock's
+setup uncertainty. For an input it covers the pin, the wire and the first register's setup. For an output
+it covers the register's clock to output, the wire and the pin. Budgets count from the mean clock arrival at
+the port registers, so insertion delay does not use them up, but a port register's distance from the mean
+does.
+
+================ ========== ======== ======== ============ ============ ===========
+Ports            Clock      Period   Dir      External     Uncertainty  Left
+================ ========== ======== ======== ============ ============ ===========
+ingress inputs   clk_mac    2,222    in       890          60           1,272
+ingress_ready    clk_mac    2,222    out      890          60           1,272
+egress outputs   clk_mac    2,222    out      1,000        60           1,162
+egress_ready     clk_mac    2,222    in       1,000        60           1,162
+AHB inputs       clk_fab    4,444    in       2,440        120          1,884
+AHB outputs      clk_fab    4,444    out      2,220        120          2,104
+div_sync         clk_core   1,111    in       500          30           581
+every port       scan_clk   10,000   in, out  4,000        120          5,880
+================ ========== ======== ======== ============ ============ ===========
+
+All figures are in ps. The scan figures apply in shift mode, the others in functional mode. Every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF.
+
+Crossing paths
+~~~~~~~~~~~~~~
+
+``clk_mac`` rises on every second and ``clk_fab`` on every fourth ``clk_core`` edge, so a path between
+``clk_core`` and either divided clock has one core period, and a path between ``clk_mac`` and ``clk_fab`` has
+one ``clk_mac`` period. Hold is checked on the edge where both clocks rise.
+
+=================== ========= =========== ==============================
+Launch to capture   Period    Uncertainty Left before skew
+=================== ========= =========== ==============================
+clk_core to clk_mac 1,111     60          1,051
+clk_mac to clk_core 1,111     30          1,081
+clk_core to clk_fab 1,111     120         991
+clk_fab to clk_core 1,111     30          1,081
+clk_mac to clk_fab  2,222     120         2,102
+clk_fab to clk_mac  2,222     60          2,162
+=================== ========= =========== ==============================
+
+With the divided clocks planned 60 ps later than ``clk_core`` at SS (below), the 512-bit ingress handoff from
+``clk_mac`` to ``clk_core`` keeps 1,021 ps and gains that skew as hold margin. Hold is tight only on the paths
+from ``clk_core`` into the divided domains, which carry few bits.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider flops sit at the clock entry and are clocked straight from the root mux output, where the trees
+part. Ahead of each divided tree come the divider's clock to output (about 80 ps at SS) and its clock mux
+(about 40 ps). With trees of equal depth, ``clk_core`` would arrive about 120 ps before the divided clocks.
+Delay is therefore added at the head of the ``clk_core`` tree, the earlier one. A delay at the head moves every
+register of that domain together and is common to all of its internal paths, so it adds neither skew nor
+derate pessimism inside the domain. Full balance would need about 380 ps on ``clk_core``, over its limit, so
+the plan adds about 60 ps and stops there:
+
+=================================== ======== =========
+Insertion (ps)                      SS       FF
+=================================== ======== =========
+clk_core, limit 350                 320      188
+divider clock to output             80       42
+divided mux and tree                300      176
+clk_mac and clk_fab, limit 420      380      218
+crossing skew, limit 80             60       30
+=================================== ======== =========
+
+The FF column scales the divider flop by 1/1.9 and the buffers and mux by 1/1.7, as the kit's Liberty gives
+from SS to FF. The divided clocks therefore stay later than ``clk_core`` at both corners, and the crossing
+skew shrinks at FF. The skew report by clock pair at the crossing registers checks it at both corners.
+
+Early macro clocks
+~~~~~~~~~~~~~~~~~~
+
+Every macro's clock pin is clocked about 40 ps before the registers that drive it, within the 80 ps skew
+limit. Every macro input needs 50 ps of hold in the kit's view, at every corner (estimate). With the 8 ps hold
+uncertainty and about 30 ps from clock to output of a register at FF, each input would otherwise need about
+30 ps of added delay, some five buffers, or about 10,000 in all. Clocking the macros early covers most of that, so hold buffers
+are expected in the hundreds (estimate). Paths into a macro lose 40 ps of setup and paths out of one gain it.
+The branch loop runs from macro to macro and is not affected.
+
+There are 2,084 macro inputs. The count takes every signal input in each macro's LEF and leaves out the clock
+pins:
+
+======================= ===== ========================================================= ======= =======
+Macro                   Count Inputs, clock pins left out                               Each    Total
+======================= ===== ========================================================= ======= =======
+fakeram_256x64          2     addr_in 8, wd_in 64, we_in, ce_in                         74      148
+fakeram7_256x32         9     addr_in 8, wd_in 32, we_in, ce_in                         42      378
+fakeram7_128x64         2     addr_in 7, wd_in 64, we_in, ce_in                         73      146
+fakeram_256x128         2     addr_in 8, wd_in 128, we_in, ce_in                        138     276
+fakeregfile_64x64       8     waddr_in 6, raddr_in 6, wdata_in 64, wmask_in 64, wen_in, 142     1,136
+                              ren_in
+Total                   23                                                                      2,084
+======================= ===== ========================================================= ======= =======
+
+Egress FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The FIFO holds 128 records. The egress side takes one row, two records, every ``clk_mac`` cycle, which is one
+record for each core cycle, equal to the sequencer's highest emit rate. The FIFO therefore never has to
+absorb a rate difference while ``egress_ready`` is high. Its depth covers three things:
+
+- Records that wait for their commit. A message's records wait until its end is seen inside its payload, and
+  a 1,500-byte payload brings in its last byte about 47 core cycles after its first.
+- Records in flight between the room check at the VLIW read and the FIFO write, about ten, and the half row
+  kept in reserve.
+- Time with ``egress_ready`` low. From empty, the FIFO lets the sequencer run for about 117 core cycles
+  (58 ``clk_mac`` cycles) before it holds.
+
+A message that emits more records than the FIFO holds is handled by the forced commit (see `Egress FIFO`_).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Static IR drop is analysed at the typical corner, 0.7 V, so the limit of 3% per rail is 21 mV. The block's
+drop from its bump sites adds to the chip's drop up to them, so the 3% is divided between the levels. The block takes 2%
+(14 mV) on each rail and leaves 1% (7 mV) to the chip.
+
+The analysis counts 3 mW for each ``fakeram_256x128`` and 1.5 mW for every other macro, 37.5 mW in all at
+``SLOT_COUNT`` = 8, with logic power from the workload run. The kit's macro Liberty views would add their own
+power on top of it. Their ``clk`` pin, and both ``wclk`` and ``rclk`` of the register file, carry 1.345 pJ of
+internal energy on each rising and each falling edge, which is 2.42 mW for a clock pin at 900 MHz and 1.21 mW
+at 450 MHz. With 128.9 uW of leakage per macro, the views give about 68 mW for the 23 macros before any data
+pin switches. The power analysis therefore reads run-time copies of the macro views with their power groups
+and leakage removed, made by a build script, so that each macro counts exactly its stated figure.
+
+=============================== ======== ============ ============= ===========
+Macro group                     Power    Share of     Macro area    Density
+                                (mW)     macro power  (um2)         (W/mm2)
+=============================== ======== ============ ============= ===========
+North row (11)                  16.5     44%          4,565         3.6
+Constants (2)                   3.0      8%           722           4.2
+FIFO (8)                        12.0     32%          1,873         6.4
+Remap pair (2)                  6.0      16%          2,809         2.1
+Total (23)                      37.5     100%         9,968         3.8
+=============================== ======== ============ ============= ===========
+
+The north row carries the largest current, about 24 mA at 0.7 V along the north edge. Its drop is checked
+first, and the first row of bump sites lies over it. The FIFO block has the highest density, 12 mW in about
+3,300 um2 with its channels, and needs bump sites close to it as well. Logic power comes from the workload run, which
+has not been run yet.

@@ -1,0 +1,191 @@
+Chapala-MDP design review
+=========================
+
+The plan of Chapala-MDP was reviewed before design work began. Each review worked concrete cases through
+the plan, step by step, and reported only the faults that it could show with a failing case. The first
+review gave findings R1 to R15, and the plan was fixed before the specification was written. A second review
+of the fixed plan gave cases S1 to S6, which it worked through the plan without running anything, and the plan
+was fixed again. The specification follows the fixed plan.
+
+Each row names the testbench run or the check that covers the case. None of them has been run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two 32-byte messages in one beat. The second starts a cycle after the first and registered its first
+       field in cycle 9, and a message behind a 16-byte payload header that reaches into the next beat in
+       cycle 10, against the limit of 8.
+     - serious
+     - The directory index is picked from the unaligned window in cycle 0, the directory is read in cycle 1
+       and the VLIW word in cycle 2, so the first field is registered in cycle 6. Header bytes that spill
+       into the next beat are taken from the ingress register.
+     - first-field assertion in the RTL, straddle run (not run yet)
+   * - R2
+     - A field at bytes 100 to 107 of a 120-byte message lay outside its only 64-byte view. A 32-byte
+       message with ten fields needs two words, and the next message's start address arrived while the
+       second word was still due.
+     - serious
+     - A dispatch queue ahead of the sequencer, a view-advance field in the word, and a PC hold while the
+       queue is empty or the view is not yet in the window. The window never slides past bytes that a
+       queued word needs.
+     - long run (not run yet)
+   * - R3
+     - An 8-byte instrument ID with venue and valid needs 68 bits before the global ID. In 64-bit ways, two
+       IDs that agree in their stored bits returned the same global ID.
+     - serious
+     - Each remap way is one 128-bit ``fakeram_256x128`` entry (valid, venue, 64-bit key, 32-bit global
+       ID), two ways of 256 sets.
+     - remap run (not run yet)
+   * - R4
+     - With the index taken as template ID XOR (venue << 5), venue 0 template 5, venue 1 template 37 and
+       venue 2 template 69 all fall on index 5, so the third has no way while the directory is under 2% full.
+     - serious
+     - The index is the template ID plus a per-venue base register, modulo 256, so software gives each venue
+       its own range.
+     - venues run (not run yet)
+   * - R5
+     - Counted in payload bits, a 1,460-byte payload with a 20-byte header reads 228.5 Gb/s with no stall,
+       under the 230 Gb/s target. A bubble for every host write took one cycle in eight.
+     - serious
+     - The figure is 512 bits times the beats accepted over the simulated time, with ``ingress_valid`` held
+       high and no table access in the measured window. Host bubbles are taken from idle dispatcher cycles.
+     - workload run, loads run (not run yet)
+   * - R6
+     - A length prefix of 0 dispatches the same offset every cycle, the window never moves and
+       ``ingress_ready`` stays low until reset. Lengths of 1 to 3 read the next message's bytes as the
+       template ID.
+     - serious
+     - The length counts the bytes after the prefix. A length below the template ID's offset plus one ends
+       the payload, which is dropped and counted.
+     - framing run (not run yet)
+   * - R7
+     - A 1,400-byte payload holds one message that claims 1,500 bytes. Its record reached the FIFO near
+       cycle 14 and could leave before the end beat showed the fault in cycle 42.
+     - serious
+     - A commit pointer in the FIFO, passed only once the message is seen to end inside its payload. The
+       room check counts uncommitted records too.
+     - framing run (not run yet)
+   * - R8
+     - A table access waiting for a bubble when ``rst_core_n`` falls was cleared in the core and never
+       completed, so the AHB bus hung. An address phase taken during ``rst_fab_n`` closed with OKAY, so a
+       write was lost and a read returned 0.
+     - serious
+     - The core's reset state reaches ``clk_fab`` as a timed level that ends pending and new table accesses
+       with ERROR. The address-phase register is not cleared by ``rst_fab_n``, so such a transfer ends with
+       ERROR. Requests and completions are a level pair that either reset returns to idle.
+     - resets run (not run yet)
+   * - R9
+     - The divider counter powers up at random and leaves scan shift with the shifted value. Realigned from a
+       count of 2, ``clk_fab`` had one 3,333 ps period with its edge 1,111 ps after ``clk_mac``'s, which
+       halves a crossing path. Both divided clocks stayed unknown in a four-state simulation until the first
+       sync pulse.
+     - serious
+     - The chip pulses ``div_sync`` with all three resets asserted, after power-up and after every scan test,
+       and releases the resets afterwards.
+     - four-state simulation, divsync run (not run yet)
+   * - R10
+     - The kit's macro Liberty puts 1.345 pJ on each clock edge, about 68 mW for the 23 macros, and sign-off
+       adds the stated macro power on top, so 106 mW was analysed against 37.5 mW.
+     - serious
+     - The power analysis reads run-time copies of the macro views with their power groups removed, so each
+       macro counts exactly its stated figure. Bump sites lie over the north row, and the remap pair moved
+       off it.
+     - sign-off power and IR checks (not run yet)
+   * - R11
+     - The divider's clock to output and its mux put 109 to 147 ps ahead of the ``clk_mac`` tree, so with
+       280 ps of core insertion the crossing skew came to 54 to 92 ps, against the limit of 80.
+     - minor
+     - The divider flops are clocked from the root mux output, ``clk_core`` gets about 320 ps of insertion
+       and the divided clocks about 380 ps, with the balancing delay at the head of the ``clk_core`` tree,
+       checked at SS and FF.
+     - skew report, sign-off timing (not run yet)
+   * - R12
+     - 2,084 macro inputs with 50 ps of hold need about five buffers each, some 10,400 cells.
+     - minor
+     - Macro clock pins are clocked about 40 ps before their driving registers. Hold buffers are counted
+       apart from the synthesized cells.
+     - sign-off timing (not run yet)
+   * - R13
+     - The remap pair (84 um) over two columns of four FIFO macros (112 um) needs 196 um on the east side,
+       against a core 162 um tall.
+     - minor
+     - The FIFO is four columns of two, and the remap pair stands on the south edge.
+     - floorplan check in CI (not run yet)
+   * - R14
+     - Clock muxes selected by ``scan_en`` would switch the trees to ``clk_core`` at each capture, which
+       runs apart from ``scan_clk``, and could leave a 100 ps pulse on every flop.
+     - minor
+     - The clock muxes select on ``scan_mode`` alone.
+     - scan shift simulation, sign-off timing in shift mode (not run yet)
+   * - R15
+     - A price of 10,000,000,000 scaled by 100 kept only its low word and gave 141,006,540,800.
+     - minor
+     - The multiplier takes the low 32 bits, and the load engine answers ERROR to a scaling instruction
+       wider than 4 bytes.
+     - host_errors run (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A message whose program emits more than 128 records fills the FIFO with uncommitted records. The
+       sequencer then holds for room that never comes, and the block hangs.
+     - serious
+     - When the FIFO is full and holds no committed record, the write side commits every record written so
+       far. If the message is later dropped, an error record follows its committed records.
+     - long run (not run yet)
+   * - S2
+     - Fields and views were not checked against the message's end, so a field past the end read the next
+       message's bytes into the record.
+     - serious
+     - A field whose last byte lies at or past the message's end is a field error that drops the message.
+       A view past the message needs no bytes, so it never holds the sequencer. The held program of a
+       truncated message is ended when the end beat shows the truncation.
+     - framing run (not run yet)
+   * - S3
+     - With ``egress_ready`` low, the sequencer holds, the dispatcher has no idle cycle, and a table access
+       waits for ever, which locks the AHB bus.
+     - serious
+     - A held sequencer serves the bubble for the program, slot, constant and remap tables, so a table access
+       ends whatever the egress does.
+     - backpressure run (not run yet)
+   * - S4
+     - The view advance of word k is read in the same cycle as the next address, too late to shift the view
+       of word k + 1, so that word read the wrong bytes.
+     - serious
+     - The advance takes effect three words later (``V_k = A_(k-2)``), and a program over a repeating group
+       starts with two words ahead of its loop word.
+     - long run (not run yet)
+   * - S5
+     - A host bubble forced after 64 cycles of waiting delays a message in the window, whose first field then
+       comes later than the eight-cycle limit.
+     - serious
+     - The forced bubble holds back the next payload's first beat instead, so no message already in the
+       window is delayed.
+     - loads run, first-field assertion in the RTL (not run yet)
+   * - S6
+     - A reset pulse of a few core cycles can fall between two ``clk_fab`` edges, so that domain never sees
+       it.
+     - serious
+     - Every reset lasts at least 16 core cycles, counted from the end of the ``div_sync`` pulse when there is
+       one.
+     - resets run, divsync run, four-state simulation (not run yet)
