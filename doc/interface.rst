@@ -121,7 +121,7 @@ Address  Name            Access Content
 0x5C     ORPHAN_BEATS    RO     beats dropped outside a payload
 0x60     MAC_RESET_DROPS RO     payloads dropped by a mac domain reset
 0x64     FIFO_FLUSHES    RO     mac domain resets seen by the core
-0x68     REMAP_MISS      RO     records with a remap miss
+0x68     REMAP_MISS      RO     records built with a remap miss, removed ones included
 0x6C     BEATS           RO     beats taken by the core
 ======== =============== ====== =========================================================================
 

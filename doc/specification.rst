@@ -183,8 +183,8 @@ Bits     Field     Meaning
 ======== ========= ==========================================================================
 
 The field is view bytes ``offset`` to ``offset + width``, read in the given byte order as an unsigned
-number, and zero-extended to 64 bits. A field whose last byte lies at or past body byte ``L`` is a field
-error: the message's program ends, none of its records pass the commit pointer, and ``FIELD_ERROR`` counts
+number, and zero-extended to 64 bits. View bytes past byte 63 read as 0. A field of an enabled slot whose
+last byte lies at or past body byte ``L`` is a field error, whether or not the word emits: the message's program ends, none of its records pass the commit pointer, and ``FIELD_ERROR`` counts
 the message. Words of the message that were issued after the faulty word have no effect.
 
 Scaling: when ``scale`` is not 0 on slot 0 or 1, the field's low 32 bits are multiplied by the low 32 bits
@@ -373,7 +373,10 @@ into the next beat is taken from the ingress register as that beat is written.
 
 Rule: a message's first word registers its slot results no more than eight core cycles after the cycle in
 which the first byte of its length prefix is written into the window. It applies while ``ingress_valid`` is
-high and no hold of the sequencer (view or egress room) falls between the two cycles. An assertion in the
+high, to the first two messages that start in a beat, when no hold of the sequencer (view or egress room)
+falls between the two cycles and the sequencer issues no word in that time other than the first words of
+earlier messages. A message queued behind a longer program, or a beat with more than two message starts,
+delays it by design. An assertion in the
 RTL checks it for every message in every testbench run.
 
 The multiway branch completes in one core cycle: sequencer memory clock-to-output, a next-address select
