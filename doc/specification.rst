@@ -285,6 +285,11 @@ All three functional clocks are synchronous. Every path between them is timed wi
 period between ``clk_core`` and either divided clock, and one ``clk_mac`` period between ``clk_mac`` and
 ``clk_fab``. No crossing has a synchronizer, false path or multicycle path.
 
+A ``clk_core`` register that ``clk_mac`` or ``clk_fab`` logic reads changes only at a core edge that is not
+a divided-clock edge, that is at the end of a core cycle in which the core's ``clk_mac`` phase flag is set.
+The path still has one core period, and zero-delay simulation, in which the divided clocks rise a few delta
+cycles after ``clk_core``, then sees what the silicon sees.
+
 In scan shift (``scan_mode`` and ``scan_en`` high) three clock muxes put ``scan_clk`` on the root and on both
 divided clocks. The muxes select on ``scan_mode`` alone. Every SRAM wrapper holds its enables low while
 ``scan_mode`` and ``scan_en`` are high, so shifting writes no table. There are 16 scan chains, each inside one

@@ -1,0 +1,105 @@
+// Clock divider and reset synchronizers
+
+module mdp_clocking (
+  input  logic clk_core,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  input  logic div_sync,
+  input  logic rst_core_n,
+  input  logic rst_mac_n,
+  input  logic rst_fab_n,
+  output logic clk_core_root,
+  output logic clk_mac_out,
+  output logic clk_fab_out,
+  output logic core_reset,
+  output logic mac_reset,
+  output logic fab_reset,
+  output logic core_mac_phase,
+  output logic core_fab_phase
+);
+
+  logic       sync_q;
+  logic [1:0] divide_count;
+  logic       mac_divided;
+  logic       fab_divided;
+  logic [1:0] phase_count;
+  logic [1:0] phase_next;
+  logic       core_reset_n_synced;
+  logic       mac_reset_n_synced;
+  logic       fab_reset_n_synced;
+
+  // Select the root clock
+  mdp_clock_mux u_root_mux (
+    .select    (scan_mode),
+    .clock_a   (clk_core),
+    .clock_b   (scan_clk),
+    .clock_out (clk_core_root)
+  );
+
+  // Register the sync pulse
+  always_ff @(posedge clk_core_root) begin
+    sync_q <= div_sync;
+  end
+
+  // Divide by 2 and 4
+  // Only sync_q clears the counter, so that a domain reset never stops or shifts a clock.
+  always_ff @(posedge clk_core_root) begin
+    if (sync_q)
+      divide_count <= 2'd0;
+    else
+      divide_count <= divide_count + 2'd1;
+  end
+
+  assign mac_divided = ~divide_count[0];
+  assign fab_divided = ~divide_count[1];
+
+  // Select the divided clocks
+  mdp_clock_mux u_mac_mux (
+    .select    (scan_mode),
+    .clock_a   (mac_divided),
+    .clock_b   (scan_clk),
+    .clock_out (clk_mac_out)
+  );
+
+  mdp_clock_mux u_fab_mux (
+    .select    (scan_mode),
+    .clock_a   (fab_divided),
+    .clock_b   (scan_clk),
+    .clock_out (clk_fab_out)
+  );
+
+  // Track the divider phase in the core
+  // The phase flags decode the count that the divider takes at the same edge, so each is high in the
+  // core cycle that begins with a rising edge of its divided clock.
+  assign phase_next = sync_q ? 2'd0 : phase_count + 2'd1;
+
+  always_ff @(posedge clk_core_root) begin
+    phase_count <= phase_next;
+    core_mac_phase <= ~phase_next[0];
+    core_fab_phase <= phase_next == 2'd0;
+  end
+
+  // Synchronize the resets
+  mdp_sync u_core_reset_sync (
+    .clock    (clk_core_root),
+    .data_in  (rst_core_n),
+    .data_out (core_reset_n_synced)
+  );
+
+  mdp_sync u_mac_reset_sync (
+    .clock    (clk_mac_out),
+    .data_in  (rst_mac_n),
+    .data_out (mac_reset_n_synced)
+  );
+
+  mdp_sync u_fab_reset_sync (
+    .clock    (clk_fab_out),
+    .data_in  (rst_fab_n),
+    .data_out (fab_reset_n_synced)
+  );
+
+  assign core_reset = ~core_reset_n_synced;
+  assign mac_reset = ~mac_reset_n_synced;
+  assign fab_reset = ~fab_reset_n_synced;
+
+endmodule

@@ -1,0 +1,32 @@
+// fakeram_256x64 simulation model
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // Read the old word, then write
+  // An unknown enable or address makes the read data unknown, and the whole array too when a write
+  // may happen, so that four-state runs see it.
+  always @(posedge clk) begin
+    if (ce_in !== 1'b0 && (^{ce_in, we_in, addr_in}) === 1'bx) begin
+      rd_out <= 'x;
+      if (we_in !== 1'b0) begin
+        for (int row = 0; row < 256; row++)
+          memory[row] <= 'x;
+      end
+    end
+    else if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

@@ -1,0 +1,50 @@
+// fakeregfile_64x64 simulation model
+
+module fakeregfile_64x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [64];
+  logic [63:0] previous [64];
+  realtime written_at [64];
+
+  initial begin
+    for (int row = 0; row < 64; row++)
+      written_at[row] = -1.0;
+  end
+
+  // Write the masked bits
+  // The row's old value and the write time are kept because the read clock of this design is
+  // divided from the write clock and rises some delta cycles after it in simulation. A read at the
+  // same time as a write to its row must still return the old data.
+  always @(posedge wclk) begin
+    if (wen_in !== 1'b0 && (^{wen_in, waddr_in}) === 1'bx) begin
+      for (int row = 0; row < 64; row++)
+        memory[row] <= 'x;
+    end
+    else if (wen_in) begin
+      previous[waddr_in] <= memory[waddr_in];
+      written_at[waddr_in] <= $realtime;
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read the row
+  always @(posedge rclk) begin
+    if (ren_in !== 1'b0 && (^{ren_in, raddr_in}) === 1'bx)
+      rdata_out <= 'x;
+    else if (ren_in && written_at[raddr_in] == $realtime)
+      rdata_out <= previous[raddr_in];
+    else if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule
