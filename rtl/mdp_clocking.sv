@@ -15,7 +15,9 @@ module mdp_clocking (
   output logic mac_reset,
   output logic fab_reset,
   output logic core_mac_phase,
-  output logic core_fab_phase
+  output logic core_fab_phase,
+  output logic mac_reset_in_core,
+  output logic core_reset_in_mac
 );
 
   logic       sync_q;
@@ -101,5 +103,23 @@ module mdp_clocking (
   assign core_reset = ~core_reset_n_synced;
   assign mac_reset = ~mac_reset_n_synced;
   assign fab_reset = ~fab_reset_n_synced;
+
+  // Show each domain the other's reset
+  // The core copy changes only on edges that are not clk_mac edges, so the mac side samples it as the
+  // silicon does.
+  logic core_reset_hold;
+
+  always_ff @(posedge clk_core_root) begin
+    if (core_mac_phase)
+      core_reset_hold <= core_reset;
+  end
+
+  always_ff @(posedge clk_mac_out) begin
+    core_reset_in_mac <= core_reset_hold;
+  end
+
+  always_ff @(posedge clk_core_root) begin
+    mac_reset_in_core <= mac_reset;
+  end
 
 endmodule

@@ -17,6 +17,7 @@ module mdp_load_engine
 
   output table_request_t                   table_request,
   input  table_response_t [RESPONDERS-1:0] table_responses,
+  output logic                             table_urgent,
 
   output logic                             register_write,
   output logic [7:0]                       register_index,
@@ -29,6 +30,7 @@ module mdp_load_engine
   logic         issue;
   logic         issued;
   logic         core_reset_q;
+  logic [6:0]   wait_count;
 
   // Combine the owners' answers
   always_comb begin
@@ -69,6 +71,16 @@ module mdp_load_engine
       table_request.data <= host_request.data;
     end
   end
+
+  // Count the cycles a table access waits
+  always_ff @(posedge clk_core) begin
+    if (core_reset || !table_request.valid || answered)
+      wait_count <= 7'd0;
+    else if (!wait_count[6])
+      wait_count <= wait_count + 7'd1;
+  end
+
+  assign table_urgent = wait_count[6];
 
   // Mark the access of the present request level
   // A core reset clears neither flag, so that an access that was answered just as the reset began still

@@ -1,0 +1,48 @@
+include = "signoff/chapala_mdp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/chapala_mdp/base/1_synth.v"
+odb = "build/flow/results/asap7/chapala_mdp/base/6_final.odb"
+gds = "build/flow/results/asap7/chapala_mdp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_mac_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each domain's reset pin is asynchronous and enters through its own two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the 16 chains are stitched after global placement"
