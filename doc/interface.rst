@@ -50,8 +50,9 @@ divider count returns to 0 after ``div_sync``.
 Ingress and egress
 ------------------
 
-Both ports are valid/ready. ``ingress_ready``, ``egress_valid``, ``egress_data`` and ``egress_count`` come
-straight from registers. While ``egress_valid`` is high and ``egress_ready`` low, the egress beat does not
+Both ports are valid/ready. ``egress_data`` and ``egress_count`` come straight from registers.
+``ingress_ready`` and ``egress_valid`` come from registers through one gate with the domain's reset
+registers, so that they fall in the first cycle of a reset. While ``egress_valid`` is high and ``egress_ready`` low, the egress beat does not
 change. ``ingress_ready`` and ``egress_valid`` are 0 while the mac or the core domain is in reset.
 
 AHB-Lite slave

@@ -46,7 +46,8 @@ A payload is the bytes of the beats from a beat with ``ingress_start`` to the be
 bytes. The end beat carries ``ingress_bytes`` bytes, 1 to 64; a value of 0 or above 64 is read as 64, and
 ``ingress_bytes`` of a beat that is not an end beat is ignored. ``ingress_venue`` is read on the start beat.
 
-The payload starts with a header of ``VENUE[v].header_length`` bytes (0 to 63), which is skipped. Then come
+The payload starts with a header of ``VENUE[v].header_length`` bytes (0 to 63), which is skipped. The
+venue's configuration is read once, when the start beat is written into the window. Then come
 messages. A message is a 16-bit big-endian length ``L`` followed by ``L`` body bytes, so it occupies ``L + 2``
 bytes. The template ID is body byte ``VENUE[v].template_offset`` (0 to 15).
 
@@ -56,8 +57,9 @@ The tracker reads the payload in order. At each message start it applies these r
 2. One byte left, or a payload that ends inside its header: the payload is truncated. ``TRUNCATED`` counts it.
 3. ``L`` less than ``template_offset + 1``: the rest of the payload is dropped. ``SHORT_LENGTH`` counts it.
 4. The message runs past the payload's last byte: the message and the rest of the payload are dropped.
-   ``TRUNCATED`` counts it. This is known only when the end beat arrives, so the message is dispatched and
-   run, but its records never pass the commit pointer.
+   ``TRUNCATED`` counts it. When the template ID byte lies past the payload's end, the message is not
+   looked up. Otherwise the fault may be known only when the end beat arrives, so the message can be
+   dispatched and run, but its records never pass the commit pointer.
 5. Otherwise the message is looked up in the template directory.
 
 A start beat that arrives while a payload is still open (no end beat yet) ends the open payload first. A
@@ -160,6 +162,12 @@ The sequencer holds its PC, and issues no word, while any of these is true:
 
 A word whose view lies wholly past the message's end needs no bytes. When the end beat shows that the
 running message is truncated, its program ends at once, even while it is held for its view.
+
+Two holds come from the pipeline itself. After the last word of a multi-word program whose next view
+moves, the shifter needs one or two cycles to reach the next message's view, so one-word programs never pay
+it. The egress room check counts every word as emitting, since ``emit`` is read from the memory in the
+word's data cycle, and keeps five half rows of margin for words not yet counted and for the FIFO's own
+register delay.
 
 The window never slides past bytes that an issued or queued word still needs. Nothing after the VLIW read
 stalls: the holds above replace back-pressure, so no stall signal fans out across the die.
@@ -377,7 +385,8 @@ written two cycles later, registers it in cycle 8. The template ID byte of a mes
 into the next beat is taken from the ingress register as that beat is written.
 
 Rule: a message's first word registers its slot results no more than eight core cycles after the cycle in
-which the first byte of its length prefix is written into the window. It applies while ``ingress_valid`` is
+which the first byte of its length prefix is written into the window (the second byte, when the prefix is
+split across two beats). It applies while ``ingress_valid`` is
 high, to the first two messages that start in a beat, when no hold of the sequencer (view or egress room)
 falls between the two cycles and the sequencer issues no word in that time other than the first words of
 earlier messages. A message queued behind a longer program, or a beat with more than two message starts,

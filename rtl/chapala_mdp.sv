@@ -220,11 +220,12 @@ module chapala_mdp
   logic [17:0]   list1_body;
   logic [17:0]   list1_need_end;
   logic          head_pop;
-  logic          continue_live;
+  logic          run_active;
   logic [17:0]   run_need;
   logic [17:0]   cont_view_pos;
+  logic          view_to_cont;
+  logic          view_second;
   logic          view_load;
-  logic          view_from_start;
   logic [17:0]   written_end;
   logic [511:0]  view_copy [VIEW_COPIES];
   logic          exempt_event;
@@ -235,6 +236,7 @@ module chapala_mdp
     .clk                (clk_core_root),
     .core_reset         (core_reset),
     .fifo_flush         (mac_reset_in_core),
+    .scan_shift         (scan_shift),
     .core_mac_phase     (core_mac_phase),
     .head_valid         (head_valid),
     .head_data          (head_data),
@@ -261,12 +263,12 @@ module chapala_mdp
     .list0_body         (list0_body),
     .list1_valid        (list1_valid),
     .list1_body         (list1_body),
-    .head_pop           (head_pop),
-    .continue_live      (continue_live),
+    .run_active         (run_active),
     .run_need           (run_need),
     .cont_view_pos      (cont_view_pos),
+    .view_to_cont       (view_to_cont),
+    .view_second        (view_second),
     .view_load          (view_load),
-    .view_from_start    (view_from_start),
     .written_end        (written_end),
     .view_copy          (view_copy),
     .exempt_event       (exempt_event),
@@ -366,9 +368,10 @@ module chapala_mdp
     .list1_need_end    (list1_need_end),
     .written_end       (written_end),
     .cont_view_pos     (cont_view_pos),
+    .view_to_cont      (view_to_cont),
+    .view_second       (view_second),
     .view_load         (view_load),
-    .view_from_start   (view_from_start),
-    .continue_live     (continue_live),
+    .run_active        (run_active),
     .run_need          (run_need),
     .word              (word),
     .slot_instruction  (slot_instruction),
@@ -393,6 +396,10 @@ module chapala_mdp
   logic [SLOT_COUNT-1:0][4:0]  field_dest;
   logic [SLOT_COUNT-1:0][3:0]  field_length;
   logic [SLOT_COUNT-1:0][63:0] field;
+  logic [SLOT_COUNT-1:0]       scaled_valid;
+  logic [SLOT_COUNT-1:0][4:0]  scaled_dest;
+  logic [SLOT_COUNT-1:0][3:0]  scaled_length;
+  logic [SLOT_COUNT-1:0][63:0] scaled_field;
 
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_slot
     mdp_slot #(
@@ -407,15 +414,21 @@ module chapala_mdp
       .table_request  (table_request),
       .table_response (table_responses[3 + slot]),
       .field_error    (slot_error[slot]),
-      .key_valid      (key_valid[slot]),
-      .key            (key[slot]),
       .field_valid    (field_valid[slot]),
       .field_key      (field_key[slot]),
       .field_dest     (field_dest[slot]),
       .field_length   (field_length[slot]),
-      .field          (field[slot])
+      .field          (field[slot]),
+      .scaled_valid   (scaled_valid[slot]),
+      .scaled_dest    (scaled_dest[slot]),
+      .scaled_length  (scaled_length[slot]),
+      .scaled_field   (scaled_field[slot])
     );
   end
+
+  // Remap key is the unscaled field of a flagged slot
+  assign key_valid = field_key;
+  assign key = field;
 
   // Remap
   logic [31:0] remap_global;
@@ -463,6 +476,10 @@ module chapala_mdp
     .field_dest        (field_dest),
     .field_length      (field_length),
     .field             (field),
+    .scaled_valid      (scaled_valid[1:0]),
+    .scaled_dest       (scaled_dest[1:0]),
+    .scaled_length     (scaled_length[1:0]),
+    .scaled_field      (scaled_field[1:0]),
     .remap_global      (remap_global),
     .remap_miss        (remap_miss),
     .field_error_valid (field_error_valid),

@@ -1,0 +1,560 @@
+// Payload aligner
+
+module mdp_aligner
+  import mdp_pkg::*;
+(
+  input  logic          clk,
+  input  logic          core_reset,
+  input  logic          fifo_flush,
+  input  logic          core_mac_phase,
+  input  logic          scan_shift,
+
+  input  logic          head_valid,
+  input  logic [511:0]  head_data,
+  input  logic          head_start,
+  input  logic          head_end,
+  input  logic [6:0]    head_bytes,
+  input  logic [2:0]    head_venue,
+  output logic          beat_taken,
+
+  input  venue_config_t venue_config [VENUES],
+  input  logic          table_urgent,
+
+  input  logic          lookup_ready,
+  output logic          lookup_valid,
+  output logic [7:0]    lookup_index,
+  output logic [7:0]    lookup_template,
+  output logic [2:0]    lookup_venue,
+  output logic [15:0]   lookup_length,
+  output logic [17:0]   lookup_body,
+  output logic [17:0]   lookup_need_end,
+  output logic [15:0]   lookup_birth_cycle,
+  output logic [15:0]   lookup_birth_epoch,
+  output logic          verdict_valid,
+  output logic          verdict_good,
+
+  input  logic          list0_valid,
+  input  logic [17:0]   list0_body,
+  input  logic          list1_valid,
+  input  logic [17:0]   list1_body,
+  input  logic          view_second,
+  input  logic          run_active,
+  input  logic [17:0]   run_need,
+  input  logic [17:0]   cont_view_pos,
+  input  logic          view_to_cont,
+  input  logic          view_load,
+  output logic [17:0]   written_end,
+  output logic [511:0]  view_copy [VIEW_COPIES],
+
+  input  logic          exempt_event,
+  output logic [15:0]   cycle_count,
+  output logic [15:0]   epoch_count,
+
+  output front_events_t events
+);
+
+  typedef enum logic [2:0] {
+    STEP_WAIT,
+    STEP_ADVANCE,
+    STEP_FINISH,
+    STEP_SHORT,
+    STEP_TRUNCATE
+  } step_t;
+
+  // Window: two beats by beat parity, and the beat that left it last
+  logic [511:0]  slot_q [2];
+  logic [511:0]  retired_q;
+  logic [11:0]   base_q;
+  logic [11:0]   write_beat_q;
+  logic [1:0]    fill_q;
+  logic [1023:0] ring;
+  logic [17:0]   beat_start;
+
+  // Payload being tracked, and the one whose start beat followed it
+  logic          cur_valid_q;
+  logic          cur_done_q;
+  logic          cur_found_q;
+  logic          cur_end_known_q;
+  logic [17:0]   cur_end_q;
+  logic [17:0]   s_q;
+  logic [17:0]   tp_q;
+  logic [2:0]    cur_venue_q;
+  venue_config_t cur_config_q;
+  logic          nxt_valid_q;
+  logic          nxt_end_known_q;
+  logic [17:0]   nxt_end_q;
+  logic [17:0]   nxt_s_q;
+  logic [17:0]   nxt_tp_q;
+  logic [2:0]    nxt_venue_q;
+  venue_config_t nxt_config_q;
+  logic          verdict_pending_q;
+
+  // Payload being written
+  logic          write_open_q;
+  logic          write_drop_q;
+  logic          beat_taken_q;
+  logic          flush_seen_q;
+
+  // Assertion timestamps
+  logic [15:0]   cycle_q;
+  logic [15:0]   epoch_q;
+  logic [15:0]   epoch_d;
+  logic [15:0]   epoch_history_q [8];
+  logic [15:0]   slot_birth_cycle_q [2];
+  logic [15:0]   slot_birth_epoch_q [2];
+
+  logic [7:0]    ring_byte [128];
+  logic [15:0]   pair [128];
+  logic [7:0]    head_byte [64];
+  logic [6:0]    bytes_used;
+
+  // Effective payload of the tracker
+  logic          use_next;
+  logic          switch_next;
+  logic          eff_valid;
+  logic          eff_found;
+  logic          eff_end_known;
+  logic [17:0]   eff_end;
+  logic [17:0]   s_eff;
+  logic [17:0]   tp_eff;
+  logic [2:0]    eff_venue;
+  venue_config_t eff_config;
+
+  logic [17:0]   avail;
+  logic [17:0]   room_at_s;
+  logic [17:0]   room_at_tp;
+  logic [17:0]   end_gap;
+  logic [17:0]   gap_to_end;
+  logic [15:0]   length;
+  logic [4:0]    template_limit;
+  logic          at_end;
+  logic          past_end;
+  logic          one_left;
+  logic          length_here;
+  logic          short_length;
+  logic          tp_in_window;
+  logic          tp_in_head;
+  logic          tp_here;
+  logic          lands_on_end;
+  logic [17:0]   body_start;
+  logic [17:0]   next_tp_base;
+  logic [17:0]   next_s;
+  logic [17:0]   next_tp;
+  logic [7:0]    template_id;
+  step_t         step;
+  logic          advance;
+  logic          do_lookup;
+  logic          finishing;
+  logic          truncate_header;
+  logic          birth_slot;
+
+  logic [17:0]   cur_avail;
+  logic          verdict_good_now;
+  logic          verdict_bad_now;
+
+  logic          tracker_ok;
+  logic          unissued_ok;
+  logic          running_ok;
+  logic          slide_ok;
+  logic [11:0]   retired_beat_q;
+  logic          want_write;
+  logic          orphan;
+  logic          dropped;
+  logic          write_now;
+  logic          drop_now;
+  logic          take_now;
+  logic          slide;
+  venue_config_t head_config;
+  logic [17:0]   new_s;
+  logic [17:0]   new_tp;
+  logic [17:0]   new_end;
+  logic          gap_event;
+  logic          small_event;
+  logic          early_end_event;
+
+  // Add a length to a position, carry select on the upper bits
+  // The upper sums form beside the lower seven bits, which shortens the tracker loop.
+  function automatic logic [17:0] add_length(input logic [17:0] position, input logic [15:0] value);
+    logic [7:0]  lower;
+    logic [10:0] upper;
+    logic [10:0] upper_carry;
+    lower = {1'b0, position[6:0]} + {1'b0, value[6:0]};
+    upper = position[17:7] + {2'd0, value[15:7]};
+    upper_carry = position[17:7] + {2'd0, value[15:7]} + 11'd1;
+    return {lower[7] ? upper_carry : upper, lower[6:0]};
+  endfunction
+
+  function automatic logic position_before(input logic [17:0] a, input logic [17:0] b);
+    logic [17:0] difference;
+    difference = a - b;
+    return difference[17];
+  endfunction
+
+  assign ring = {slot_q[1], slot_q[0]};
+  assign beat_start = {write_beat_q, 6'd0};
+  assign written_end = beat_start;
+
+  // Byte views of the window and the ingress head
+  always_comb begin
+    for (int k = 0; k < 128; k++)
+      ring_byte[k] = ring[8 * k +: 8];
+    for (int k = 0; k < 128; k++)
+      pair[k] = {ring_byte[k], ring_byte[(k + 1) % 128]};
+    for (int k = 0; k < 64; k++)
+      head_byte[k] = head_data[8 * k +: 8];
+  end
+
+  // End beat length, 0 and values above 64 read as 64
+  assign bytes_used = (head_bytes == 7'd0 || head_bytes > 7'd64) ? 7'd64 : head_bytes;
+
+  // Effective payload
+  // The tracker works on the next payload once the current one has no message left. The choice
+  // comes from registers only, so it adds one early select to the tracker loop.
+  assign use_next = !cur_valid_q || cur_done_q;
+  assign switch_next = use_next && nxt_valid_q;
+  assign eff_valid = use_next ? nxt_valid_q : 1'b1;
+  assign eff_found = use_next ? 1'b0 : cur_found_q;
+  assign eff_end_known = use_next ? nxt_end_known_q : cur_end_known_q;
+  assign eff_end = use_next ? nxt_end_q : cur_end_q;
+  assign s_eff = use_next ? nxt_s_q : s_q;
+  assign tp_eff = use_next ? nxt_tp_q : tp_q;
+  assign eff_venue = use_next ? nxt_venue_q : cur_venue_q;
+  assign eff_config = use_next ? nxt_config_q : cur_config_q;
+
+  // Boundary tracker
+  // The loop is s_q, the length select and one adder, with the constant parts added to the
+  // position before the length arrives. The tracker advances on conditions that come from
+  // registers. A length that ends the payload only marks it done, and a short length leaves s_q
+  // holding a value that nothing reads.
+  assign avail = eff_end_known ? eff_end : written_end;
+  assign room_at_s = avail - s_eff;
+  assign room_at_tp = avail - tp_eff;
+  assign end_gap = eff_end - s_eff;
+  assign gap_to_end = end_gap - 18'd2;
+  assign length = pair[s_eff[6:0]];
+  assign template_limit = {1'b0, eff_config.template_offset} + 5'd1;
+  assign at_end = eff_end_known && end_gap == 18'd0;
+  assign past_end = eff_end_known && end_gap[17];
+  assign one_left = eff_end_known && end_gap == 18'd1;
+  assign length_here = !room_at_s[17] && room_at_s >= 18'd2;
+  assign short_length = length < {11'd0, template_limit};
+  assign tp_in_window = !room_at_tp[17] && room_at_tp != 18'd0;
+  // The head still shows a taken beat until the next mac edge, so only an untaken head is the
+  // next beat of the payload.
+  assign tp_in_head = !eff_end_known && head_valid && !beat_taken_q && !head_start && write_open_q
+                      && !write_drop_q && tp_eff[17:6] == write_beat_q
+                      && (!head_end || {1'b0, tp_eff[5:0]} < bytes_used);
+  assign tp_here = tp_in_window || tp_in_head;
+  assign lands_on_end = eff_end_known && gap_to_end == {2'd0, length};
+  assign body_start = s_eff + 18'd2;
+  assign next_tp_base = s_eff + {14'd0, eff_config.template_offset} + 18'd4;
+  assign next_s = add_length(body_start, length);
+  assign next_tp = add_length(next_tp_base, length);
+  assign template_id = tp_in_window ? ring_byte[tp_eff[6:0]] : head_byte[tp_eff[5:0]];
+
+  // Framing rules at the message start
+  always_comb begin
+    step = STEP_WAIT;
+    truncate_header = 1'b0;
+    if (!eff_valid || fifo_flush)
+      step = STEP_WAIT;
+    else if (at_end)
+      step = STEP_FINISH;
+    else if (past_end) begin
+      step = STEP_FINISH;
+      truncate_header = !eff_found;
+    end
+    else if (one_left)
+      step = STEP_TRUNCATE;
+    else if (!length_here)
+      step = STEP_WAIT;
+    else if (short_length)
+      step = STEP_SHORT;
+    else if (tp_here)
+      step = step_t'(lookup_ready ? STEP_ADVANCE : STEP_WAIT);
+    else if (eff_end_known)
+      step = STEP_TRUNCATE;
+  end
+
+  assign advance = eff_valid && !fifo_flush && !at_end && !past_end && !one_left && length_here
+                   && tp_here && lookup_ready;
+  assign do_lookup = step == STEP_ADVANCE;
+  assign finishing = step == STEP_FINISH || step == STEP_SHORT || step == STEP_TRUNCATE;
+
+  // Lookup request to the dispatcher
+  assign lookup_valid = do_lookup;
+  assign lookup_template = template_id;
+  assign lookup_index = template_id + eff_config.directory_base;
+  assign lookup_venue = eff_venue;
+  assign lookup_length = length;
+  assign lookup_body = body_start;
+  assign lookup_need_end = body_start + (length > 16'd64 ? 18'd64 : {2'd0, length});
+
+  // A prefix split across two beats counts from its second byte, because its first view then
+  // reaches into the beat after next.
+  assign birth_slot = (s_eff[5:0] == 6'd63) ? !s_eff[6] : s_eff[6];
+  assign lookup_birth_cycle = slot_birth_cycle_q[birth_slot];
+  assign lookup_birth_epoch = slot_birth_epoch_q[birth_slot];
+
+  // Verdict of the last message found
+  // That message belongs to the current payload, and s_q is its end while the verdict is pending.
+  assign cur_avail = cur_end_known_q ? cur_end_q : written_end;
+  assign verdict_good_now = verdict_pending_q && !position_before(cur_avail, s_q);
+  assign verdict_bad_now = verdict_pending_q && cur_end_known_q && position_before(cur_end_q, s_q);
+  assign verdict_valid = verdict_good_now || verdict_bad_now;
+  assign verdict_good = verdict_good_now;
+
+  // Window slide
+  // The older beat may leave, into the retired register, once nothing that can still read it
+  // starts in it: the tracker, the oldest unissued message and the running program's next view.
+  // The test uses registers only, so the wide window enables never wait for the branch. None of
+  // those positions lies before the window's own beats, so each test is an equality with a beat
+  // number. An unissued message or a program view that starts in the retired beat reads it there.
+  assign tracker_ok = (use_next || s_q[17:6] != base_q) && (!nxt_valid_q || nxt_s_q[17:6] != base_q);
+  assign unissued_ok = !list0_valid || list0_body[17:6] != retired_beat_q;
+  assign running_ok = !run_active || run_need[17:6] != retired_beat_q;
+  assign slide_ok = tracker_ok && unissued_ok && running_ok;
+
+  // Handoff in the cycle after the mac edge
+  assign orphan = !head_start && !write_open_q;
+  assign dropped = !head_start && write_open_q && write_drop_q;
+  assign want_write = head_start ? (!table_urgent && !nxt_valid_q) : (write_open_q && !write_drop_q);
+  assign write_now = core_mac_phase && head_valid && !fifo_flush && want_write
+                     && (fill_q != 2'd2 || slide_ok);
+  assign drop_now = core_mac_phase && head_valid && !fifo_flush && (orphan || dropped);
+  assign take_now = write_now || drop_now;
+  assign slide = write_now && fill_q == 2'd2;
+  assign beat_taken = beat_taken_q;
+
+  // New payload from a start beat
+  assign head_config = venue_config[head_venue];
+  assign new_s = {write_beat_q, head_config.header_length};
+  assign new_tp = beat_start + {12'd0, head_config.header_length} + {14'd0, head_config.template_offset} + 18'd2;
+  assign new_end = beat_start + {11'd0, bytes_used};
+
+  // Window storage
+  always_ff @(posedge clk) begin
+    if (write_now)
+      slot_q[write_beat_q[0]] <= head_data;
+    if (slide)
+      retired_q <= slot_q[base_q[0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      base_q <= 12'd0;
+      retired_beat_q <= 12'hfff;
+      write_beat_q <= 12'd0;
+      fill_q <= 2'd0;
+      beat_taken_q <= 1'b0;
+    end
+    else if (fifo_flush) begin
+      base_q <= write_beat_q;
+      retired_beat_q <= write_beat_q - 12'd1;
+      fill_q <= 2'd0;
+      beat_taken_q <= 1'b0;
+    end
+    else begin
+      beat_taken_q <= take_now;
+      if (write_now) begin
+        write_beat_q <= write_beat_q + 12'd1;
+        if (slide) begin
+          base_q <= base_q + 12'd1;
+          retired_beat_q <= base_q;
+        end
+        else
+          fill_q <= fill_q + 2'd1;
+      end
+    end
+  end
+
+  // Tracker and payload state
+  always_ff @(posedge clk) begin
+    if (core_reset || fifo_flush) begin
+      cur_valid_q <= 1'b0;
+      cur_done_q <= 1'b0;
+      cur_found_q <= 1'b0;
+      cur_end_known_q <= 1'b0;
+      nxt_valid_q <= 1'b0;
+      nxt_end_known_q <= 1'b0;
+      verdict_pending_q <= 1'b0;
+      write_open_q <= 1'b0;
+      write_drop_q <= 1'b0;
+    end
+    else begin
+      if (verdict_good_now || verdict_bad_now)
+        verdict_pending_q <= 1'b0;
+
+      // Take up the next payload
+      if (switch_next) begin
+        cur_valid_q <= 1'b1;
+        cur_done_q <= 1'b0;
+        cur_found_q <= 1'b0;
+        cur_end_known_q <= nxt_end_known_q;
+        cur_end_q <= nxt_end_q;
+        s_q <= nxt_s_q;
+        tp_q <= nxt_tp_q;
+        cur_venue_q <= nxt_venue_q;
+        cur_config_q <= nxt_config_q;
+        nxt_valid_q <= 1'b0;
+      end
+
+      // Step the tracker
+      if (advance) begin
+        s_q <= next_s;
+        tp_q <= next_tp;
+      end
+      if (do_lookup) begin
+        cur_found_q <= 1'b1;
+        cur_done_q <= lands_on_end;
+        verdict_pending_q <= 1'b1;
+      end
+      if (finishing)
+        cur_done_q <= 1'b1;
+
+      // Drop the rest of a payload cut by a short length
+      if (step == STEP_SHORT && !eff_end_known && write_open_q && !(take_now && (head_start || head_end)))
+        write_drop_q <= 1'b1;
+
+      // Start beat: close the open payload and queue the new one
+      if (write_now && head_start) begin
+        write_open_q <= !head_end;
+        write_drop_q <= 1'b0;
+        if (write_open_q && cur_valid_q && !cur_end_known_q) begin
+          cur_end_known_q <= 1'b1;
+          cur_end_q <= beat_start;
+        end
+        nxt_valid_q <= 1'b1;
+        nxt_end_known_q <= head_end;
+        nxt_end_q <= new_end;
+        nxt_s_q <= new_s;
+        nxt_tp_q <= new_tp;
+        nxt_venue_q <= head_venue;
+        nxt_config_q <= head_config;
+      end
+
+      // End beat of the open payload
+      else if (write_now && head_end) begin
+        write_open_q <= 1'b0;
+        write_drop_q <= 1'b0;
+        if (nxt_valid_q && !switch_next) begin
+          nxt_end_known_q <= 1'b1;
+          nxt_end_q <= new_end;
+        end
+        else begin
+          cur_end_known_q <= 1'b1;
+          cur_end_q <= new_end;
+        end
+      end
+
+      // Dropped end beat
+      else if (drop_now && dropped && head_end) begin
+        write_open_q <= 1'b0;
+        write_drop_q <= 1'b0;
+      end
+    end
+  end
+
+  // Assertion timestamps
+  // Only the first-field assertion reads these, so synthesis removes them. Exempt events are a
+  // handoff cycle with no beat offered, a message shorter than 32 bytes, a step that ends a payload
+  // early, and the sequencer's own events. A message counts them from eight cycles before its
+  // prefix was written, because a tracker that lost a cycle stays behind until a beat is refused.
+  assign gap_event = core_mac_phase && !fifo_flush && !head_valid;
+  assign small_event = do_lookup && length < 16'd30;
+  assign early_end_event = step == STEP_SHORT || step == STEP_TRUNCATE || truncate_header
+                           || verdict_bad_now;
+  assign epoch_d = epoch_q + {15'd0, exempt_event || gap_event || small_event || early_end_event};
+  assign cycle_count = cycle_q;
+  assign epoch_count = epoch_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cycle_q <= 16'd0;
+      epoch_q <= 16'd0;
+    end
+    else begin
+      cycle_q <= cycle_q + 16'd1;
+      epoch_q <= epoch_d;
+    end
+    epoch_history_q[0] <= epoch_q;
+    for (int k = 1; k < 8; k++)
+      epoch_history_q[k] <= epoch_history_q[k - 1];
+    if (write_now) begin
+      slot_birth_cycle_q[write_beat_q[0]] <= cycle_q + 16'd1;
+      slot_birth_epoch_q[write_beat_q[0]] <= epoch_history_q[6];
+    end
+  end
+
+  // View shifter
+  // One shifter serves the next word. It builds the next message's first view, or the running
+  // program's next view when that view moves. Its source is the beat that holds the view's first
+  // byte, which may be the retired beat, followed by the next beat.
+  logic [511:0] view_next;
+  logic [17:0]  start_pos;
+  logic [17:0]  view_pos;
+  logic         cont_retired;
+  logic         list0_retired;
+  logic         list1_retired;
+  logic         use_retired;
+  logic [511:0] first_beat;
+  logic [511:0] second_beat;
+
+  assign start_pos = view_second ? list1_body : list0_body;
+  assign cont_retired = cont_view_pos[7:6] - base_q[1:0] == 2'd3;
+  assign list0_retired = list0_body[7:6] - base_q[1:0] == 2'd3;
+  assign list1_retired = list1_body[7:6] - base_q[1:0] == 2'd3;
+  assign use_retired = view_to_cont ? cont_retired : (view_second ? list1_retired : list0_retired);
+  assign view_pos = view_to_cont ? cont_view_pos : start_pos;
+  assign first_beat = use_retired ? retired_q : slot_q[view_pos[6]];
+  assign second_beat = slot_q[!view_pos[6]];
+
+  mdp_aligner_shifter u_shifter (
+    .clk      (clk),
+    .source   ({second_beat, first_beat}),
+    .position (view_pos[5:0]),
+    .view     (view_next)
+  );
+
+  // One register copy per slot group
+  // Each copy sits behind its own clock gate. The load enable follows the branch, so gating keeps
+  // it off 512 flop inputs per copy. The copies are kept apart, because synthesis would merge them.
+  for (genvar c = 0; c < VIEW_COPIES; c++) begin : g_view_copy
+    logic                    copy_clock;
+    (* keep *) logic [511:0] copy_q;
+
+    mdp_clock_gate u_copy_gate (
+      .clock       (clk),
+      .enable      (view_load),
+      .test_enable (scan_shift),
+      .gated_clock (copy_clock)
+    );
+
+    (* keep *) always_ff @(posedge copy_clock) begin
+      copy_q <= view_next;
+    end
+
+    assign view_copy[c] = copy_q;
+  end
+
+  // Mac reset drop, counted once
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      flush_seen_q <= 1'b0;
+    else
+      flush_seen_q <= fifo_flush;
+  end
+
+  // Counter events
+  always_comb begin
+    events = '0;
+    events.payload = write_now && head_start;
+    events.beat = take_now;
+    events.orphan_beat = drop_now && orphan;
+    events.short_length = step == STEP_SHORT;
+    events.truncated = step == STEP_TRUNCATE || truncate_header || verdict_bad_now;
+    events.mac_reset_drop = fifo_flush && !flush_seen_q
+                            && (write_open_q || !use_next || nxt_valid_q);
+  end
+
+endmodule
