@@ -118,10 +118,10 @@ Address  Name            Access Content
 0x4C     DIR_MISS        RO     messages dropped on a directory miss
 0x50     SHORT_LENGTH    RO     payloads cut by a length below template_offset + 1
 0x54     TRUNCATED       RO     payloads that ended inside a header, a length prefix or a message
-0x58     FIELD_ERROR     RO     messages dropped for a field past their end
+0x58     FIELD_ERROR     RO     messages dropped for a field past their end, counted once each
 0x5C     ORPHAN_BEATS    RO     beats dropped outside a payload
 0x60     MAC_RESET_DROPS RO     payloads dropped by a mac domain reset
-0x64     FIFO_FLUSHES    RO     mac domain resets seen by the core
+0x64     FIFO_FLUSHES    RO     mac domain resets that begin while the core is out of reset
 0x68     REMAP_MISS      RO     records built with a remap miss, removed ones included
 0x6C     BEATS           RO     beats taken by the core
 ======== =============== ====== =========================================================================

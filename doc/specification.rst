@@ -158,7 +158,7 @@ The sequencer holds its PC, and issues no word, while any of these is true:
 - the word's view bytes that lie inside the message (body bytes ``V_k`` up to ``min(V_k + 63, L - 1)``) are
   not all in the window yet;
 - the word emits and the egress FIFO could not take its record after every record in flight, committed or not,
-  and one half row kept in reserve (see `Egress FIFO`_).
+  and the half rows kept in reserve (see `Egress FIFO`_).
 
 A word whose view lies wholly past the message's end needs no bytes. When the end beat shows that the
 running message is truncated, its program ends at once, even while it is held for its view.
@@ -261,14 +261,17 @@ message (truncated, field error, mac reset) are removed, and the write pointer r
 first record.
 
 The read side reads whole rows, or a row whose second half the write side has closed. The write side closes
-a half row when it commits and no further record is in flight, so that a lone record is not held back. How
+a half row, writing it with zeros, whenever every written record is committed, the last record sits in a
+row's first half and no emitting word is in the pipeline, so that a lone record is not held back. That is
+the cycle after a commit, a removal, a forced commit or an error record. How
 records pair into beats therefore depends on timing, but their order does not.
 
 One open message can emit more than the FIFO holds (for example 138 records for one message). When the FIFO
 has no room and holds no committed record for the read side, the write side commits every record written so
 far. Such a message that is later dropped sends one error record after its committed records, and the rest
-of its records are removed. One half row is kept in reserve for that error record, so the sequencer issues an
-emitting word only when its record fits with one half row to spare.
+of its records are removed. Three half rows are kept in reserve for that case (the close after the forced
+commit, the error record and the close after it), so the FIFO reports its free space to the sequencer less
+those three.
 
 Clocks
 ------
