@@ -1064,7 +1064,7 @@ def build(slot_count):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Chapala-MDP test cases from the reference model.")
-    parser.add_argument("--slot-count", type=int, default=8)
+    parser.add_argument("--slot-count", type=int, default=6)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--check", action="store_true", help="compare the files in --out with a fresh generation")
     arguments = parser.parse_args()

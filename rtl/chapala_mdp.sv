@@ -3,7 +3,7 @@
 module chapala_mdp
   import mdp_pkg::*;
 #(
-  parameter int SLOT_COUNT = 8
+  parameter int SLOT_COUNT = 6
 ) (
   input  logic         clk_core,
   input  logic         div_sync,
