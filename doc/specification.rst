@@ -268,7 +268,8 @@ records pair into beats therefore depends on timing, but their order does not.
 
 One open message can emit more than the FIFO holds (for example 138 records for one message). When the FIFO
 has no room and holds no committed record for the read side, the write side commits every record written so
-far. Such a message that is later dropped sends one error record after its committed records, and the rest
+far. With the reserve below and the sequencer's margin for words in flight, that happens when 122 records of
+a message that starts at a row's first half have been written. Such a message that is later dropped sends one error record after its committed records, and the rest
 of its records are removed. Three half rows are kept in reserve for that case (the close after the forced
 commit, the error record and the close after it), so the FIFO reports its free space to the sequencer less
 those three.

@@ -6,8 +6,8 @@ Usage: model = Model(slot_count=8), then host_write, host_read, beat and sync (s
 BEAT_BYTES = 64
 VIEW_BYTES = 64
 RECORD_BYTES = 32
-# The FIFO holds 128 half rows and keeps one back for an error record.
-FIFO_RECORDS = 127
+# One open message fills the FIFO at 122 records (see the specification, Egress FIFO).
+FIFO_RECORDS = 122
 WORD_LIMIT = 100000
 
 KIND_END = 0
@@ -356,7 +356,7 @@ class Model:
             return [word["record"] for word in emitted]
 
         # Field error
-        # A forced commit takes place once the FIFO holds 127 records of the message and the next word
+        # A forced commit takes place once the FIFO holds 122 records of the message and the next word
         # waits for room. When the faulty word does not emit, it does not wait, so the commit races it.
         self.count("FIELD_ERROR")
         written = len(emitted)

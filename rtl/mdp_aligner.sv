@@ -93,6 +93,7 @@ module mdp_aligner
   logic          write_open_q;
   logic          write_drop_q;
   logic          beat_taken_q;
+  logic          beat_taken_mac_q;
   logic          flush_seen_q;
 
   // Assertion timestamps
@@ -324,7 +325,7 @@ module mdp_aligner
   assign drop_now = core_mac_phase && head_valid && !fifo_flush && (orphan || dropped);
   assign take_now = write_now || drop_now;
   assign slide = write_now && fill_q == 2'd2;
-  assign beat_taken = beat_taken_q;
+  assign beat_taken = beat_taken_mac_q;
 
   // New payload from a start beat
   assign head_config = venue_config[head_venue];
@@ -366,6 +367,14 @@ module mdp_aligner
           fill_q <= fill_q + 2'd1;
       end
     end
+  end
+
+  // Tell the ingress that its head was taken
+  // The ingress samples this at the clk_mac edge after the take. It changes only at core edges that are
+  // not clk_mac edges, so zero-delay simulation sees the same value there as the silicon.
+  always_ff @(posedge clk) begin
+    if (core_mac_phase)
+      beat_taken_mac_q <= take_now && !core_reset;
   end
 
   // Tracker and payload state

@@ -39,6 +39,11 @@ module mdp_egress_fifo
   localparam int RESERVE = 3;
   localparam logic [7:0] CAPACITY = 8'(FIFO_HALF_ROWS - RESERVE);
 
+  // Room below which the sequencer holds every word
+  // The sequencer keeps five half rows of margin over its own in-flight count, so free_half_rows stops
+  // falling at about five and never reaches 0 while it holds.
+  localparam logic [7:0] HOLD_ROOM = 8'd5;
+
   // Keep the verdicts by tag
   // Verdicts arrive in message order, so the 64 tags up to the newest verdict are known. Fewer than 64
   // messages are ever dispatched ahead of the one at the write stage.
@@ -121,8 +126,8 @@ module mdp_egress_fifo
   assign commit_now = word_good | (current_known & current_verdict[0] & ended);
   assign after_write = write_pointer + 8'(write_record);
 
-  // Commit everything written when the FIFO is full and the read side has nothing to take
-  assign force_commit = ~drop & ~commit_now & (after_write != commit) & (free_half_rows == 8'd0) &
+  // Commit everything written when the sequencer holds for room and the read side has nothing to take
+  assign force_commit = ~drop & ~commit_now & (after_write != commit) & (free_half_rows < HOLD_ROOM) &
                         readable_none;
 
   // Write the error record in the cycle of the drop, when the write port is free

@@ -26,6 +26,7 @@ module mdp_host_registers
   venue_config_t              written_venue;
   logic                       counter_clear;
   logic [COUNTERS-1:0][7:0]   increment;
+  logic [COUNTERS-1:0][7:0]   increment_q;
   logic [COUNTERS-1:0][7:0]   pending;
 
   // Write the venue registers
@@ -65,6 +66,16 @@ module mdp_host_registers
     increment[11] = {7'd0, front_events.beat};
   end
 
+  // Register the events
+  // The events come late in the cycle from the tracker and the directory compare, so they are counted one
+  // cycle after they happen.
+  always_ff @(posedge clk_core) begin
+    if (core_reset)
+      increment_q <= '0;
+    else
+      increment_q <= increment;
+  end
+
   assign counter_clear = register_write & register_index == CONTROL_INDEX & register_data[0];
 
   // Count and clear in cycles that start on a clk_mac edge
@@ -72,14 +83,14 @@ module mdp_host_registers
   // other cycles wait one cycle in pending.
   always_ff @(posedge clk_core) begin
     if (!core_mac_phase)
-      pending <= increment;
+      pending <= increment_q;
     else if (core_reset || counter_clear) begin
       counter_values <= '0;
       pending <= '0;
     end
     else begin
       for (int counter = 0; counter < COUNTERS; counter++) begin
-        counter_values[counter] <= counter_values[counter] + 32'(pending[counter]) + 32'(increment[counter]);
+        counter_values[counter] <= counter_values[counter] + 32'(pending[counter]) + 32'(increment_q[counter]);
         pending[counter] <= 8'd0;
       end
     end
