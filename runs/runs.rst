@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that reached a stage. WNS and TNS are in ps at SS in func mode, for clk_core, the clock that
+binds. Hold, overflow and DRC are judged only from the stages that build the clock tree and route.
+
+========= ========== =========== ========= =========== ========== ========= ======= ==============
+Run       Commit     Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC     Area (um2)
+========= ========== =========== ========= =========== ========== ========= ======= ==============
+sizing    7429a8d    synthesis   not timed not timed   not timed  not run   not run 20,528 (8 slots)
+sizing    7429a8d    synthesis   not timed not timed   not timed  not run   not run 18,955 (6 slots)
+place1    e4a2615    placement   -177.4    -12,819     not judged not run   not run 19,984
+========= ========== =========== ========= =========== ========== ========= ======= ==============
+
+Records: ``sizing.rst``, ``place1/place1.rst``.
