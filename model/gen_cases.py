@@ -583,12 +583,18 @@ def remap(case):
 
 def venues(case):
     rng = case.rng
-    layout = {0: (0, 0, 0x00), 1: (12, 2, 0x40), 2: (24, 5, 0x80), 3: (4, 1, 0xF0)}
+    layout = {0: (0, 0, 0x00), 1: (12, 2, 0x40), 2: (24, 5, 0x80), 3: (4, 1, 0xF0),
+              5: (63, 15, 0x3F), 6: (42, 8, 0xA5), 7: (33, 9, 0xC7)}
 
     # Load the venues
-    case.note("venues 0 to 3 with their own headers, template offsets and directory bases")
+    case.note("venues 0 to 3, 5, 6 and 7 with their own headers, template offsets and directory bases")
     for venue, (header_length, template_offset, base) in layout.items():
         case.set_venue(venue, header_length, template_offset, base)
+
+    # Read every venue register back
+    case.note("every venue register reads back as written, venue 4 as its reset value")
+    for venue in range(8):
+        case.read(VENUE_ADDRESS + 4 * venue)
 
     # Load one program per directory entry
     entries = [(0, 5), (0, 37), (0, 69), (1, 5), (1, 37), (1, 69), (2, 5), (2, 37), (2, 69)]
@@ -606,6 +612,11 @@ def venues(case):
     case.load_word(0x8A, EMIT_END, {0: field(6, 4, dest=8), 1: field(0, 1, dest=12)})
     case.add_template(3, 37, 0x89, 0x59)
     case.add_template(3, 37, 0x8A, 0x5A)
+    case.note("templates 200, 201 and 202 in venues 5, 6 and 7, whose template offsets are 8 or more")
+    for number, venue in enumerate((5, 6, 7)):
+        address = 0x90 + number
+        case.load_word(address, EMIT_END, {0: field(16, 4, dest=number), 1: field(0, 2, dest=10)})
+        case.add_template(venue, 200 + number, address, 0x60 + number)
     case.note("misses: venue 4 template 5, venue 0 template 70 (invalid entry), venue 1 template 6")
     case.add_template(0, 0x70, 0x80, 0x5F, valid=False)
     case.cover_directory(directory_index(6, 0x40))
@@ -613,10 +624,10 @@ def venues(case):
     case.sync()
 
     # Send mixed payloads
-    lookups = entries + [(3, 37), (4, 5), (0, 0x70), (1, 6)]
+    lookups = entries + [(3, 37), (4, 5), (0, 0x70), (1, 6), (5, 200), (6, 201), (7, 202)]
     case.note("every venue and template, shuffled within each venue's payloads")
     for _ in range(5):
-        for venue in range(5):
+        for venue in range(8):
             header_length, template_offset, _ = layout.get(venue, (0, 0, 0))
             templates = [template for source, template in lookups if source == venue] * 2
             rng.shuffle(templates)
