@@ -7,7 +7,9 @@ review gave findings R1 to R15, and the plan was fixed before the specification 
 of the fixed plan gave cases S1 to S6, which it worked through the plan without running anything, and the plan
 was fixed again. The specification follows the fixed plan.
 
-Each row names the testbench run or the check that covers the case. None of them has been run yet.
+Each row names the testbench run or the check that covers the case, and says whether it has passed. The
+bench runs and the four-state simulation pass at commit ``70f480d``, and the venues run with its later
+venue cases at ``9edca86``. The layout checks wait for the clock tree and routing.
 
 First review
 ------------
@@ -29,7 +31,7 @@ First review
      - The directory index is picked from the unaligned window in cycle 0, the directory is read in cycle 1
        and the VLIW word in cycle 2, so the first field is registered in cycle 6. Header bytes that spill
        into the next beat are taken from the ingress register.
-     - first-field assertion in the RTL, straddle run (not run yet)
+     - first-field assertion in the RTL, straddle run (passes)
    * - R2
      - A field at bytes 100 to 107 of a 120-byte message lay outside its only 64-byte view. A 32-byte
        message with ten fields needs two words, and the next message's start address arrived while the
@@ -38,28 +40,28 @@ First review
      - A dispatch queue ahead of the sequencer, a view-advance field in the word, and a PC hold while the
        queue is empty or the view is not yet in the window. The window never slides past bytes that a
        queued word needs.
-     - long run (not run yet)
+     - long run (passes)
    * - R3
      - An 8-byte instrument ID with venue and valid needs 68 bits before the global ID. In 64-bit ways, two
        IDs that agree in their stored bits returned the same global ID.
      - serious
      - Each remap way is one 128-bit ``fakeram_256x128`` entry (valid, venue, 64-bit key, 32-bit global
        ID), two ways of 256 sets.
-     - remap run (not run yet)
+     - remap run (passes)
    * - R4
      - With the index taken as template ID XOR (venue << 5), venue 0 template 5, venue 1 template 37 and
        venue 2 template 69 all fall on index 5, so the third has no way while the directory is under 2% full.
      - serious
      - The index is the template ID plus a per-venue base register, modulo 256, so software gives each venue
        its own range.
-     - venues run (not run yet)
+     - venues run (passes)
    * - R5
      - Counted in payload bits, a 1,460-byte payload with a 20-byte header reads 228.5 Gb/s with no stall,
        under the 230 Gb/s target. A bubble for every host write took one cycle in eight.
      - serious
      - The figure is 512 bits times the beats accepted over the simulated time, with ``ingress_valid`` held
        high and no table access in the measured window. Host bubbles are taken from idle dispatcher cycles.
-     - workload run, loads run (not run yet)
+     - workload run, loads run (passes)
    * - R6
      - A length prefix of 0 dispatches the same offset every cycle, the window never moves and
        ``ingress_ready`` stays low until reset. Lengths of 1 to 3 read the next message's bytes as the
@@ -67,14 +69,14 @@ First review
      - serious
      - The length counts the bytes after the prefix. A length below the template ID's offset plus one ends
        the payload, which is dropped and counted.
-     - framing run (not run yet)
+     - framing run (passes)
    * - R7
      - A 1,400-byte payload holds one message that claims 1,500 bytes. Its record reached the FIFO near
        cycle 14 and could leave before the end beat showed the fault in cycle 42.
      - serious
      - A commit pointer in the FIFO, passed only once the message is seen to end inside its payload. The
        room check counts uncommitted records too.
-     - framing run (not run yet)
+     - framing run (passes)
    * - R8
      - A table access waiting for a bubble when ``rst_core_n`` falls was cleared in the core and never
        completed, so the AHB bus hung. An address phase taken during ``rst_fab_n`` closed with OKAY, so a
@@ -83,7 +85,7 @@ First review
      - The core's reset state reaches ``clk_fab`` as a timed level that ends pending and new table accesses
        with ERROR. The address-phase register is not cleared by ``rst_fab_n``, so such a transfer ends with
        ERROR. Requests and completions are a level pair that either reset returns to idle.
-     - resets run (not run yet)
+     - resets run (passes)
    * - R9
      - The divider counter powers up at random and leaves scan shift with the shifted value. Realigned from a
        count of 2, ``clk_fab`` had one 3,333 ps period with its edge 1,111 ps after ``clk_mac``'s, which
@@ -92,7 +94,7 @@ First review
      - serious
      - The chip pulses ``div_sync`` with all three resets asserted, after power-up and after every scan test,
        and releases the resets afterwards.
-     - four-state simulation, divsync run (not run yet)
+     - four-state simulation, divsync run (both pass)
    * - R10
      - The kit's macro Liberty puts 1.345 pJ on each clock edge, about 68 mW for the 23 macros, and sign-off
        adds the stated macro power on top, so 106 mW was analysed against 37.5 mW.
@@ -126,13 +128,13 @@ First review
        runs apart from ``scan_clk``, and could leave a 100 ps pulse on every flop.
      - minor
      - The clock muxes select on ``scan_mode`` alone.
-     - scan shift simulation, sign-off timing in shift mode (not run yet)
+     - scan shift simulation (fails: see the runs table), sign-off timing in shift mode (not run yet)
    * - R15
      - A price of 10,000,000,000 scaled by 100 kept only its low word and gave 141,006,540,800.
      - minor
      - The multiplier takes the low 32 bits, and the load engine answers ERROR to a scaling instruction
        wider than 4 bytes.
-     - host_errors run (not run yet)
+     - host_errors run (passes)
 
 Second review
 -------------
@@ -152,7 +154,7 @@ Second review
      - serious
      - When the FIFO is full and holds no committed record, the write side commits every record written so
        far. If the message is later dropped, an error record follows its committed records.
-     - long run (not run yet)
+     - long run (passes)
    * - S2
      - Fields and views were not checked against the message's end, so a field past the end read the next
        message's bytes into the record.
@@ -160,32 +162,32 @@ Second review
      - A field whose last byte lies at or past the message's end is a field error that drops the message.
        A view past the message needs no bytes, so it never holds the sequencer. The held program of a
        truncated message is ended when the end beat shows the truncation.
-     - framing run (not run yet)
+     - framing run (passes)
    * - S3
      - With ``egress_ready`` low, the sequencer holds, the dispatcher has no idle cycle, and a table access
        waits for ever, which locks the AHB bus.
      - serious
      - A held sequencer serves the bubble for the program, slot, constant and remap tables, so a table access
        ends whatever the egress does.
-     - backpressure run (not run yet)
+     - backpressure run (passes)
    * - S4
      - The view advance of word k is read in the same cycle as the next address, too late to shift the view
        of word k + 1, so that word read the wrong bytes.
      - serious
      - The advance takes effect three words later (``V_k = A_(k-2)``), and a program over a repeating group
        starts with two words ahead of its loop word.
-     - long run (not run yet)
+     - long run (passes)
    * - S5
      - A host bubble forced after 64 cycles of waiting delays a message in the window, whose first field then
        comes later than the eight-cycle limit.
      - serious
      - The forced bubble holds back the next payload's first beat instead, so no message already in the
        window is delayed.
-     - loads run, first-field assertion in the RTL (not run yet)
+     - loads run, first-field assertion in the RTL (passes)
    * - S6
      - A reset pulse of a few core cycles can fall between two ``clk_fab`` edges, so that domain never sees
        it.
      - serious
      - Every reset lasts at least 16 core cycles, counted from the end of the ``div_sync`` pulse when there is
        one.
-     - resets run, divsync run, four-state simulation (not run yet)
+     - resets run, divsync run, four-state simulation (passes)
