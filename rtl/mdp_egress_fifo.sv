@@ -40,8 +40,8 @@ module mdp_egress_fifo
   localparam logic [7:0] CAPACITY = 8'(FIFO_HALF_ROWS - RESERVE);
 
   // Room below which the sequencer holds every word
-  // The sequencer keeps five half rows of margin over its own in-flight count, so free_half_rows stops
-  // falling at about five and never reaches 0 while it holds.
+  // The sequencer issues only while its in-flight count plus five fits in free_half_rows, so a FIFO
+  // filled by one message leaves free_half_rows just below five, never at 0.
   localparam logic [7:0] HOLD_ROOM = 8'd5;
 
   // Keep the verdicts by tag
@@ -275,6 +275,8 @@ module mdp_egress_fifo
     end
   end
 
+  // Show the read side whether its row was closed
+  // The mark of a committed row never changes before the row is read, so it needs no phase gating.
   assign read_closed = closed[read_pointer[5:0]];
 
   // Eight macros, 32 bits of each record in each

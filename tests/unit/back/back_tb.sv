@@ -372,6 +372,7 @@ module back_tb;
   int  setting_last_emit_percent = 85;
   int  setting_status_delay = -1;
   bit  setting_pause_verdict = 1'b0;
+  int  setting_room_margin = 1;
   int  hold_cycles = 0;
 
 
@@ -703,7 +704,7 @@ module back_tb;
         if (!pausing && !stopped && word_index < current.words.size() && ($urandom % 100) >= setting_gap_percent / 2) begin
           Word item;
           item = current.words[word_index];
-          if (item.emit && in_flight + 1 > int'(free_half_rows)) begin
+          if (item.emit && in_flight + setting_room_margin > int'(free_half_rows)) begin
             room_holds++;
           end
           else begin
@@ -785,7 +786,11 @@ module back_tb;
   // Run until every message has gone and the FIFO is empty
   task automatic drain(input string phase);
     int idle;
+    int stalled;
+    int beats_before;
     idle = 0;
+    stalled = 0;
+    beats_before = beats_seen;
     while (idle < 400) begin
       cycle();
       if (messages_left == 0 && current == null && in_flight == 0 && !egress_valid && !access_busy &&
@@ -793,9 +798,14 @@ module back_tb;
         idle++;
       else
         idle = 0;
-      if (cycle_count > 2000000) begin
+
+      // Stop on a hang, which a full FIFO that is never force committed would cause
+      stalled = beats_seen == beats_before && idle == 0 ? stalled + 1 : 0;
+      beats_before = beats_seen;
+      if (cycle_count > 2000000 || stalled > 20000) begin
         fail($sformatf("%s did not drain", phase));
-        return;
+        $display("FAIL back_tb (%0d errors)", errors);
+        $finish;
       end
     end
     while (expected.size() > 0) begin
@@ -1030,6 +1040,24 @@ module back_tb;
     if (forced_messages == 0)
       fail("no message was force committed");
     $display("back_tb: %0d dropped messages were partly committed", forced_messages);
+
+    // Long messages behind the microsequencer's room margin
+    // The microsequencer holds a word while its in-flight count plus five exceeds free_half_rows, so
+    // the FIFO never reports 0 free and must force the commit before that.
+    setting_room_margin = 5;
+    setting_fault_percent = 0;
+    setting_bad_percent = 0;
+    run_messages("long good messages, room margin 5", 2);
+    setting_bad_percent = 100;
+    begin
+      int forced_before;
+      forced_before = forced_messages;
+      run_messages("long truncated messages, room margin 5", 2);
+      if (forced_messages == forced_before)
+        fail("no message was force committed with a room margin of 5");
+    end
+    setting_bad_percent = 0;
+    setting_room_margin = 1;
 
     // A forced message dropped behind a stalled egress
     // Two rows wait in the egress stages, so the next message fills every other row. Its records reach an

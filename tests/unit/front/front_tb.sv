@@ -51,11 +51,16 @@ module front_tb #(
   always begin
     #1;
     clk_core = 1'b1;
-    clk_mac = (core_edge % 2 == 0);
     #1;
     clk_core = 1'b0;
     core_edge++;
   end
+
+  // Divide as the block does
+  // clk_mac comes from a flop on clk_core, so it rises a delta cycle after clk_core, and a mac flop sees
+  // any core register that changes at a shared edge with its new value.
+  always @(posedge clk_core)
+    clk_mac <= (core_edge % 2 == 0);
 
   always @(posedge clk_core)
     core_mac_phase <= (core_edge % 2 == 0);

@@ -23,6 +23,8 @@ module clocking_tb;
   logic fab_reset;
   logic core_mac_phase;
   logic core_fab_phase;
+  logic mac_reset_in_core;
+  logic core_reset_in_mac;
   logic gated_clock;
 
   int errors = 0;
@@ -39,21 +41,23 @@ module clocking_tb;
   always #5.0 scan_clk = ~scan_clk;
 
   mdp_clocking dut (
-    .clk_core       (clk_core),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .div_sync       (div_sync),
-    .rst_core_n     (rst_core_n),
-    .rst_mac_n      (rst_mac_n),
-    .rst_fab_n      (rst_fab_n),
-    .clk_core_root  (clk_core_root),
-    .clk_mac_out    (clk_mac_out),
-    .clk_fab_out    (clk_fab_out),
-    .core_reset     (core_reset),
-    .mac_reset      (mac_reset),
-    .fab_reset      (fab_reset),
-    .core_mac_phase (core_mac_phase),
-    .core_fab_phase (core_fab_phase)
+    .clk_core          (clk_core),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .div_sync          (div_sync),
+    .rst_core_n        (rst_core_n),
+    .rst_mac_n         (rst_mac_n),
+    .rst_fab_n         (rst_fab_n),
+    .clk_core_root     (clk_core_root),
+    .clk_mac_out       (clk_mac_out),
+    .clk_fab_out       (clk_fab_out),
+    .core_reset        (core_reset),
+    .mac_reset         (mac_reset),
+    .fab_reset         (fab_reset),
+    .core_mac_phase    (core_mac_phase),
+    .core_fab_phase    (core_fab_phase),
+    .mac_reset_in_core (mac_reset_in_core),
+    .core_reset_in_mac (core_reset_in_mac)
   );
 
   mdp_clock_gate u_gate (
@@ -172,6 +176,8 @@ module clocking_tb;
     check(which != 0 || core_reset === 1'b1, "core reset not asserted");
     check(which != 1 || mac_reset === 1'b1, "mac reset not asserted");
     check(which != 2 || fab_reset === 1'b1, "fab reset not asserted");
+    check(core_reset_in_mac === (which == 0), "mac view of the core reset wrong");
+    check(mac_reset_in_core === (which == 1), "core view of the mac reset wrong");
     #0.2;
     case (which)
       0: rst_core_n = 1'b1;

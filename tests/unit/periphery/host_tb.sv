@@ -46,6 +46,8 @@ module host_tb
   logic fab_reset;
   logic core_mac_phase;
   logic core_fab_phase;
+  logic mac_reset_in_core;
+  logic core_reset_in_mac;
 
   // AHB
   logic        ahb_hsel = 1'b0;
@@ -68,6 +70,7 @@ module host_tb
   logic                             core_in_reset;
   table_request_t                   table_request;
   table_response_t [RESPONDERS-1:0] table_responses;
+  logic                             table_urgent;
   logic                             register_write;
   logic [7:0]                       register_index;
   logic [31:0]                      register_data;
@@ -103,21 +106,23 @@ module host_tb
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
   mdp_clocking u_clocking (
-    .clk_core       (clk_core),
-    .scan_clk       (1'b0),
-    .scan_mode      (1'b0),
-    .div_sync       (div_sync),
-    .rst_core_n     (rst_core_n),
-    .rst_mac_n      (rst_mac_n),
-    .rst_fab_n      (rst_fab_n),
-    .clk_core_root  (clk_core_root),
-    .clk_mac_out    (clk_mac_out),
-    .clk_fab_out    (clk_fab_out),
-    .core_reset     (core_reset),
-    .mac_reset      (mac_reset),
-    .fab_reset      (fab_reset),
-    .core_mac_phase (core_mac_phase),
-    .core_fab_phase (core_fab_phase)
+    .clk_core          (clk_core),
+    .scan_clk          (1'b0),
+    .scan_mode         (1'b0),
+    .div_sync          (div_sync),
+    .rst_core_n        (rst_core_n),
+    .rst_mac_n         (rst_mac_n),
+    .rst_fab_n         (rst_fab_n),
+    .clk_core_root     (clk_core_root),
+    .clk_mac_out       (clk_mac_out),
+    .clk_fab_out       (clk_fab_out),
+    .core_reset        (core_reset),
+    .mac_reset         (mac_reset),
+    .fab_reset         (fab_reset),
+    .core_mac_phase    (core_mac_phase),
+    .core_fab_phase    (core_fab_phase),
+    .mac_reset_in_core (mac_reset_in_core),
+    .core_reset_in_mac (core_reset_in_mac)
   );
 
   mdp_host #(
@@ -159,6 +164,7 @@ module host_tb
     .core_in_reset         (core_in_reset),
     .table_request         (table_request),
     .table_responses       (table_responses),
+    .table_urgent          (table_urgent),
     .register_write        (register_write),
     .register_index        (register_index),
     .register_data         (register_data)

@@ -16,6 +16,8 @@ module memories_tb;
   logic fab_reset;
   logic core_mac_phase;
   logic core_fab_phase;
+  logic mac_reset_in_core;
+  logic core_reset_in_mac;
 
   // Stimulus, driven at the falling core edge
   logic         scan_shift = 1'b0;
@@ -58,21 +60,23 @@ module memories_tb;
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
   mdp_clocking u_clocking (
-    .clk_core       (clk_core),
-    .scan_clk       (1'b0),
-    .scan_mode      (1'b0),
-    .div_sync       (div_sync),
-    .rst_core_n     (1'b1),
-    .rst_mac_n      (1'b1),
-    .rst_fab_n      (1'b1),
-    .clk_core_root  (clk_core_root),
-    .clk_mac_out    (clk_mac_out),
-    .clk_fab_out    (clk_fab_out),
-    .core_reset     (core_reset),
-    .mac_reset      (mac_reset),
-    .fab_reset      (fab_reset),
-    .core_mac_phase (core_mac_phase),
-    .core_fab_phase (core_fab_phase)
+    .clk_core          (clk_core),
+    .scan_clk          (1'b0),
+    .scan_mode         (1'b0),
+    .div_sync          (div_sync),
+    .rst_core_n        (1'b1),
+    .rst_mac_n         (1'b1),
+    .rst_fab_n         (1'b1),
+    .clk_core_root     (clk_core_root),
+    .clk_mac_out       (clk_mac_out),
+    .clk_fab_out       (clk_fab_out),
+    .core_reset        (core_reset),
+    .mac_reset         (mac_reset),
+    .fab_reset         (fab_reset),
+    .core_mac_phase    (core_mac_phase),
+    .core_fab_phase    (core_fab_phase),
+    .mac_reset_in_core (mac_reset_in_core),
+    .core_reset_in_mac (core_reset_in_mac)
   );
 
   mdp_ram_256x64 u_ram_256x64 (
