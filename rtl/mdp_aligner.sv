@@ -109,39 +109,56 @@ module mdp_aligner
   logic [7:0]    head_byte [64];
   logic [6:0]    bytes_used;
 
-  // Effective payload of the tracker
+  // Tracker result for one payload
+  typedef struct packed {
+    step_t       step;
+    logic        truncate_header;
+    logic        advance;
+    logic        do_lookup;
+    logic        finishing;
+    logic        lands_on_end;
+    logic        end_known;
+    logic [15:0] length;
+    logic [7:0]  template_id;
+    logic [7:0]  index;
+    logic [17:0] body_start;
+    logic [17:0] need_end;
+    logic [17:0] next_s;
+    logic [17:0] next_tp;
+  } track_t;
+
+  // Copies of the payload choice, one for each group of picked results
+  localparam int PICK_COPIES = 6;
+  localparam int PICK_CONTROL = 0;
+  localparam int PICK_NEXT_S = 1;
+  localparam int PICK_NEXT_TP = 2;
+  localparam int PICK_INDEX = 3;
+  localparam int PICK_LOOKUP = 4;
+  localparam int PICK_NEED_END = 5;
+
+  // Payload choice of the tracker
   logic          use_next;
   logic          switch_next;
-  logic          eff_valid;
-  logic          eff_found;
-  logic          eff_end_known;
-  logic [17:0]   eff_end;
+  logic          cur_valid_next;
+  logic          cur_done_next;
+  logic [PICK_COPIES-1:0] pick_next;
   logic [17:0]   s_eff;
-  logic [17:0]   tp_eff;
   logic [2:0]    eff_venue;
-  venue_config_t eff_config;
 
-  logic [17:0]   avail;
-  logic [17:0]   room_at_s;
-  logic [17:0]   room_at_tp;
-  logic [17:0]   end_gap;
-  logic [17:0]   gap_to_end;
-  logic [15:0]   length;
-  logic [4:0]    template_limit;
-  logic          at_end;
-  logic          past_end;
-  logic          one_left;
-  logic          length_here;
-  logic          short_length;
-  logic          tp_in_window;
-  logic          tp_in_head;
-  logic          tp_here;
+  // Tracker inputs and results, 0 for the current payload and 1 for the next
+  logic          cand_valid [2];
+  logic          cand_found [2];
+  logic          cand_end_known [2];
+  logic [17:0]   cand_end [2];
+  logic [17:0]   cand_s [2];
+  logic [17:0]   cand_tp [2];
+  venue_config_t cand_config [2];
+  track_t        track [2];
+  track_t        picked [PICK_COPIES];
+
   logic          lands_on_end;
-  logic [17:0]   body_start;
-  logic [17:0]   next_tp_base;
   logic [17:0]   next_s;
   logic [17:0]   next_tp;
-  logic [7:0]    template_id;
   step_t         step;
   logic          advance;
   logic          do_lookup;
@@ -209,87 +226,159 @@ module mdp_aligner
   assign bytes_used = (head_bytes == 7'd0 || head_bytes > 7'd64) ? 7'd64 : head_bytes;
 
   // Effective payload
-  // The tracker works on the next payload once the current one has no message left. The choice
-  // comes from registers only, so it adds one early select to the tracker loop.
+  // The tracker works on the next payload once the current one has no message left. Each payload
+  // is tracked from its own registers, and the choice picks one result at the end, so it stays out
+  // of the byte selects and the adders.
   assign use_next = !cur_valid_q || cur_done_q;
   assign switch_next = use_next && nxt_valid_q;
-  assign eff_valid = use_next ? nxt_valid_q : 1'b1;
-  assign eff_found = use_next ? 1'b0 : cur_found_q;
-  assign eff_end_known = use_next ? nxt_end_known_q : cur_end_known_q;
-  assign eff_end = use_next ? nxt_end_q : cur_end_q;
   assign s_eff = use_next ? nxt_s_q : s_q;
-  assign tp_eff = use_next ? nxt_tp_q : tp_q;
   assign eff_venue = use_next ? nxt_venue_q : cur_venue_q;
-  assign eff_config = use_next ? nxt_config_q : cur_config_q;
+
+  assign cand_valid = '{1'b1, nxt_valid_q};
+  assign cand_found = '{cur_found_q, 1'b0};
+  assign cand_end_known = '{cur_end_known_q, nxt_end_known_q};
+  assign cand_end = '{cur_end_q, nxt_end_q};
+  assign cand_s = '{s_q, nxt_s_q};
+  assign cand_tp = '{tp_q, nxt_tp_q};
+  assign cand_config = '{cur_config_q, nxt_config_q};
 
   // Boundary tracker
   // The loop is s_q, the length select and one adder, with the constant parts added to the
   // position before the length arrives. The tracker advances on conditions that come from
   // registers. A length that ends the payload only marks it done, and a short length leaves s_q
   // holding a value that nothing reads.
-  assign avail = eff_end_known ? eff_end : written_end;
-  assign room_at_s = avail - s_eff;
-  assign room_at_tp = avail - tp_eff;
-  assign end_gap = eff_end - s_eff;
-  assign gap_to_end = end_gap - 18'd2;
-  assign length = pair[s_eff[6:0]];
-  assign template_limit = {1'b0, eff_config.template_offset} + 5'd1;
-  assign at_end = eff_end_known && end_gap == 18'd0;
-  assign past_end = eff_end_known && end_gap[17];
-  assign one_left = eff_end_known && end_gap == 18'd1;
-  assign length_here = !room_at_s[17] && room_at_s >= 18'd2;
-  assign short_length = length < {11'd0, template_limit};
-  assign tp_in_window = !room_at_tp[17] && room_at_tp != 18'd0;
-  // The head still shows a taken beat until the next mac edge, so only an untaken head is the
-  // next beat of the payload.
-  assign tp_in_head = !eff_end_known && head_valid && !beat_taken_q && !head_start && write_open_q
-                      && !write_drop_q && tp_eff[17:6] == write_beat_q
-                      && (!head_end || {1'b0, tp_eff[5:0]} < bytes_used);
-  assign tp_here = tp_in_window || tp_in_head;
-  assign lands_on_end = eff_end_known && gap_to_end == {2'd0, length};
-  assign body_start = s_eff + 18'd2;
-  assign next_tp_base = s_eff + {14'd0, eff_config.template_offset} + 18'd4;
-  assign next_s = add_length(body_start, length);
-  assign next_tp = add_length(next_tp_base, length);
-  assign template_id = tp_in_window ? ring_byte[tp_eff[6:0]] : head_byte[tp_eff[5:0]];
+  for (genvar c = 0; c < 2; c++) begin : g_track
+    logic [17:0] avail;
+    logic [17:0] room_at_s;
+    logic [17:0] room_at_tp;
+    logic [17:0] end_gap;
+    logic [17:0] gap_to_end;
+    logic [15:0] length;
+    logic [4:0]  template_limit;
+    logic        at_end;
+    logic        past_end;
+    logic        one_left;
+    logic        length_here;
+    logic        short_length;
+    logic        tp_in_window;
+    logic        tp_in_head;
+    logic        tp_here;
+    logic [17:0] body_start;
+    logic [17:0] next_tp_base;
+    logic [7:0]  template_id;
+    track_t      result;
 
-  // Framing rules at the message start
-  always_comb begin
-    step = STEP_WAIT;
-    truncate_header = 1'b0;
-    if (!eff_valid || fifo_flush)
-      step = STEP_WAIT;
-    else if (at_end)
-      step = STEP_FINISH;
-    else if (past_end) begin
-      step = STEP_FINISH;
-      truncate_header = !eff_found;
+    assign avail = cand_end_known[c] ? cand_end[c] : written_end;
+    assign room_at_s = avail - cand_s[c];
+    assign room_at_tp = avail - cand_tp[c];
+    assign end_gap = cand_end[c] - cand_s[c];
+    assign gap_to_end = end_gap - 18'd2;
+    assign length = pair[cand_s[c][6:0]];
+    assign template_limit = {1'b0, cand_config[c].template_offset} + 5'd1;
+    assign at_end = cand_end_known[c] && end_gap == 18'd0;
+    assign past_end = cand_end_known[c] && end_gap[17];
+    assign one_left = cand_end_known[c] && end_gap == 18'd1;
+    assign length_here = !room_at_s[17] && room_at_s >= 18'd2;
+    assign short_length = length < {11'd0, template_limit};
+    assign tp_in_window = !room_at_tp[17] && room_at_tp != 18'd0;
+    // The head still shows a taken beat until the next mac edge, so only an untaken head is the
+    // next beat of the payload.
+    assign tp_in_head = !cand_end_known[c] && head_valid && !beat_taken_q && !head_start && write_open_q
+                        && !write_drop_q && cand_tp[c][17:6] == write_beat_q
+                        && (!head_end || {1'b0, cand_tp[c][5:0]} < bytes_used);
+    assign tp_here = tp_in_window || tp_in_head;
+    assign body_start = cand_s[c] + 18'd2;
+    assign next_tp_base = cand_s[c] + {14'd0, cand_config[c].template_offset} + 18'd4;
+    assign template_id = tp_in_window ? ring_byte[cand_tp[c][6:0]] : head_byte[cand_tp[c][5:0]];
+
+    // Framing rules at the message start
+    always_comb begin
+      result.step = STEP_WAIT;
+      result.truncate_header = 1'b0;
+      if (!cand_valid[c] || fifo_flush)
+        result.step = STEP_WAIT;
+      else if (at_end)
+        result.step = STEP_FINISH;
+      else if (past_end) begin
+        result.step = STEP_FINISH;
+        result.truncate_header = !cand_found[c];
+      end
+      else if (one_left)
+        result.step = STEP_TRUNCATE;
+      else if (!length_here)
+        result.step = STEP_WAIT;
+      else if (short_length)
+        result.step = STEP_SHORT;
+      else if (tp_here)
+        result.step = step_t'(lookup_ready ? STEP_ADVANCE : STEP_WAIT);
+      else if (cand_end_known[c])
+        result.step = STEP_TRUNCATE;
+
+      // Next positions and the lookup request
+      // The window end of the request shares the adder of the next message start.
+      result.advance = cand_valid[c] && !fifo_flush && !at_end && !past_end && !one_left && length_here
+                       && tp_here && lookup_ready;
+      result.do_lookup = result.advance && !short_length;
+      result.finishing = result.step == STEP_FINISH || result.step == STEP_SHORT
+                         || result.step == STEP_TRUNCATE;
+      result.lands_on_end = cand_end_known[c] && gap_to_end == {2'd0, length};
+      result.end_known = cand_end_known[c];
+      result.length = length;
+      result.template_id = template_id;
+      result.index = template_id + cand_config[c].directory_base;
+      result.body_start = body_start;
+      result.next_s = add_length(body_start, length);
+      result.next_tp = add_length(next_tp_base, length);
+      result.need_end = length > 16'd64 ? body_start + 18'd64 : result.next_s;
     end
-    else if (one_left)
-      step = STEP_TRUNCATE;
-    else if (!length_here)
-      step = STEP_WAIT;
-    else if (short_length)
-      step = STEP_SHORT;
-    else if (tp_here)
-      step = step_t'(lookup_ready ? STEP_ADVANCE : STEP_WAIT);
-    else if (eff_end_known)
-      step = STEP_TRUNCATE;
+
+    assign track[c] = result;
   end
 
-  assign advance = eff_valid && !fifo_flush && !at_end && !past_end && !one_left && length_here
-                   && tp_here && lookup_ready;
-  assign do_lookup = step == STEP_ADVANCE;
-  assign finishing = step == STEP_FINISH || step == STEP_SHORT || step == STEP_TRUNCATE;
+  // Copies of the payload choice
+  // Each copy holds use_next for the next cycle and drives one group of picks, so that no buffer
+  // tree lies between the choice and the tracker's results. The copies are kept apart, because
+  // synthesis would merge them.
+  assign cur_valid_next = cur_valid_q || switch_next;
+  assign cur_done_next = finishing || (do_lookup ? lands_on_end : cur_done_q && !switch_next);
+
+  for (genvar c = 0; c < PICK_COPIES; c++) begin : g_pick_copy
+    logic use_next_copy_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (core_reset || fifo_flush)
+        use_next_copy_q <= 1'b1;
+      else
+        use_next_copy_q <= !cur_valid_next || cur_done_next;
+    end
+
+    assign pick_next[c] = use_next_copy_q;
+  end
+
+  // Pick the tracked payload
+  // The picks are gates, not muxes, because synthesis would otherwise share the two payloads'
+  // adders and move the choice back in front of them.
+  for (genvar c = 0; c < PICK_COPIES; c++) begin : g_pick
+    assign picked[c] = (track[0] & {$bits(track_t){!pick_next[c]}}) | (track[1] & {$bits(track_t){pick_next[c]}});
+  end
+
+  assign step = picked[PICK_CONTROL].step;
+  assign truncate_header = picked[PICK_CONTROL].truncate_header;
+  assign advance = picked[PICK_CONTROL].advance;
+  assign do_lookup = picked[PICK_CONTROL].do_lookup;
+  assign finishing = picked[PICK_CONTROL].finishing;
+  assign lands_on_end = picked[PICK_CONTROL].lands_on_end;
+  assign next_s = picked[PICK_NEXT_S].next_s;
+  assign next_tp = picked[PICK_NEXT_TP].next_tp;
 
   // Lookup request to the dispatcher
   assign lookup_valid = do_lookup;
-  assign lookup_template = template_id;
-  assign lookup_index = template_id + eff_config.directory_base;
+  assign lookup_template = picked[PICK_LOOKUP].template_id;
+  assign lookup_index = picked[PICK_INDEX].index;
   assign lookup_venue = eff_venue;
-  assign lookup_length = length;
-  assign lookup_body = body_start;
-  assign lookup_need_end = body_start + (length > 16'd64 ? 18'd64 : {2'd0, length});
+  assign lookup_length = picked[PICK_LOOKUP].length;
+  assign lookup_body = picked[PICK_LOOKUP].body_start;
+  assign lookup_need_end = picked[PICK_NEED_END].need_end;
 
   // A prefix split across two beats counts from its second byte, because its first view then
   // reaches into the beat after next.
@@ -422,7 +511,7 @@ module mdp_aligner
         cur_done_q <= 1'b1;
 
       // Drop the rest of a payload cut by a short length
-      if (step == STEP_SHORT && !eff_end_known && write_open_q && !(take_now && (head_start || head_end)))
+      if (step == STEP_SHORT && !picked[PICK_CONTROL].end_known && write_open_q && !(take_now && (head_start || head_end)))
         write_drop_q <= 1'b1;
 
       // Start beat: close the open payload and queue the new one
@@ -470,7 +559,7 @@ module mdp_aligner
   // early, and the sequencer's own events. A message counts them from eight cycles before its
   // prefix was written, because a tracker that lost a cycle stays behind until a beat is refused.
   assign gap_event = core_mac_phase && !fifo_flush && !head_valid;
-  assign small_event = do_lookup && length < 16'd30;
+  assign small_event = do_lookup && lookup_length < 16'd30;
   assign early_end_event = step == STEP_SHORT || step == STEP_TRUNCATE || truncate_header
                            || verdict_bad_now;
   assign epoch_d = epoch_q + {15'd0, exempt_event || gap_event || small_event || early_end_event};
