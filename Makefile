@@ -1,0 +1,109 @@
+# Chapala-MDP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+FLOW_VARIANT ?= base
+BUILD := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/asap7/chapala_mdp/$(FLOW_VARIANT)
+REPORTS := $(BUILD)/reports/asap7/chapala_mdp/$(FLOW_VARIANT)
+LOGS := $(BUILD)/logs/asap7/chapala_mdp/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place check-place check-floorplan test-checks bumps bench signoff clean-flow \
+	cases check-cases unit fourstate vt-share test-own-checks ci
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-place
+
+# Checks on the placed design
+check-place: check-floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
+		CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_DB=$(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
+		CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_DB=$(RESULTS)/3_place.odb
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --results $(RESULTS) --config flow/config.mk
+
+# Show the project's own checks failing on bad inputs
+test-checks:
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan --results $(RESULTS) --config flow/config.mk
+	@mkdir -p $(BUILD)/place_cases
+	@for case in tests/cases/floorplan/place_*; do \
+	  name=$$(basename $$case); expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	  sdc=$(CURDIR)/constraints/func.sdc; db=$(RESULTS)/3_place.odb; \
+	  case $$case in \
+	    *.sdc) sdc=$(CURDIR)/$$case ;; \
+	    *.tcl) db=$(BUILD)/place_cases/$${name%.tcl}.odb; \
+	           PLACED=$(RESULTS)/3_place.odb BAD=$$db openroad -no_init -exit $$case > /dev/null 2>&1 || exit 1 ;; \
+	  esac; \
+	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=case_$$name \
+	       CHECK_MODE=func CHECK_SDC=$$sdc CHECK_DB=$$db > $(BUILD)/place_cases/$$name.log 2>&1; then \
+	    echo "MISSED $$name: the check passed"; exit 1; \
+	  elif grep -q "^FAIL func $$expected:" $(BUILD)/place_cases/$$name.log; then \
+	    echo "caught $$name: expected FAIL $$expected"; \
+	  else \
+	    echo "MISSED $$name: no FAIL $$expected"; exit 1; \
+	  fi; \
+	done
+
+# Copy the bump list of the current outline into the repository
+bumps:
+	cp $(RESULTS)/bumps.toml flow/bumps.toml
+
+# Reference model cases
+cases:
+	python3 model/gen_cases.py
+
+check-cases:
+	python3 model/gen_cases.py --check
+
+# Testbench and unit benches
+bench:
+	signoff run signoff/chapala_mdp.toml --only lock,design,bench --out build/signoff/bench
+
+unit:
+	FRONT_BUILD=build/unit/front bash tests/unit/front/run.sh
+	BACK_BUILD=build/unit/back bash tests/unit/back/run.sh
+	PERIPHERY_BUILD=build/unit/periphery bash tests/unit/periphery/run.sh
+
+fourstate:
+	scripts/run_fourstate.sh --build build/checks/fourstate_rtl
+	scripts/run_fourstate.sh --odb $(RESULTS)/3_place.odb --build build/checks/fourstate_place
+
+vt-share:
+	python3 scripts/check_vt_share.py $(RESULTS)/3_place.odb
+
+# Show the four-state and SLVT checks failing on their bad inputs
+test-own-checks:
+	! scripts/run_fourstate.sh --replace tests/cases/checks/fourstate_lost_reset/mdp_ingress.sv --build build/checks/fourstate_bad
+	! python3 scripts/check_vt_share.py tests/cases/checks/vt_share_slvt_heavy.def
+
+# What CI runs
+ci: check-cases unit
+	signoff run signoff/chapala_mdp.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	$(MAKE) --no-print-directory place
+	signoff run signoff/chapala_mdp.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci_early
+	$(MAKE) --no-print-directory test-checks fourstate vt-share test-own-checks
+
+signoff:
+	@echo "signoff: not written yet" && false
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
