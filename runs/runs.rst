@@ -10,6 +10,8 @@ Run       Commit     Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC 
 sizing    7429a8d    synthesis   not timed not timed   not timed  not run   not run 20,528 (8 slots)
 sizing    7429a8d    synthesis   not timed not timed   not timed  not run   not run 18,955 (6 slots)
 place1    e4a2615    placement   -177.4    -12,819     not judged not run   not run 19,984
+place2    708393b    placement   -32.3     -226.9      not judged not run   not run 20,724
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
-Records: ``sizing.rst``, ``place1/place1.rst``.
+Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``. Area is the placed design area,
+cells and macros, except for the synthesis rows.

@@ -7,9 +7,9 @@ order-book builder. It is one flat ASAP7 block, `chapala_mdp`, clocked at 900 MH
 (`clk_mac`) and divide-by-4 (`clk_fab`) clocks made on the block, and it holds 15 + `SLOT_COUNT` SRAM
 macros (21 at the chosen `SLOT_COUNT` of 6).
 
-![Placed layout](runs/place1/layout.png)
+![Placed layout](runs/place2/layout.png)
 
-The picture is the first placement (run `place1`): the north row of directory and VLIW memories, the
+The picture is the second placement (run `place2`): the north row of directory and VLIW memories, the
 constant pair, the remap pair on the south side, and the egress FIFO as four columns of two on the east edge.
 
 **Status: not signed off.** The RTL, testbench and flow reach global placement. Clock trees, routing, GDS
@@ -19,15 +19,15 @@ and the full sign-off have not been run yet.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | bench `test=workload`, 70f480d |
-| Testbench runs | all pass | 11 of 11 pass | bench, 70f480d |
-| First field after the first byte | at most 8 core cycles | RTL assertion holds in every run | bench, 70f480d |
-| Placed WNS, clk_core (within 5% of the period) | -56 ps | -177.4 ps | place1, e4a2615 |
-| Placed WNS, clk_mac | -111 ps | +285.8 ps | place1, e4a2615 |
-| Placed WNS, clk_fab | -222 ps | +429.7 ps | place1, e4a2615 |
-| Cells at synthesis | about 50,000 | 80,075 (72,519 without buffers) | sizing, 7429a8d |
-| Outline | 1.3:1 at 52% starting utilization | core 223.7 x 172.0 um, 52% | place1, e4a2615 |
-| SLVT share | at most 32% of cells | 7.4% after placement | place1, e4a2615 |
+| Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | bench `test=workload`, 708393b |
+| Testbench runs | all pass | 11 of 11 pass | bench, 708393b |
+| First field after the first byte | at most 8 core cycles | RTL assertion holds in every run | bench, 708393b |
+| Placed WNS, clk_core (within 5% of the period) | -56 ps | -32.3 ps | place2, 708393b |
+| Placed WNS, clk_mac | -111 ps | +398.5 ps | place2, 708393b |
+| Placed WNS, clk_fab | -222 ps | +443.2 ps | place2, 708393b |
+| Cells at synthesis | about 50,000 | 88,407 (79,325 without buffers) | place2, 708393b |
+| Outline | 1.3:1 at 52% starting utilization | core 228.2 x 175.5 um, 52% | place2, 708393b |
+| SLVT share | at most 32% of cells | 10.7% after placement | place2, 708393b |
 | Setup and hold, SS and FF, func and shift | no negative slack | not run | |
 | Insertion delay | 350 ps clk_core, 420 ps divided clocks | not run | |
 | Skew within a domain and at crossings | at most 80 ps | not run | |
@@ -38,16 +38,21 @@ and the full sign-off have not been run yet.
 
 Closed: the specification, interface guide and review table (`doc/`); the reference model and its cases;
 the RTL of every unit at full size; the self-checking testbench, whose 11 runs pass; the sign-off checks
-`lock`, `design` and `bench`; constraints for `func` and `shift`; the flow through global placement with
-scan chains, the power grid and the M7 reservation.
+`lock`, `design` and `bench`, and the early sign-off of the `place1` database; constraints for `func` and
+`shift`; the flow through global placement with scan chains, the power grid and the M7 reservation; placed
+timing at SS within 5% of every period (run `place2`).
 
 Open:
 
-- Placed timing on clk_core misses the 5% target (-177.4 ps in `place1`). The counter path that set it is
-  fixed in the RTL since; the boundary tracker and the directory address path still need work.
-- The block is about 45% over its planned 50,000 cells at the smallest allowed `SLOT_COUNT` (see
-  `runs/sizing.rst`).
-- Clock trees, routing, GDS, parasitic extraction and the rest of the sign-off are not run.
+- The block is 76% over its planned 50,000 cells at the smallest allowed `SLOT_COUNT` (88,407 at synthesis,
+  see `runs/sizing.rst` and `runs/place2/place2.rst`), mostly in registers.
+- Clock trees, routing, GDS, parasitic extraction and the rest of the sign-off are not run, so hold, insertion,
+  skew, IR drop, DRC and LVS have no figure yet.
+- The scan shift simulation fails on every chain of the placed netlist: the tie cells that synthesis made for
+  the RTL's constant `scan_out` still drive the old nets after the chains are stitched.
+- The mutant score over all modules was 25 of 30 at commit 70f480d (26 are needed); the venues case has been
+  extended since against one survivor. Three survivors change only scan-mode behaviour, which no bench run
+  exercises.
 
 ## Using the repository
 
