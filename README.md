@@ -63,7 +63,10 @@ Python 3.11. Nothing else is installed by the project.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: model cases, sign-off `lock,design,bench,mutants`, the flow through global placement, `signoff run --early` and the floorplan check |
-| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make cases` | regenerates `tests/cases/` from the reference model (`make check-cases` compares them) |
+| `make bench` | sign-off's `lock`, `design` and `bench` checks |
+| `make unit` | the unit benches of the front, back and periphery |
+| `make fourstate`, `make vt-share` | the four-state simulation (RTL and placed netlist) and the SLVT share |
 | `make place` | synthesis, floorplan, power grid and placement in `build/flow/` |
 | `make signoff` | the full sign-off (not run yet) |
 
