@@ -2,11 +2,12 @@
 # FIFO macro 0 turned to face west, away from the egress register
 read_db $::env(PLACED)
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [string match {*fifo\\\[0\\\]*} [$inst getName]]} {
-    set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64" && [string match {*\\\[0\\\].u_fifo_ram*} [$inst getName]]} {
+    set x [[$inst getBBox] xMin]
+    set y [[$inst getBBox] yMin]
     $inst setPlacementStatus PLACED
     $inst setOrient R0
-    $inst setLocation [$box xMin] [$box yMin]
+    $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
   }
 }

@@ -7,8 +7,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $constants] first second
-set box [$first getBBox]
+set x [[$first getBBox] xMin]
+set y [[$first getBBox] yMin]
 $second setPlacementStatus PLACED
-$second setLocation [expr {[$box xMin] + 4000}] [$box yMin]
+$second setLocation [expr {$x + 4000}] $y
 $second setPlacementStatus LOCKED
 write_db $::env(BAD)
