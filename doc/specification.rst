@@ -468,7 +468,9 @@ north row for the next-address logic and the slot shifters. The remap pair is ke
 spread the macro power. It stands on the south side between the slot logic and the assembler, above a band of
 about 13 um along the south edge for the host, the load engine and the clock entry. The FIFO block is about
 60 x 56 um with its pin channels. The assembler lies west of it, and a 10 um strip between it and the east
-edge holds the egress register.
+edge holds the egress register. The FIFO macros are placed MY, pins east toward the egress register, because
+each macro has 64 read nets of its own against 32 write nets from the assembler, so 334 nets cross the
+block instead of 512.
 
 Every kit macro has all of its signal pins on its west edge, on M4, and its supply straps run east to west on
 M4. Macros are therefore placed R0 (pins west) or MY (pins east), and never turned by 90 degrees, which would
