@@ -37,3 +37,8 @@ starts, and the 8-bit directory-base add is a ripple chain of about 160 ps. Kept
 ``nxt_tp_q`` index bits, each driving half of the select, are the next fix. The price of this run's fix is
 about 8,200 cells (88,407 at synthesis against 80,222), which leaves the block further over its planned
 size. Hold, clock trees and routing were not run.
+
+A clean checkout of commit ``66a65e5``, whose ``rtl/``, ``flow/`` and ``constraints/`` equal ``708393b``'s,
+placed by ``.ci/run`` at the same 8 threads, gave the same figures to the picosecond (-32.3, +398.5 and
++443.2 ps, TNS -226.93 ps), and ``signoff run --early`` on that database passed lock, placement, sdc,
+constrained and exceptions.
