@@ -155,6 +155,12 @@ module mdp_aligner
   venue_config_t cand_config [2];
   track_t        track [2];
   track_t        picked [PICK_COPIES];
+  track_t        picked_control;
+  track_t        picked_next_s;
+  track_t        picked_next_tp;
+  track_t        picked_index;
+  track_t        picked_lookup;
+  track_t        picked_need_end;
 
   logic          lands_on_end;
   logic [17:0]   next_s;
@@ -267,6 +273,11 @@ module mdp_aligner
     logic [17:0] next_tp_base;
     logic [7:0]  template_id;
     track_t      result;
+    venue_config_t payload_config;
+
+    // Copy the payload's configuration out of the array, since Icarus cannot select a member of an array
+    // element.
+    assign payload_config = cand_config[c];
 
     assign avail = cand_end_known[c] ? cand_end[c] : written_end;
     assign room_at_s = avail - cand_s[c];
@@ -274,7 +285,7 @@ module mdp_aligner
     assign end_gap = cand_end[c] - cand_s[c];
     assign gap_to_end = end_gap - 18'd2;
     assign length = pair[cand_s[c][6:0]];
-    assign template_limit = {1'b0, cand_config[c].template_offset} + 5'd1;
+    assign template_limit = {1'b0, payload_config.template_offset} + 5'd1;
     assign at_end = cand_end_known[c] && end_gap == 18'd0;
     assign past_end = cand_end_known[c] && end_gap[17];
     assign one_left = cand_end_known[c] && end_gap == 18'd1;
@@ -288,7 +299,7 @@ module mdp_aligner
                         && (!head_end || {1'b0, cand_tp[c][5:0]} < bytes_used);
     assign tp_here = tp_in_window || tp_in_head;
     assign body_start = cand_s[c] + 18'd2;
-    assign next_tp_base = cand_s[c] + {14'd0, cand_config[c].template_offset} + 18'd4;
+    assign next_tp_base = cand_s[c] + {14'd0, payload_config.template_offset} + 18'd4;
     assign template_id = tp_in_window ? ring_byte[cand_tp[c][6:0]] : head_byte[cand_tp[c][5:0]];
 
     // Framing rules at the message start
@@ -325,7 +336,7 @@ module mdp_aligner
       result.end_known = cand_end_known[c];
       result.length = length;
       result.template_id = template_id;
-      result.index = template_id + cand_config[c].directory_base;
+      result.index = template_id + payload_config.directory_base;
       result.body_start = body_start;
       result.next_s = add_length(body_start, length);
       result.next_tp = add_length(next_tp_base, length);
@@ -362,23 +373,31 @@ module mdp_aligner
     assign picked[c] = (track[0] & {$bits(track_t){!pick_next[c]}}) | (track[1] & {$bits(track_t){pick_next[c]}});
   end
 
-  assign step = picked[PICK_CONTROL].step;
-  assign truncate_header = picked[PICK_CONTROL].truncate_header;
-  assign advance = picked[PICK_CONTROL].advance;
-  assign do_lookup = picked[PICK_CONTROL].do_lookup;
-  assign finishing = picked[PICK_CONTROL].finishing;
-  assign lands_on_end = picked[PICK_CONTROL].lands_on_end;
-  assign next_s = picked[PICK_NEXT_S].next_s;
-  assign next_tp = picked[PICK_NEXT_TP].next_tp;
+  // Name each pick, since Icarus cannot select a member of an array element
+  assign picked_control = picked[PICK_CONTROL];
+  assign picked_next_s = picked[PICK_NEXT_S];
+  assign picked_next_tp = picked[PICK_NEXT_TP];
+  assign picked_index = picked[PICK_INDEX];
+  assign picked_lookup = picked[PICK_LOOKUP];
+  assign picked_need_end = picked[PICK_NEED_END];
+
+  assign step = picked_control.step;
+  assign truncate_header = picked_control.truncate_header;
+  assign advance = picked_control.advance;
+  assign do_lookup = picked_control.do_lookup;
+  assign finishing = picked_control.finishing;
+  assign lands_on_end = picked_control.lands_on_end;
+  assign next_s = picked_next_s.next_s;
+  assign next_tp = picked_next_tp.next_tp;
 
   // Lookup request to the dispatcher
   assign lookup_valid = do_lookup;
-  assign lookup_template = picked[PICK_LOOKUP].template_id;
-  assign lookup_index = picked[PICK_INDEX].index;
+  assign lookup_template = picked_lookup.template_id;
+  assign lookup_index = picked_index.index;
   assign lookup_venue = eff_venue;
-  assign lookup_length = picked[PICK_LOOKUP].length;
-  assign lookup_body = picked[PICK_LOOKUP].body_start;
-  assign lookup_need_end = picked[PICK_NEED_END].need_end;
+  assign lookup_length = picked_lookup.length;
+  assign lookup_body = picked_lookup.body_start;
+  assign lookup_need_end = picked_need_end.need_end;
 
   // A prefix split across two beats counts from its second byte, because its first view then
   // reaches into the beat after next.
@@ -511,7 +530,7 @@ module mdp_aligner
         cur_done_q <= 1'b1;
 
       // Drop the rest of a payload cut by a short length
-      if (step == STEP_SHORT && !picked[PICK_CONTROL].end_known && write_open_q && !(take_now && (head_start || head_end)))
+      if (step == STEP_SHORT && !picked_control.end_known && write_open_q && !(take_now && (head_start || head_end)))
         write_drop_q <= 1'b1;
 
       // Start beat: close the open payload and queue the new one
