@@ -44,6 +44,8 @@ module chapala_mdp
 
   localparam int COUNTERS = 12;
   localparam int RESPONDERS = SLOT_COUNT + 3;
+  // One view copy serves each group of three slots
+  localparam int VIEW_COPY_COUNT = (SLOT_COUNT + 2) / 3;
 
   // Clocks and resets
   logic clk_core_root;
@@ -227,12 +229,14 @@ module chapala_mdp
   logic          view_second;
   logic          view_load;
   logic [17:0]   written_end;
-  logic [511:0]  view_copy [VIEW_COPIES];
+  logic [511:0]  view_copy [VIEW_COPY_COUNT];
   logic          exempt_event;
   logic [15:0]   cycle_count;
   logic [15:0]   epoch_count;
 
-  mdp_aligner u_aligner (
+  mdp_aligner #(
+    .COPIES (VIEW_COPY_COUNT)
+  ) u_aligner (
     .clk                (clk_core_root),
     .core_reset         (core_reset),
     .fifo_flush         (mac_reset_in_core),

@@ -2,6 +2,9 @@
 
 module mdp_aligner
   import mdp_pkg::*;
+#(
+  parameter int COPIES = VIEW_COPIES
+)
 (
   input  logic          clk,
   input  logic          core_reset,
@@ -44,7 +47,7 @@ module mdp_aligner
   input  logic          view_to_cont,
   input  logic          view_load,
   output logic [17:0]   written_end,
-  output logic [511:0]  view_copy [VIEW_COPIES],
+  output logic [511:0]  view_copy [COPIES],
 
   input  logic          exempt_event,
   output logic [15:0]   cycle_count,
@@ -636,7 +639,7 @@ module mdp_aligner
   // One register copy per slot group
   // Each copy sits behind its own clock gate. The load enable follows the branch, so gating keeps
   // it off 512 flop inputs per copy. The copies are kept apart, because synthesis would merge them.
-  for (genvar c = 0; c < VIEW_COPIES; c++) begin : g_view_copy
+  for (genvar c = 0; c < COPIES; c++) begin : g_view_copy
     logic                    copy_clock;
     (* keep *) logic [511:0] copy_q;
 

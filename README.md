@@ -46,9 +46,6 @@ Open:
 
 - The block is 76% over its planned 50,000 cells at the smallest allowed `SLOT_COUNT` (88,407 at synthesis,
   see `runs/sizing.rst` and `runs/place2/place2.rst`), mostly in registers.
-- At `SLOT_COUNT` = 6 the aligner's third 512-bit view copy feeds no slot. Synthesis keeps its flops and the
-  flow's floorplan step removes them, so the synthesized netlist has 512 flops that the layout lacks. The
-  number of copies should follow `SLOT_COUNT`.
 - Clock trees, routing, GDS, parasitic extraction and the rest of the sign-off are not run, so hold, insertion,
   skew, IR drop, DRC and LVS have no figure yet.
 - The scan shift simulation fails on every chain of the placed netlist: the tie cells that synthesis made for
