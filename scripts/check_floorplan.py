@@ -363,7 +363,7 @@ def follow(net, pin):
 
 def reaches_port(net, name, depth=0):
     """Whether a net drives the named port, directly or through buffers"""
-    if net is None or depth > 4:
+    if net is None or depth > 32:
         return False
     if any(term.getName() == name for term in net.getBTerms()):
         return True
@@ -374,7 +374,7 @@ def reaches_port(net, name, depth=0):
 
 def driven_by_port(net, name, depth=0):
     """Whether the named port drives a net, directly or through buffers"""
-    if net is None or depth > 4:
+    if net is None or depth > 32:
         return False
     if any(term.getName() == name for term in net.getBTerms()):
         return True
