@@ -79,7 +79,8 @@
    "+test=host_errors",
    "+test=backpressure",
    "+test=resets",
-   "+test=divsync"
+   "+test=divsync",
+   "+test=scan"
   ]
  },
  "spec": "doc/specification.rst",

@@ -430,12 +430,20 @@ def long(case):
     case.load_word(0x42, sequencer_word(0x42, loop, emit=True, advance=4),
                    {0: field(14, 2, dest=0), 1: field(16, 2, dest=2)})
 
+    case.note("counted: one record a word for 131 words, one byte apart, then a word that ends the program")
+    counted = sequencer_word(0x48, multiway, emit=True, count=True, advance=1)
+    counted_slots = {0: field(0, 4, dest=0), 1: field(4, 2, dest=4, little=True), 2: field(56, 8, dest=8)}
+    case.load_word(0x48, counted, counted_slots)
+    case.load_word(0x49, counted, counted_slots)
+    case.load_word(0x4B, PLAIN_END)
+
     case.add_template(1, 0x20, 0x20, 0x10, threshold=38)
     case.add_template(1, 0x21, 0x30, 0x11, threshold=26, repeat=2)
     case.add_template(1, 0x22, 0x30, 0x12, threshold=26, repeat=0)
     case.add_template(1, 0x23, 0x30, 0x13, threshold=26, repeat=5)
     case.add_template(1, 0x24, 0x38, 0x14)
     case.add_template(1, 0x25, 0x40, 0x15, threshold=14)
+    case.add_template(1, 0x26, 0x48, 0x16, repeat=130)
     case.flush_directory()
     keys = [rng.getrandbits(64) for _ in range(5)]
     for key in keys[:4]:
@@ -478,6 +486,15 @@ def long(case):
     case.gap(20)
     case.note("traffic after the cut")
     send([book(4), trailer(200), ladder(0x22, 9)], {1: 1, 3: 6})
+    case.gap(20)
+    case.note("a book of one record, then a counted message that claims 400 bytes in a payload holding 266")
+    case.note("the book puts the counted message's first record in a row's second half")
+    case.note("the counted program ends, with 122 records committed early, long before the end beat shows the")
+    case.note("cut, so the error record takes the type, venue and length that the FIFO kept for the message")
+    counted_cut = message(make_body(rng, 400, 0, 0x26))[:2 + 266]
+    send([book(1), counted_cut], {4: 300})
+    case.gap(20)
+    send([book(2)])
     case.sync()
     case.check_counters()
 

@@ -15,6 +15,10 @@ module chapala_mdp_tb;
   localparam logic [15:0] ADDRESS_DIRECTORY_WAY1 = 16'h1800;
   localparam logic [15:0] ADDRESS_SEQUENCER = 16'h2000;
   localparam logic [15:0] ADDRESS_SLOTS = 16'h4000;
+  localparam logic [15:0] ADDRESS_CONSTANTS0 = 16'h8000;
+  localparam logic [15:0] ADDRESS_CONSTANTS1 = 16'h8400;
+  localparam logic [15:0] ADDRESS_REMAP_WAY0 = 16'hC000;
+  localparam logic [15:0] ADDRESS_REMAP_WAY1 = 16'hD000;
   localparam logic [27:0] ID_PREFIX = 28'h4D44500;
 
   // Counter order in the register map
@@ -141,6 +145,7 @@ module chapala_mdp_tb;
   bit agents_on = 0;
   bit trace = 0;
   bit built_in_traffic = 0;
+  bit scan_clocking = 0;
   longint unsigned core_cycle = 0;
 
   // Bench copy of the divider
@@ -322,11 +327,28 @@ module chapala_mdp_tb;
 
   // Clocks
 
+  // Step the agents on scan_clk in scan mode
+  // The muxes put scan_clk on all three domains there, so each of its rising edges is a clk_core,
+  // clk_mac and clk_fab edge. clk_core is held low meanwhile.
   initial begin : scan_clock
     scan_clk = 1'b0;
     forever begin
       #5.0;
+      if (scan_clocking && !scan_clk)
+        sample_outputs();
       scan_clk = ~scan_clk;
+      if (scan_clocking && scan_clk) begin
+        mac_rising = 1'b1;
+        fab_rising = 1'b1;
+        timing_checks_on = 1'b0;
+        core_cycle++;
+        mac_edge_count++;
+        mac_edge_time = $realtime;
+        fab_edge_count++;
+        -> core_edge;
+        -> mac_edge;
+        -> fab_edge;
+      end
     end
   end
 
@@ -365,7 +387,7 @@ module chapala_mdp_tb;
     if (output_checks_on) begin
       if ($isunknown({ingress_ready, egress_valid, egress_count, ahb_hreadyout, ahb_hresp, scan_out}))
         fail("unknown value on a control output");
-      if (scan_out !== 16'h0000)
+      if (scan_mode === 1'b0 && scan_out !== 16'h0000)
         fail($sformatf("scan_out is %04h with scan_mode low", scan_out));
     end
   endtask
@@ -405,11 +427,13 @@ module chapala_mdp_tb;
     edge_number = 0;
     forever begin
       #((edge_number + 1) * period_ns - $realtime);
+      edge_number++;
+      if (scan_clocking)
+        continue;
       sample_outputs();
       clk_core = 1'b1;
       step_divider();
-      edge_number++;
-      core_cycle = edge_number;
+      core_cycle++;
       if (mac_rising) begin
         mac_edge_count++;
         mac_edge_time = $realtime;
@@ -1831,6 +1855,315 @@ module chapala_mdp_tb;
     end
   endtask
 
+  // Scan run
+
+  // Spare entries kept through the shift
+  localparam logic [7:0] SCAN_DIRECTORY_INDEX = 8'hE7;
+  localparam logic [7:0] SCAN_WORD = 8'hE0;
+  localparam logic [6:0] SCAN_CONSTANT_INDEX = 7'h7E;
+  localparam logic [7:0] SCAN_REMAP_SET = 8'hE1;
+
+  typedef struct {
+    logic [15:0]  address;
+    int           words;
+    logic [127:0] kept;
+    logic [127:0] lost;
+  } scan_entry_t;
+
+  scan_entry_t scan_entries [$];
+
+  // Add a spare entry
+  // The value written during the shift differs from the kept one in every stored bit. Reserved bits
+  // stay 0 in both.
+  function automatic void scan_entry_add(logic [15:0] address, int words, int bits);
+    scan_entry_t entry;
+    logic [127:0] mask;
+    logic [127:0] pattern;
+
+    mask = (128'd1 << bits) - 128'd1;
+    pattern = {32'h3C5A_96E1, 32'hD24B_0F78, 32'h69A5_C31E, 32'hB487_2DF0}
+              ^ {4{32'(scan_entries.size() * 32'h0101_0101)}};
+    entry.address = address;
+    entry.words = words;
+    entry.kept = pattern & mask;
+    entry.lost = ~pattern & mask;
+    scan_entries.push_back(entry);
+  endfunction
+
+  function automatic void scan_entries_make();
+    scan_entries.delete();
+    scan_entry_add(ADDRESS_DIRECTORY_WAY0 + 16'(8 * SCAN_DIRECTORY_INDEX), 2, 44);
+    scan_entry_add(ADDRESS_DIRECTORY_WAY1 + 16'(8 * SCAN_DIRECTORY_INDEX), 2, 44);
+    scan_entry_add(ADDRESS_SEQUENCER + 16'(4 * SCAN_WORD), 1, 19);
+    for (int slot = 0; slot < slot_count; slot++)
+      scan_entry_add(ADDRESS_SLOTS + 16'(1024 * slot + 4 * SCAN_WORD), 1, 17);
+    scan_entry_add(ADDRESS_CONSTANTS0 + 16'(8 * SCAN_CONSTANT_INDEX), 2, 64);
+    scan_entry_add(ADDRESS_CONSTANTS1 + 16'(8 * SCAN_CONSTANT_INDEX), 2, 64);
+    scan_entry_add(ADDRESS_REMAP_WAY0 + 16'(16 * SCAN_REMAP_SET), 4, 100);
+    scan_entry_add(ADDRESS_REMAP_WAY1 + 16'(16 * SCAN_REMAP_SET), 4, 100);
+  endfunction
+
+  function automatic logic [31:0] scan_venue_value(int venue);
+    return {8'd0, 8'(8'h1D * venue + 8'h42), 4'd0, 4'(venue * 5 + 3), 2'd0, 6'(venue * 7 + 9)};
+  endfunction
+
+  // Write a word in scan mode
+  // Four idle cycles follow each waited access, because the load engine lowers its answer up to three
+  // core cycles after the request falls, and a clk_fab cycle is one core cycle in scan mode.
+  task automatic scan_host_write(logic [15:0] address, logic [31:0] data);
+    host_write(address, data);
+    repeat (4) @(fab_edge);
+  endtask
+
+  // Assert all three resets, then hand every clock to scan_clk
+  task automatic enter_scan_mode();
+    host_idle_patterns = 1'b0;
+    @(core_edge);
+    #(RESET_DELAY);
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_fab_n = 1'b0;
+    fab_reset_pulses++;
+    stability_exempt_until = 32'h7fffffff;
+    repeat (16) @(core_edge);
+
+    // Switch while both clocks are low
+    @(negedge scan_clk);
+    if (clk_core)
+      @(negedge clk_core);
+    scan_clocking = 1'b1;
+    scan_mode = 1'b1;
+    $display("%0.3f ns: scan_mode set, all domains on scan_clk", $realtime);
+
+    // Hold the resets for 16 scan_clk cycles and check that the ports stay idle
+    @(core_edge);
+    mac_quiet_first = mac_edge_count + 3;
+    mac_quiet_last = 32'h7fffffff;
+    fab_quiet_first = fab_edge_count + 4;
+    fab_quiet_last = 32'h7fffffff;
+    repeat (16) @(core_edge);
+    #(RESET_DELAY);
+    rst_core_n = 1'b1;
+    rst_mac_n = 1'b1;
+    rst_fab_n = 1'b1;
+    mac_quiet_last = mac_edge_count + 1;
+    fab_quiet_last = fab_edge_count + 1;
+    stability_exempt_until = mac_edge_count + 4;
+    repeat (8) @(core_edge);
+    host_idle_patterns = 1'b1;
+  endtask
+
+  // Check each domain on scan_clk with scan_en low
+  task automatic scan_mode_checks();
+    int unsigned low [COUNTER_TOTAL];
+    int unsigned high [COUNTER_TOTAL];
+
+    // Read the registers after the reset
+    host_read(ADDRESS_ID, {ID_PREFIX, 4'(slot_count)});
+    host_read(ADDRESS_STATUS, 32'h0);
+    low = '{default: 0};
+    check_counters(low, low);
+
+    // Write every venue register, then read each twice in a row
+    // Two reads on consecutive edges see the register in both halves of a clk_mac period.
+    for (int venue = 0; venue < 8; venue++)
+      scan_host_write(ADDRESS_VENUE + 16'(4 * venue), scan_venue_value(venue));
+    for (int venue = 0; venue < 8; venue++) begin
+      void'(host_push_read(ADDRESS_VENUE + 16'(4 * venue), EXPECT_OKAY, 1'b1, scan_venue_value(venue)));
+      void'(host_push_read(ADDRESS_VENUE + 16'(4 * venue), EXPECT_OKAY, 1'b1, scan_venue_value(venue)));
+    end
+    host_wait_all();
+    repeat (4) @(fab_edge);
+
+    // Pulse the mac reset
+    // It passes two synchronizer flops on clk_mac, so ingress_ready must be low before the third
+    // scan_clk edge after it asserts.
+    @(mac_edge);
+    if (sampled_ingress_ready !== 1'b1)
+      fail("ingress_ready is low in scan mode before a mac reset");
+    #(RESET_DELAY);
+    rst_mac_n = 1'b0;
+    mac_quiet_first = mac_edge_count + 3;
+    mac_quiet_last = mac_edge_count + 16;
+    repeat (8) @(fab_edge);
+    host_read(ADDRESS_STATUS, 32'h2);
+    while (mac_edge_count < mac_quiet_last)
+      @(mac_edge);
+    #(RESET_DELAY);
+    rst_mac_n = 1'b1;
+    repeat (16) @(mac_edge);
+    if (sampled_ingress_ready !== 1'b1)
+      fail("ingress_ready did not rise in scan mode after a mac reset");
+
+    // Pulse the fab reset
+    // ahb_hreadyout is registered behind the two synchronizer flops, so it must be low before the
+    // fourth scan_clk edge.
+    host_idle_patterns = 1'b0;
+    @(fab_edge);
+    if (sampled_hreadyout !== 1'b1)
+      fail("ahb_hreadyout is low in scan mode before a fab reset");
+    #(RESET_DELAY);
+    rst_fab_n = 1'b0;
+    fab_reset_pulses++;
+    fab_quiet_first = fab_edge_count + 4;
+    fab_quiet_last = fab_edge_count + 16;
+    while (fab_edge_count < fab_quiet_last)
+      @(fab_edge);
+    #(RESET_DELAY);
+    rst_fab_n = 1'b1;
+    repeat (8) @(fab_edge);
+    host_idle_patterns = 1'b1;
+
+    // Check the flush and the venue registers
+    low = '{default: 0};
+    low[FIFO_FLUSHES] = 1;
+    check_counters(low, low);
+    for (int venue = 0; venue < 8; venue++)
+      host_read(ADDRESS_VENUE + 16'(4 * venue), scan_venue_value(venue));
+  endtask
+
+  // Drive a write straight onto the AHB pins
+  // Nothing is judged. On the scan-stitched netlist the shift scrambles the host, so the data phase
+  // is given up after 16 cycles.
+  task automatic shift_write(logic [15:0] address, logic [31:0] data);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = address;
+    ahb_hsize = 3'd2;
+    ahb_hready = 1'b1;
+    @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = data;
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      #(READY_DELAY - DRIVE_DELAY);
+      ahb_hready = ahb_hreadyout;
+      @(posedge scan_clk);
+      #(DRIVE_DELAY);
+      if (ahb_hready === 1'b1)
+        break;
+    end
+    ahb_hready = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  // Shift with table writes on the host port
+  // The RAM wrappers hold their enables low while scan_en is high, so none of these writes may land.
+  task automatic scan_shift();
+    int shift_start;
+
+    host_idle_patterns = 1'b0;
+    repeat (4) @(fab_edge);
+    agents_on = 1'b0;
+    output_checks_on = 1'b0;
+    ingress_drive_idle();
+    @(posedge scan_clk);
+    #(RESET_DELAY);
+    scan_en = 1'b1;
+    shift_start = mac_edge_count;
+    $display("%0.3f ns: scan_en set", $realtime);
+    @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    foreach (scan_entries[index])
+      for (int word = 0; word < scan_entries[index].words; word++)
+        shift_write(scan_entries[index].address + 16'(4 * word), scan_entries[index].lost[32 * word +: 32]);
+    repeat (16) @(posedge scan_clk);
+    #(RESET_DELAY);
+    scan_en = 1'b0;
+    $display("%0.3f ns: scan_en cleared after %0d cycles", $realtime, mac_edge_count - shift_start);
+  endtask
+
+  // Return the clocks to clk_core and run the initialization sequence
+  task automatic leave_scan_mode();
+    @(posedge scan_clk);
+    #(RESET_DELAY);
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_fab_n = 1'b0;
+    fab_reset_pulses++;
+    stability_exempt_until = 32'h7fffffff;
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_clocking = 1'b0;
+    divide_count_known = 1'b0;
+    sync_registered = 1'b0;
+    $display("%0.3f ns: scan_mode cleared", $realtime);
+    initialize(-1, 1, 24);
+
+    // Restart the agents from an idle port
+    host_address_kind = PHASE_NONE;
+    host_data_kind = PHASE_NONE;
+    host_error_first = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hready = 1'b1;
+    repeat (8) @(fab_edge);
+    host_idle_patterns = 1'b1;
+    agents_on = 1'b1;
+  endtask
+
+  task automatic scan_entries_write();
+    foreach (scan_entries[index])
+      for (int word = 0; word < scan_entries[index].words; word++)
+        void'(host_push_write(scan_entries[index].address + 16'(4 * word), scan_entries[index].kept[32 * word +: 32],
+                              EXPECT_OKAY));
+    host_wait_all();
+  endtask
+
+  task automatic scan_entries_check();
+    foreach (scan_entries[index])
+      for (int word = 0; word < scan_entries[index].words; word++)
+        void'(host_push_read(scan_entries[index].address + 16'(4 * word), EXPECT_OKAY, 1'b1,
+                             scan_entries[index].kept[32 * word +: 32]));
+    host_wait_all();
+  endtask
+
+  task automatic run_scan();
+    int unsigned low [COUNTER_TOTAL];
+    int unsigned high [COUNTER_TOTAL];
+
+    built_in_traffic = 1'b1;
+    traffic_setup();
+    scan_entries_make();
+    scan_entries_write();
+    scan_entries_check();
+
+    // Traffic before the scan test
+    counters_clear();
+    traffic_start(2, 2);
+    while (traffic_payloads_left != 0)
+      @(mac_edge);
+    traffic_stop();
+    counters_exact(tally_payloads, tally_beats, low, high);
+    check_counters(low, high);
+
+    enter_scan_mode();
+    scan_mode_checks();
+    scan_shift();
+    leave_scan_mode();
+
+    // Tables after the scan test
+    $display("%0.3f ns: reading the tables back", $realtime);
+    scan_entries_check();
+    for (int spare = 0; spare < 16; spare++)
+      host_read(spare_address(spare), spare_values[spare]);
+    for (int venue = 0; venue < 8; venue++)
+      host_read(ADDRESS_VENUE + 16'(4 * venue), 32'h0);
+
+    // Traffic after the scan test
+    counters_clear();
+    traffic_start(3, 2);
+    while (traffic_payloads_left != 0)
+      @(mac_edge);
+    traffic_stop();
+    counters_exact(tally_payloads, tally_beats, low, high);
+    check_counters(low, high);
+  endtask
+
   // Test sequence
 
   initial begin : main
@@ -1889,6 +2222,8 @@ module chapala_mdp_tb;
       run_resets();
     else if (test_name == "divsync")
       run_divsync();
+    else if (test_name == "scan")
+      run_scan();
     else
       run_case(test_name);
     finish_run();
