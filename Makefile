@@ -17,8 +17,9 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place check-place check-floorplan test-checks bumps bench signoff clean-flow \
-	cases check-cases unit fourstate vt-share test-own-checks ci
+.PHONY: synth floorplan place cts grt route finish check-place check-floorplan test-checks bumps bench signoff \
+	clean-flow cases check-cases unit fourstate vt-share test-own-checks ci macro-views clocks final-checks bypass-routed drop-map \
+	test-final-checks fourstate-final scan-shift vt-share-final
 
 # Flow stages
 synth:
@@ -30,6 +31,18 @@ floorplan:
 place:
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-place
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # Checks on the placed design
 check-place: check-floorplan
@@ -97,13 +110,72 @@ test-own-checks:
 
 # What CI runs
 ci: check-cases unit
-	signoff run signoff/chapala_mdp.toml --only lock,design,bench,mutants --out build/signoff/ci_function
-	$(MAKE) --no-print-directory place
+	signoff run signoff/chapala_mdp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) --no-print-directory place macro-views
 	signoff run signoff/chapala_mdp.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci_early
 	$(MAKE) --no-print-directory test-checks fourstate vt-share test-own-checks
 
-signoff:
-	@echo "signoff: not written yet" && false
+# Sign-off: the design to GDS, the signoff command's every check, then the project's own checks
+SIGNOFF_OUT := build/signoff/chapala_mdp
+FINAL_CHECKS := fourstate-final scan-shift vt-share-final check-floorplan clocks bypass-routed drop-map test-final-checks
+
+signoff: finish macro-views
+	@status=0; \
+	signoff run signoff/chapala_mdp.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+macro-views:
+	python3 scripts/macro_power_views.py --out build/macro_views
+
+final-checks:
+	@status=0; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+fourstate-final:
+	scripts/run_fourstate.sh --odb $(RESULTS)/6_final.odb --build build/checks/fourstate_final
+
+scan-shift:
+	scripts/run_scan_shift.sh --odb $(RESULTS)/6_final.odb --build build/checks/scan_shift
+
+vt-share-final:
+	python3 scripts/check_vt_share.py $(RESULTS)/6_final.odb
+
+# No wire on the reserved M7 tracks, and no signal above M7
+bypass-routed:
+	python3 scripts/check_bypass_routed.py $(RESULTS)/6_final.def
+
+# Drop map of the north macro row from sign-off's drop analysis
+drop-map:
+	python3 scripts/drop_map.py --ir $(SIGNOFF_OUT)/ir --def $(RESULTS)/6_final.def --out build/checks/drop_map
+
+# Show the final checks failing on bad inputs
+test-final-checks:
+	@mkdir -p build/checks/bad
+	python3 tests/cases/checks/bypass_intruder.py $(RESULTS)/6_final.def build/checks/bad/intruder.def
+	! python3 scripts/check_bypass_routed.py build/checks/bad/intruder.def
+	! EXTRA_SDC=tests/cases/checks/clocks_late_mac.sdc SESSION=$(SIGNOFF_OUT)/timing/func/SS \
+	  REPORT=build/checks/bad/clocks_late_mac.txt openroad -no_init -exit scripts/report_clocks.tcl
+	python3 tests/cases/checks/drop_hot.py $(SIGNOFF_OUT)/ir build/checks/bad/ir
+	! python3 scripts/drop_map.py --ir build/checks/bad/ir --def $(RESULTS)/6_final.def --out build/checks/bad/drop_map
+	python3 tests/scan/break_chain.py --netlist build/checks/scan_shift/netlist.v \
+	  --chains $(REPORTS)/scan_chains.txt --output build/checks/bad/scan_broken.v
+	! scripts/run_scan_shift.sh --netlist build/checks/bad/scan_broken.v --build build/checks/bad/scan
+
+# Insertion and skew from sign-off's timing sessions, one corner a session
+clocks:
+	@mkdir -p build/checks
+	@status=0; \
+	for corner in SS FF; do \
+	  SESSION=$(SIGNOFF_OUT)/timing/func/$$corner REPORT=build/checks/clocks_func_$$corner.txt \
+	    openroad -no_init -exit scripts/report_clocks.tcl || status=1; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects

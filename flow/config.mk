@@ -46,7 +46,6 @@ export BYPASS_BAND_TRACKS = 100
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_CHANNEL = 6.48
-export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -68,11 +67,33 @@ export SCAN_GATE = AND2x2_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
+# The tree builder's own flags replace its defaults. Its root non-default rule is left off, since repair after
+# the tree can stop on it (ODB-0445).
+export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} \
+	-root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_size 24 -sink_clustering_max_diameter 50 -apply_ndr none \
+	-delay_buffer_derate 0 -distance_between_buffers 50
+export CLOCK_GATE_GROUP = 24
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CLOCK_JOIN_LIMIT = 4
+export CLOCK_DIVIDER_CELL = SDFHx4_ASAP7_75t_SL
+export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export CLOCK_HEAD_BUFFER = BUFx8_ASAP7_75t_SL
+export CLOCK_BALANCE_STEP = 15
 export HOLD_SLACK_MARGIN = 20
+# Setup repair works on the worst tenth of the failing endpoints; the rest cost hours for little.
+export TNS_END_PERCENT = 10
+export REPAIR_ITERATIONS = 2000
 
 # Routing
+# Timing repair after the tree is bounded; global route does no repair of its own in this pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

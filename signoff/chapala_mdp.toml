@@ -1,4 +1,4 @@
-include = "signoff/chapala_mdp.limits.toml"
+include = ["signoff/chapala_mdp.limits.toml", "flow/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -18,22 +18,32 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+# Power groups removed by scripts/macro_power_views.py, so that the macro counts the specification's figure alone
+lib = "build/macro_views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+# Power groups removed by scripts/macro_power_views.py, so that the macro counts the specification's figure alone
+lib = "build/macro_views/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+# Power groups removed by scripts/macro_power_views.py, so that the macro counts the specification's figure alone
+lib = "build/macro_views/fakeram7_128x64.lib"
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+# Power groups removed by scripts/macro_power_views.py, so that the macro counts the specification's figure alone
+lib = "build/macro_views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+# Power groups removed by scripts/macro_power_views.py, so that the macro counts the specification's figure alone
+lib = "build/macro_views/fakeregfile_64x64.lib"
 
 [[crossing]]
 scheme = "synchroniser"
