@@ -76,12 +76,43 @@ Power
 The block's grid runs from the standard-cell rails to an M8 and M9 mesh. It is fed only at the bump sites
 below, where the abstract has ``VDD`` and ``VSS`` pins on M9 under each bump pad. Place a bump of the stated
 net at every site. The sites are chosen by the block's power-grid script, with the first row over the north
-macro row, and are written with the grid to ``flow/bumps.toml``, from which this table is filled once the
-outline is fixed.
+macro row, and are written with the grid to ``flow/bumps.toml``. The table gives each bump's centre for the
+frozen outline (die 230.364 x 177.930 um). Each pad is 16 um wide, and the drop analysis feeds the M9 straps
+at three points under it.
 
 ======= ========= =========
 Net     x (um)    y (um)
 ======= ========= =========
+VDD     17.50     160.43
+VSS     52.50     160.43
+VDD     87.50     160.43
+VSS     122.50    160.43
+VDD     157.50    160.43
+VSS     192.50    160.43
+VDD     17.50     125.43
+VSS     52.50     125.43
+VDD     87.50     125.43
+VSS     122.50    125.43
+VDD     157.50    125.43
+VSS     192.50    125.43
+VDD     17.50     90.43
+VSS     52.50     90.43
+VDD     87.50     90.43
+VSS     122.50    90.43
+VDD     157.50    90.43
+VSS     192.50    90.43
+VDD     17.50     55.43
+VSS     52.50     55.43
+VDD     87.50     55.43
+VSS     122.50    55.43
+VDD     157.50    55.43
+VSS     192.50    55.43
+VDD     17.50     20.43
+VSS     52.50     20.43
+VDD     87.50     20.43
+VSS     122.50    20.43
+VDD     157.50    20.43
+VSS     192.50    20.43
 ======= ========= =========
 
 The static IR drop of the block adds to the chip's drop up to the bump sites, so the specification's limit

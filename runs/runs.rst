@@ -11,7 +11,11 @@ sizing    7429a8d    synthesis   not timed not timed   not timed  not run   not 
 sizing    7429a8d    synthesis   not timed not timed   not timed  not run   not run 18,955 (6 slots)
 place1    e4a2615    placement   -177.4    -12,819     not judged not run   not run 19,984
 place2    708393b    placement   -32.3     -226.9      not judged not run   not run 20,724
+place3    a53c932    placement   -19.8     -75.5       not judged not run   not run 20,376
+cts1      03b0a04    clock tree  met       0           -77.0      0         not run 21,327
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
-Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``. Area is the placed design area,
+Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``,
+``cts1/cts1.rst``. The ``cts1`` row is the tree step's own report with placement parasitics, after its bounded
+repair, and its overflow is that of the global route that followed. Area is the placed design area,
 cells and macros, except for the synthesis rows.
