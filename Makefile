@@ -159,8 +159,8 @@ test-final-checks:
 	@mkdir -p build/checks/bad
 	python3 tests/cases/checks/bypass_intruder.py $(RESULTS)/6_final.def build/checks/bad/intruder.def
 	! python3 scripts/check_bypass_routed.py build/checks/bad/intruder.def
-	! EXTRA_SDC=tests/cases/checks/clocks_late_mac.sdc SESSION=$(SIGNOFF_OUT)/timing/func/SS \
-	  REPORT=build/checks/bad/clocks_late_mac.txt openroad -no_init -exit scripts/report_clocks.tcl
+	! EXTRA_SDC=tests/cases/checks/clocks_late_core.sdc SESSION=$(SIGNOFF_OUT)/timing/func/FF \
+	  REPORT=build/checks/bad/clocks_late_core.txt openroad -no_init -exit scripts/report_clocks.tcl
 	python3 tests/cases/checks/drop_hot.py $(SIGNOFF_OUT)/ir build/checks/bad/ir
 	! python3 scripts/drop_map.py --ir build/checks/bad/ir --def $(RESULTS)/6_final.def --out build/checks/bad/drop_map
 	python3 tests/scan/break_chain.py --netlist build/checks/scan_shift/netlist.v \

@@ -102,7 +102,7 @@ First review
      - The power analysis reads run-time copies of the macro views with their power groups removed, so each
        macro counts exactly its stated figure. Bump sites lie over the north row, and the remap pair moved
        off it.
-     - sign-off power and IR checks (not run yet)
+     - sign-off power and IR checks, which pass on run ``route1``, and the north-row drop map (1.38% on VDD)
    * - R11
      - The divider's clock to output and its mux put 109 to 147 ps ahead of the ``clk_mac`` tree, so with
        280 ps of core insertion the crossing skew came to 54 to 92 ps, against the limit of 80.
@@ -110,13 +110,14 @@ First review
      - The divider flops are clocked from the root mux output, ``clk_core`` gets about 320 ps of insertion
        and the divided clocks about 380 ps, with the balancing delay at the head of the ``clk_core`` tree,
        checked at SS and FF.
-     - skew report, sign-off timing (not run yet)
+     - skew report (``make clocks``); on run ``route1`` the crossing skew is still over the limit (open)
    * - R12
      - 2,084 macro inputs with 50 ps of hold need about five buffers each, some 10,400 cells.
      - minor
      - Macro clock pins are clocked about 40 ps before their driving registers. Hold buffers are counted
        apart from the synthesized cells.
-     - sign-off timing (not run yet)
+     - sign-off timing; on run ``route1`` the macro clock pins hang one level above the leaves, and the
+       directory macros still miss setup and hold (open)
    * - R13
      - The remap pair (84 um) over two columns of four FIFO macros (112 um) needs 196 um on the east side,
        against a core 162 um tall.

@@ -223,15 +223,7 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
   }
 }
 line ""
-line "# report_clock_skew of each clock follows, setup then hold"
 close $out
-foreach clock $clocks {
-  foreach side {-setup -hold} {
-    sta::redirect_file_append_begin $report_path
-    report_clock_skew -clock [get_clocks $clock] $side -digits 1
-    sta::redirect_file_end
-  }
-}
 if {$broken} {
   puts "CLOCKS FAIL: mode $mode, corner $corner; see $report_path"
   exit 1

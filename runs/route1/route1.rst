@@ -54,7 +54,8 @@ a tree net whose nearest driver left 143 ps of unbuffered clock wire, with 359 p
 Clocks
 ------
 
-From ``scripts/report_clocks.tcl`` (``make clocks``) on the signoff command's SS session, late arrivals in ps:
+From ``scripts/report_clocks.tcl`` (``make clocks``) on the signoff command's SS session, late arrivals in ps.
+The whole report, with every clock pair and each macro clock pin's lead, is ``clocks_func_SS.txt``.
 
 .. code-block:: text
 
@@ -79,7 +80,7 @@ Power and drop
 
 The ``power`` and ``ir`` checks pass with the bump sites of ``flow/bumps.toml`` as sources and the macro views
 without power groups. ``make drop-map`` maps the north row (``build/checks/drop_map``): the worst tile drops
-9.68 mV on VDD (1.38% of 0.7 V) and 7.40 mV on VSS (1.06%), against 3%.
+9.68 mV on VDD (1.38% of 0.7 V) and 7.40 mV on VSS (1.06%), against 3%. The map is ``drop_map_north_row.txt``, with its picture ``drop_map_north_row_VDD.png``.
 
 Not run or not judged here
 --------------------------
