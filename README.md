@@ -47,8 +47,11 @@ Figures of the routed design are from the signoff command's checks on the `route
 | Hold, SS/TT/FF, shift | no negative slack | -59 / -50 / -54 ps, 611 / 757 / 1,476 endpoints | route1 |
 | Output hold, shift (scan_out[0]) | no negative slack | -153 ps (SS) | route1 |
 | Insertion delay, SS (largest, mean) | 350 ps clk_core, 420 ps divided | clk_core 453.5, 327.4; clk_mac 487.6, 412.5; clk_fab 464.2, 416.5 | route1, `make clocks` |
+| Insertion delay, FF (largest) | as at SS | clk_core 344.4, clk_mac 315.2, clk_fab 303.5 | route1, `make clocks` |
 | Skew within clk_core and at crossings, SS | at most 80 ps | over the limit (see `runs/route1`) | route1, `make clocks` |
-| Slew and capacitance | Liberty's and the SDC's | 459 pins over slew at SS (clock-gate scan enables), 2 over capacitance | route1 |
+| Clock-pin slew at TT | at most 60 ps | 271.6 ps, 589 of 11,297 pins over | route1 |
+| Slew and capacitance | Liberty's and the SDC's | 459 pins over slew at SS (clock-gate scan enables), 2 over capacitance; `scan_clk` has no port buffer | route1 |
+| Power of the workload run | (figure only) | 57.2 mW | route1 |
 | Static IR drop, VDD and VSS | at most 3% per rail | within (the `ir` check passes); north row 1.38% VDD, 1.06% VSS | route1, `make drop-map` |
 | Detailed routing | no violation | 0 violations, `routing` check passes | route1 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks reserved, no wire on them | route1, `make bypass-routed` |
@@ -66,7 +69,8 @@ Closed (each passes as stated, figures above):
 - Constraints for `func` and `shift`; the flow from synthesis to GDS (`make signoff` runs it from a clean
   checkout); scan insertion with 16 chains; the clock trees; routing with no violation and no overflow.
 - On the routed database (`route1`): the signoff command's `size`, `placement`, `macros`, `grid`,
-  `parasitics`, `routing`, `power` and `ir` checks pass.
+  `parasitics`, `routing`, `power`, `ir`, `sdc`, `constrained` and `exceptions` checks pass; `slack`, `clocks`
+  and `electrical` fail (verdict SIGNOFF FAIL on the checks that ran).
 - The project's own checks on the routed database: four-state simulation, scan shift simulation of all 16
   chains, SLVT share, floorplan and starting utilization, reserved M7 tracks and the north-row drop map pass.
   Each of them, and the insertion and skew report, has been seen to fail on its bad input
@@ -74,16 +78,18 @@ Closed (each passes as stated, figures above):
 
 Open:
 
-- `make signoff` has not yet run to a verdict. On the routed database the signoff command ran every check
-  except `design`, `bench`, `coverage`, `mutants`, `gatesim`, `equiv`, `rtl`, `structure`, `crossings`,
-  `frozen`, `drc`, `lvs`, `corners`, `rebuilt`, `levels`, `goals`, `faults` and `record`; those were not run
-  on it. The misses of the checks that ran are listed in `signoff/pending` with their figures.
+- `make signoff` has not yet run to a verdict from a clean checkout. On the routed database the signoff
+  command ran all but these checks, which were not run on it: `design`, `bench`, `coverage` and `mutants`
+  (they pass on the sources in CI), `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `frozen`, `drc`,
+  `lvs`, `corners`, `rebuilt`, `levels`, `goals`, `faults` and `record`. The misses of the checks that ran
+  are listed in `signoff/pending` with their figures.
 - Setup at SS misses by 152 ps, on paths into the directory macros whose clock pins hang on distant tree nets
   (143 ps of clock wire at `u_dir_way1`). Hold misses at every corner in both modes, mostly at macro inputs and
   scan inputs; the repair after the tree was bounded and left them.
 - Insertion is over the limits on every clock and skew is over 80 ps within `clk_core` and at the
-  `clk_mac` to `clk_core` crossings (`runs/cts1`, `runs/route1`). The worst `clk_core` pair is the divider
-  flop, clocked at the root on purpose, against its own sync flop; the report counts it.
+  `clk_mac` to `clk_core` crossings (`runs/cts1`, `runs/route1`). The worst `clk_core` pair (-324 ps) is a
+  divider flop, clocked at the root on purpose, against the flop that now feeds its scan input; the report
+  counts it.
 - The divider flops end scan chain 0, so `scan_out[0]` misses output hold in shift by 153 ps.
 - The 250 clock gates' scan enables share one unbuffered net (459 pins over the slew limit).
 - Size: 86,210 cells at synthesis against the planned 50,000, at the smallest allowed `SLOT_COUNT`.
