@@ -55,7 +55,8 @@ Clocks
 ------
 
 From ``scripts/report_clocks.tcl`` (``make clocks``) on the signoff command's SS session, late arrivals in ps.
-The whole report, with every clock pair and each macro clock pin's lead, is ``clocks_func_SS.txt``.
+The whole report, with every clock pair and each macro clock pin's lead, is ``clocks_func_SS.txt``, and the
+same report at FF, where the insertion of every clock is within its limit, is ``clocks_func_FF.txt``.
 
 .. code-block:: text
 
