@@ -117,11 +117,13 @@ ci: check-cases unit
 
 # Sign-off: the design to GDS, the signoff command's every check, then the project's own checks
 SIGNOFF_OUT := build/signoff/chapala_mdp
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_ARGS ?=
 FINAL_CHECKS := fourstate-final scan-shift vt-share-final check-floorplan clocks bypass-routed drop-map test-final-checks
 
 signoff: finish macro-views
 	@status=0; \
-	signoff run signoff/chapala_mdp.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/chapala_mdp.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
