@@ -94,50 +94,72 @@ foreach entry $::tree_held {
 }
 puts "Clock: divider flops [join $dividers {, }] on [$root_net getName]"
 
-# Move the divider flops to the ends of their scan chains
-# Clocked at the root, some 350 ps ahead of the core tree's leaves, a divider flop would break hold at the next
-# flop of its chain. At a chain's end it feeds only the scan_out gate.
+# Move the divider flops to the starts of their scan chains
+# Clocked at the root, some 300 ps ahead of the core tree's leaves, a divider flop at a chain's end changed
+# scan_out[0] about 150 ps too early for the port's hold budget in shift mode (route1). At a chain's start it takes
+# its bit from the scan_in port, where an early clock costs no hold, and the hold repair below pads the one path
+# to the next flop.
 proc chain_successor {flop} {
   foreach term [net_loads [[$flop findITerm QN] getNet]] {
-    if {[[$term getMTerm] getName] eq "SI"} {
+    set name [[$term getMTerm] getName]
+    if {$name eq "SI" || ($name eq "B" && [string match scan_out_gate_* [[$term getInst] getName]])} {
       return $term
     }
   }
   return NULL
 }
+
+# The first flop of the chain that holds a flop: follow SI back through buffers until no scan flop drives it
+proc chain_head {flop} {
+  set head $flop
+  for {set step 0} {$step < 100000} {incr step} {
+    set net [[$head findITerm SI] getNet]
+    set previous NULL
+    while {$net ne "NULL"} {
+      set driver [net_driver_term $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[is_buffer $inst]} {
+        set net [[$inst findITerm A] getNet]
+        continue
+      }
+      if {[$inst findITerm SI] ne "NULL"} {
+        set previous $inst
+      }
+      break
+    }
+    if {$previous eq "NULL"} {
+      return $head
+    }
+    set head $previous
+  }
+  error "Clock: the chain of [$flop getName] does not end"
+}
+
 foreach name $dividers {
   set flop [$block findInst $name]
-  set incoming [[$flop findITerm SI] getNet]
-  set next [chain_successor $flop]
-  if {$next eq "NULL"} {
+  set head [chain_head $flop]
+  if {$head eq $flop} {
     continue
   }
-  # Close the gap, then walk to the chain's end and hang the flop there
-  $next connect $incoming
-  set last [$next getInst]
-  while {[set after [chain_successor $last]] ne "NULL"} {
-    set last [$after getInst]
+  set next [chain_successor $flop]
+  if {$next eq "NULL"} {
+    error "Clock: divider flop $name drives no scan input and no scan_out gate"
   }
-  set tail [[$last findITerm QN] getNet]
-  set gate NULL
-  set pending [list $tail]
-  while {[llength $pending] && $gate eq "NULL"} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [net_loads $net] {
-      if {[string match scan_out_gate_* [[$term getInst] getName]]} {
-        set gate $term
-      } elseif {[is_buffer [$term getInst]]} {
-        lappend pending [[[$term getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  if {$gate eq "NULL"} {
-    error "Clock: the chain of $name ends on no scan_out gate"
-  }
-  [$flop findITerm SI] connect $tail
-  $gate connect [[$flop findITerm QN] getNet]
-  puts "Clock: divider flop $name moved to the end of the chain through [[$gate getInst] getName]"
+  # Close the gap, then put the flop ahead of the chain's first flop
+  $next connect [[$flop findITerm SI] getNet]
+  [$flop findITerm SI] connect [[$head findITerm SI] getNet]
+  # A small buffer at the divider keeps the scan wire off the divided clock's net
+  set scan_net [odb::dbNet_create $block ${name}_scan]
+  set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] ${name}_scan_buffer]
+  [$scan_buffer findITerm A] connect [[$flop findITerm QN] getNet]
+  [$scan_buffer findITerm Y] connect $scan_net
+  $scan_buffer setLocation {*}[$flop getLocation]
+  $scan_buffer setPlacementStatus PLACED
+  [$head findITerm SI] connect $scan_net
+  puts "Clock: divider flop $name moved to the start of the chain, ahead of [$head getName]"
 }
 
 # Gather the clock entry at the clk_core pin: root mux, divider flops and the divided clocks' muxes
@@ -154,6 +176,20 @@ foreach name [concat u_clocking.u_root_mux.u_cell $dividers u_clocking.u_mac_mux
   [$block findInst $name] setLocation [expr {$entry_x + $step}] $entry_y
   incr step [dbu 2]
 }
+
+# A buffer between the scan_clk port and the root mux
+# The port buffering of placement skips scan_clk, which the functional constraints hold by case analysis.
+set port_net [[$block findBTerm scan_clk] getNet]
+set buffered [odb::dbNet_create $block scan_clk_buffered]
+foreach term [net_loads $port_net] {
+  $term connect $buffered
+}
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_HEAD_BUFFER)] scan_clk_port_buffer]
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm Y] connect $buffered
+set scan_clk_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+$buffer setLocation [$scan_clk_pin xMin] [expr {[$scan_clk_pin yMax] + [dbu 1]}]
+$buffer setPlacementStatus PLACED
 
 # 2. Take out the tree builder's delay buffers
 # They balance the clock gates' branches, which the next step makes as fast as the rest.
@@ -220,9 +256,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# 4. Macros one level above the leaves
-# A macro joins the nearest net of its clock that drives a leaf buffer, which puts it about one buffer (some 35 ps
-# at SS) ahead of the registers that drive it. No net takes more than a few new pins.
+# 4. Macros on buffers of their own, level with the leaf buffers
+# Each macro clock pin (25 fF) gets a CLOCK_MACRO_BUFFER beside it, fed from the nearest net of its clock one level
+# above the nets that drive the leaf buffers. Hung straight on a leaf buffer's parent net, up to four macros
+# slowed every register below that net, and the east part of clk_mac arrived 150 ps late (route1). No net takes
+# more than CLOCK_JOIN_LIMIT new pins.
 set limit $::env(CLOCK_JOIN_LIMIT)
 set added [dict create]
 
@@ -258,8 +296,9 @@ proc leaf_parents {root} {
 }
 
 set parents_of [dict create]
+set macro_done {}
 set macro_report [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
-puts $macro_report "# macro clock pin, tree net joined, distance to the net's driver (um)"
+puts $macro_report "# macro clock pin, tree net joined, distance from the pin to the nearest cell on that net (um)"
 foreach entry $macro_pins {
   lassign $entry inst_name pin net_name
   if {![dict exists $parents_of $net_name]} {
@@ -267,26 +306,54 @@ foreach entry $macro_pins {
     if {$original eq "NULL"} {
       error "Clock: net $net_name of $inst_name/$pin is gone"
     }
-    dict set parents_of $net_name [leaf_parents $original]
+    # One level above the leaf parents, so that the macro's own buffer stands level with the leaf buffers
+    set parents [leaf_parents $original]
+    set above {}
+    foreach net $parents {
+      set driver [net_driver_term $net]
+      if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        lappend above [[[$driver getInst] findITerm A] getNet]
+      } else {
+        lappend above $net
+      }
+    }
+    dict set parents_of $net_name [lsort -unique $above]
   }
-  lassign [[$block findInst $inst_name] getLocation] mx my
+  # Distance from the macro's clock pin to the nearest cell on the net, driver or load
+  # Measured from the macro's origin to the net's driver alone (route1), the join left up to 143 ps of clock
+  # wire ahead of the directory macros, which then needed hold buffers on their inputs and missed setup.
+  set pin_box [[held_term $inst_name $pin] getBBox]
+  set mx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set my [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best NULL
   set best_distance 1e12
   foreach net [dict get $parents_of $net_name] {
     if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $limit} {
       continue
     }
-    lassign [[[net_driver_term $net] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $mx) + abs($dy - $my)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] tx ty
+      set distance [expr {abs($tx - $mx) + abs($ty - $my)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
   if {$best eq "NULL"} {
     error "Clock: no tree net left for $inst_name/$pin"
   }
-  [held_term $inst_name $pin] connect $best
+  # Each macro clock pin (25 fF) gets a buffer of its own beside it; four pins on one tree net slowed every
+  # register below that net (tree4).
+  set macro_net [odb::dbNet_create $block clock_macro_[llength $macro_done]]
+  $macro_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] clock_macro_buffer_[llength $macro_done]]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $macro_net
+  $buffer setLocation $mx $my
+  $buffer setPlacementStatus PLACED
+  [held_term $inst_name $pin] connect $macro_net
+  lappend macro_done $inst_name
   dict incr added [$best getName]
   puts $macro_report [format "%s/%s %s %.1f" $inst_name $pin [$best getName] [microns $best_distance]]
 }
@@ -344,6 +411,8 @@ foreach clock {clk_core clk_mac clk_fab} {
 }
 
 # 6. Repair setup, then hold, then legalize
+# The gates' enable nets are buffered in a session of its own ahead of global route (flow/route_prep.tcl): here,
+# after the edits above, repair_design stopped on a stale pin (ORD-2018, tree4).
 # Each repair has a bound: hold repair kept adding buffers for an endpoint that it could not mend without
 # breaking setup.
 repair_timing_helper -setup -max_iterations $::env(REPAIR_ITERATIONS)

@@ -76,6 +76,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_A
 export CLOCK_GATE_GROUP = 24
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_JOIN_LIMIT = 4
+export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_DIVIDER_CELL = SDFHx4_ASAP7_75t_SL
 export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -89,6 +90,7 @@ export TNS_END_PERCENT = 10
 export REPAIR_ITERATIONS = 2000
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
 # Timing repair after the tree is bounded; global route does no repair of its own in this pass.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
