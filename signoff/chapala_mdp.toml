@@ -45,6 +45,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # Power groups removed by scripts/macro_power_views.py, so that the macro counts the specification's figure alone
 lib = "build/macro_views/fakeregfile_64x64.lib"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE; the host port treats each pair alike and starts a transfer on ahb_htrans[1] (Chapala-MDP interface guide, AHB-Lite slave)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_mac_n", "rst_fab_n"]
