@@ -22,7 +22,7 @@ the command printed, is ``signoff.txt``.
 
 - ``structure`` failed on one item: ``ahb_htrans[0]`` is an unread input. The host port starts a transfer on
   ``ahb_htrans[1]`` alone, as the interface guide says, so the bit is listed under ``[[allow]]`` with that
-  reason (commit ``161caa2``).
+  reason (commit ``8b7bed0``).
 - ``slack``, ``clocks`` and ``electrical`` failed only on items of ``signoff/pending`` (the misses of
   ``route1``), so they count as open.
 - Passed on the rebuilt design: ``lock``, ``size``, ``placement``, ``design``, ``grid``, ``bench``,

@@ -7,13 +7,16 @@ order-book builder. It is one flat ASAP7 block, `chapala_mdp`, clocked at 900 MH
 (`clk_mac`) and divide-by-4 (`clk_fab`) clocks made on the block, and it holds 15 + `SLOT_COUNT` SRAM
 macros (21 at the chosen `SLOT_COUNT` of 6).
 
-![Routed layout](runs/route1/layout.png)
+![Routed layout](runs/route2/layout.png)
 
-The picture is the first routed layout (run `route1`): the north row of directory and VLIW memories, the
+The picture is the second routed layout (run `route2`): the north row of directory and VLIW memories, the
 constant pair, the remap pair on the south side, and the egress FIFO as four columns of two on the east edge.
 
-**Status: not signed off.** The design has been taken through clock trees, routing and GDS once, and the
-sign-off has run on it; the misses are listed below and in `signoff/pending`.
+**Status: not signed off.** `make signoff` has run from a clean checkout to a verdict (run `release1`, commit
+`ddf6b24`): SIGNOFF FAIL, with 24 checks passed, `structure` failed on one unread input (since listed with its
+reason), and `slack`, `clocks` and `electrical` failing on the misses of `signoff/pending`. The tree step has
+changed since (commit `c53b83f`); its routed database (`route2`) passes the same checks and `structure`, and
+its misses are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -30,32 +33,38 @@ The die is 1.301:1, wider than tall, and the starting utilization is 52.0%.
 
 ## Targets and results
 
-Figures of the routed design are from the signoff command's checks on the `route1` database (commit
-`03b0a04` for the flow; its run is in `runs/route1/route1.rst`), unless the row names another run.
+Figures of the routed design are from the signoff command's checks on the `route2` database (flow of commit
+`c53b83f`; its record is `runs/route2/route2.rst`), unless the row names another run. `release1` is `make
+signoff` from a clean checkout of commit `ddf6b24` (`runs/release1/release1.rst`), whose database equals that of
+`route1`.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `structure` failed; `slack`, `clocks`, `electrical` open | release1, ddf6b24 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; `slack`, `clocks`, `electrical` failed (see below) | route2, c53b83f |
 | Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | bench `test=workload`, ae88610 |
-| Testbench runs | all pass | 12 of 12 pass | bench, ae88610 |
+| Testbench runs, RTL and gate level | all pass | 12 of 12 pass; `gatesim` 24 of 24 items | bench, ae88610; route2 |
+| Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | route2 |
 | Mutants (all modules, control logic) | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | mutants, ae88610 |
 | Coverage (lines, branches) | 90%, 90% | 99.1%, 98.9% | coverage, ae88610 |
-| Cells at synthesis | about 50,000 (ceiling 100,000) | 86,210 | place3, a53c932 |
+| Cells at synthesis | about 50,000 (ceiling 100,000) | 86,189 | route2 |
 | Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.0% | place3, a53c932 |
-| SLVT share | at most 32% of cells | 8.0% | route1, 03b0a04 |
-| Setup, SS, func | no negative slack | -152 ps, 535 endpoints | route1 |
-| Hold, SS/TT/FF, func | no negative slack | -66 / -49 / -50 ps, 606 / 469 / 992 endpoints | route1 |
-| Hold, SS/TT/FF, shift | no negative slack | -59 / -50 / -54 ps, 611 / 757 / 1,476 endpoints | route1 |
-| Output hold, shift (scan_out[0]) | no negative slack | -153 ps (SS) | route1 |
-| Insertion delay, SS (largest, mean) | 350 ps clk_core, 420 ps divided | clk_core 453.5, 327.4; clk_mac 487.6, 412.5; clk_fab 464.2, 416.5 | route1, `make clocks` |
-| Insertion delay, FF (largest) | as at SS | clk_core 344.4, clk_mac 315.2, clk_fab 303.5 | route1, `make clocks` |
-| Skew within clk_core and at crossings, SS | at most 80 ps | over the limit (see `runs/route1`) | route1, `make clocks` |
-| Clock-pin slew at TT | at most 60 ps | 271.6 ps, 589 of 11,297 pins over | route1 |
-| Slew and capacitance | Liberty's and the SDC's | 459 pins over slew at SS (clock-gate scan enables), 2 over capacitance; `scan_clk` has no port buffer | route1 |
-| Power of the workload run | (figure only) | 57.2 mW | route1 |
-| Static IR drop, VDD and VSS | at most 3% per rail | within (the `ir` check passes); north row 1.38% VDD, 1.06% VSS | route1, `make drop-map` |
-| Detailed routing | no violation | 0 violations, `routing` check passes | route1 |
-| Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks reserved, no wire on them | route1, `make bypass-routed` |
-| Gate-level runs, equivalence, DRC, LVS | pass | not run yet | |
+| SLVT share | at most 32% of cells | 8.1% of 93,925 cells | route2 |
+| Setup, SS, func | no negative slack | -112 ps, 292 endpoints | route2 |
+| Setup, TT and FF, func; shift | no negative slack | met (func +158 ps TT, +294 ps FF; shift +4.96 ns SS) | route2 |
+| Hold, SS/TT/FF, func | no negative slack | -143 / -127 / -123 ps, 42 / 114 / 259 endpoints | route2 |
+| Hold, SS/TT/FF, shift | no negative slack | -143 / -127 / -123 ps, 50 / 133 / 383 endpoints | route2 |
+| Output hold, shift | no negative slack | met | route2 |
+| Insertion delay, SS (largest, mean) | 350 ps clk_core, 420 ps divided | clk_core 425.1, 339.3; clk_mac 505.4, 438.6; clk_fab 489.7, 436.1 (route1: 453.5, 327.4; 487.6, 412.5; 464.2, 416.5) | route2, `make clocks` |
+| Insertion delay, FF (largest) | as at SS | clk_core 297.2, clk_mac 341.9, clk_fab 321.7 | route2, `make clocks` |
+| Skew within each clock and at crossings, SS and FF | at most 80 ps | over the limit within every clock and from clk_core to clk_mac, clk_mac to clk_core and clk_fab to clk_core, at SS and FF (worst at SS: -323 ps within clk_core at the divider flop, -187 ps clk_mac to clk_core); macro clock pins 2 to 18 ps after their registers, not ahead | route2, `make clocks` |
+| Clock-pin slew at TT | at most 60 ps | 244.2 ps, 604 of 11,297 pins over | route2 |
+| Port registers of clk_mac against its mean | signoff's port-skew bar | 111.5 ps against 111.1 ps, 3 registers | route2 |
+| Slew and capacitance | Liberty's and the SDC's | 91 pins over slew at SS (worst 382 ps against 320); capacitance met; every port buffered | route2 |
+| Power of the workload run | (figure only) | 57.6 mW | route2 |
+| Static IR drop, VDD and VSS | at most 3% per rail | within (the `ir` check passes); north row 1.38% VDD, 1.44% VSS | route2, `make drop-map` |
+| Detailed routing, DRC, LVS | no violation | 0 router violations; `routing`, `drc` and `lvs` pass (see their limits below) | route2 |
+| Reserved M7 tracks | no wire on them | 1,200 of 3,599 M7 tracks reserved in 12 bands, no wire on them | route2, `make bypass-routed` |
 
 ## What is closed and what is open
 
@@ -66,33 +75,42 @@ Closed (each passes as stated, figures above):
 - The reference model and its cases; the RTL of every unit at full size, frozen at `a53c932`.
 - The self-checking testbench, 12 runs including one in scan mode; the sign-off checks `lock`, `design`,
   `bench`, `coverage` and `mutants`, which CI runs.
-- Constraints for `func` and `shift`; the flow from synthesis to GDS (`make signoff` runs it from a clean
-  checkout); scan insertion with 16 chains; the clock trees; routing with no violation and no overflow.
-- On the routed database (`route1`): the signoff command's `size`, `placement`, `macros`, `grid`,
-  `parasitics`, `routing`, `power`, `ir`, `sdc`, `constrained` and `exceptions` checks pass; `slack`, `clocks`
-  and `electrical` fail (verdict SIGNOFF FAIL on the checks that ran).
-- The project's own checks on the routed database: four-state simulation, scan shift simulation of all 16
-  chains, SLVT share, floorplan and starting utilization, reserved M7 tracks and the north-row drop map pass.
-  Each of them, and the insertion and skew report, has been seen to fail on its bad input
-  (`tests/cases/checks/`, `tests/scan/`, `tests/cases/floorplan/`).
+- Constraints for `func` and `shift`; the flow from synthesis to GDS; scan insertion with 16 chains; the clock
+  trees; routing with no violation and no overflow.
+- `make signoff` from a clean checkout ran to a verdict at full size, in both modes and at SS, TT and FF
+  (`release1`, commit `ddf6b24`, SIGNOFF FAIL). On that run and on `route2` these checks pass: `lock`,
+  `size`, `placement`, `design`, `grid`, `bench`, `coverage`, `equiv`, `crossings`, `macros`, `parasitics`,
+  `gatesim`, `corners`, `mutants`, `lvs`, `power`, `rtl`, `ir`, `routing`, `drc`, `exceptions`,
+  `constrained`, `sdc` and `goals`; `structure` passes on `route2`.
+- The project's own checks on the final database: four-state simulation, scan shift simulation of all 16
+  chains, SLVT share, floorplan and starting utilization, reserved M7 tracks and the north-row drop map pass
+  on `release1` and `route2`. Each of them, and the insertion and skew report, has been seen to fail on its
+  bad input (`tests/cases/checks/`, `tests/scan/`, `tests/cases/floorplan/`).
 
 Open:
 
-- `make signoff` has not yet run to a verdict from a clean checkout. On the routed database the signoff
-  command ran all but these checks, which were not run on it: `design`, `bench`, `coverage` and `mutants`
-  (they pass on the sources in CI), `gatesim`, `equiv`, `rtl`, `structure`, `crossings`, `frozen`, `drc`,
-  `lvs`, `corners`, `rebuilt`, `levels`, `goals`, `faults` and `record`. The misses of the checks that ran
-  are listed in `signoff/pending` with their figures.
-- Setup at SS misses by 152 ps, on paths into the directory macros whose clock pins hang on distant tree nets
-  (143 ps of clock wire at `u_dir_way1`). Hold misses at every corner in both modes, mostly at macro inputs and
-  scan inputs; the repair after the tree was bounded and left them.
-- Insertion is over the limits on every clock and skew is over 80 ps within `clk_core` and at the
-  `clk_mac` to `clk_core` crossings (`runs/cts1`, `runs/route1`). The worst `clk_core` pair (-324 ps) is a
-  divider flop, clocked at the root on purpose, against the flop that now feeds its scan input; the report
-  counts it.
-- The divider flops end scan chain 0, so `scan_out[0]` misses output hold in shift by 153 ps.
-- The 250 clock gates' scan enables share one unbuffered net (459 pins over the slew limit).
-- Size: 86,210 cells at synthesis against the planned 50,000, at the smallest allowed `SLOT_COUNT`.
+- Not signed off. `route2`, the flow of the current commit, has not yet run from a clean checkout; `release1`
+  did, on the earlier tree step. The pending list was rewritten from `route2`'s run, and the signoff command
+  has not run again with it.
+- Setup at SS misses by 112 ps on 292 endpoints: the aligner's lane select (`nxt_s_q`, fanout 31 behind three
+  buffer levels) ahead of about 700 ps of logic. Timing repair after the tree works on the worst tenth of the
+  failing endpoints only, and none runs after global route.
+- Hold misses by 143 ps at SS (123 ps at FF) on one path: the divider flop, clocked at the root and first on
+  scan chain 0, into the next flop's scan input, clocked some 300 ps later. The bounded hold repair after
+  the tree gave it two buffers. 42 to 383 other endpoints miss by less, per corner and mode. No hold repair or
+  ECO runs on the routed database yet.
+- Insertion is over the limits and skew is over 80 ps (figures above). The divided clocks' means stand about
+  90 ps after `clk_core` on the routed database, although the tree step balanced them at placement
+  parasitics. The tree builder drives a region of up to 15 clusters from one buffer, which leaves long
+  unbuffered clock wires wherever sinks are sparse (`runs/cts2`).
+- Clock-pin slew reaches 244 ps at TT (604 pins over 60 ps): clock gates of up to 24 flops, taken in row
+  order, drive them over long wires. 91 data pins exceed the slew limit after routing (worst 382 ps against
+  320), since repair runs at placement parasitics only. Three `clk_mac` port registers stand 111.5 ps ahead
+  of the clock's mean, 0.4 ps over the bar.
+- `drc` ran the kit's deck on 87 of the die's 432 windows and does not judge 17 rules that stock blocks break
+  too; `lvs` traced metal and vias to cell pins, since the kit has no LVS deck, with the macros as their LEF
+  pins. Both are the signoff command's stated limits.
+- Size: 86,189 cells at synthesis against the planned 50,000, at the smallest allowed `SLOT_COUNT`.
 - The RTL commits a message's records after 123 records, not 122, when the message starts in the first half
   of a FIFO row. The specification says 122. The bench's long case starts its cut message in a second half,
   where both agree. Either the specification or the RTL must change.
@@ -103,7 +121,7 @@ Open:
   no output shows after the reset that must follow a shift.
 - The floorplan check's signal-layer item reads only pins on a placed database, because this OpenROAD's
   Python API gives no wire shapes. The routed check (`scripts/check_bypass_routed.py`) reads the DEF.
-- `make ci` takes about 75 minutes, over the 20-minute aim.
+- `make ci` takes about 65 minutes, over the 20-minute aim; `make signoff` about 4 hours at 8 threads.
 
 ## Using the repository
 
@@ -114,7 +132,7 @@ Python 3.11. Nothing else is installed by the project.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command that CI runs: model cases, unit benches, sign-off `lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early`, and the own checks' bad inputs |
-| `make signoff` | the flow to GDS, `signoff run` with every check in both modes and at both corners, then the project's own checks on the final database (four-state, scan shift, SLVT share, floorplan and starting utilization, insertion and skew, reserved M7 tracks, north-row drop map) and their bad inputs |
+| `make signoff` | the flow to GDS, `signoff run` with every check in both modes and at both corners, then the project's own checks on the final database (four-state, scan shift, SLVT share, floorplan and starting utilization, insertion and skew, reserved M7 tracks, north-row drop map) and their bad inputs; `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stage by stage in `build/flow/` |
 | `make cases` | regenerates `tests/cases/` from the reference model (`make check-cases` compares them) |
 | `make bench` | sign-off's `lock`, `design` and `bench` checks |
