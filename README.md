@@ -12,11 +12,10 @@ macros (21 at the chosen `SLOT_COUNT` of 6).
 The picture is the second routed layout (run `route2`): the north row of directory and VLIW memories, the
 constant pair, the remap pair on the south side, and the egress FIFO as four columns of two on the east edge.
 
-**Status: not signed off.** `make signoff` has run from a clean checkout to a verdict (run `release1`, commit
-`ddf6b24`): SIGNOFF FAIL, with 24 checks passed, `structure` failed on one unread input (since listed with its
-reason), and `slack`, `clocks` and `electrical` failing on the misses of `signoff/pending`. The tree step has
-changed since (commit `c53b83f`); its routed database (`route2`) passes the same checks and `structure`, and
-its misses are listed below and in `signoff/pending`.
+**Status: not signed off.** `make signoff` from a clean checkout of commit `3c5b495` (run `release2`) ends
+SIGNOFF OPEN: 25 checks pass, and every item of `slack`, `clocks` and `electrical` that fails stands in
+`signoff/pending` with its figure and cause. Of the project's own checks, the insertion and skew report fails
+and the others pass. The misses are listed below.
 
 ## RTL freeze
 
@@ -34,14 +33,16 @@ The die is 1.301:1, wider than tall, and the starting utilization is 52.0%.
 ## Targets and results
 
 Figures of the routed design are from the signoff command's checks on the `route2` database (flow of commit
-`c53b83f`; its record is `runs/route2/route2.rst`), unless the row names another run. `release1` is `make
-signoff` from a clean checkout of commit `ddf6b24` (`runs/release1/release1.rst`), whose database equals that of
+`c53b83f`; its record is `runs/route2/route2.rst`), unless the row names another run. `release2` is `make
+signoff` from a clean checkout of commit `3c5b495` (`runs/release2/release2.rst`); it rebuilt the `route2`
+database and its figures exactly. `release1` is the same from commit `ddf6b24`, whose database equals that of
 `route1`.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `structure` failed; `slack`, `clocks`, `electrical` open | release1, ddf6b24 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; `slack`, `clocks`, `electrical` failed (see below) | route2, c53b83f |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; `slack`, `clocks`, `electrical` open, each miss listed | release2, 3c5b495 |
 | Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | bench `test=workload`, ae88610 |
 | Testbench runs, RTL and gate level | all pass | 12 of 12 pass; `gatesim` 24 of 24 items | bench, ae88610; route2 |
 | Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | route2 |
@@ -78,20 +79,19 @@ Closed (each passes as stated, figures above):
 - Constraints for `func` and `shift`; the flow from synthesis to GDS; scan insertion with 16 chains; the clock
   trees; routing with no violation and no overflow.
 - `make signoff` from a clean checkout ran to a verdict at full size, in both modes and at SS, TT and FF
-  (`release1`, commit `ddf6b24`, SIGNOFF FAIL). On that run and on `route2` these checks pass: `lock`,
+  (`release2`, commit `3c5b495`, SIGNOFF OPEN; `release1`, commit `ddf6b24`, SIGNOFF FAIL). On `release2`
+  and `route2` these checks pass: `lock`,
   `size`, `placement`, `design`, `grid`, `bench`, `coverage`, `equiv`, `crossings`, `macros`, `parasitics`,
   `gatesim`, `corners`, `mutants`, `lvs`, `power`, `rtl`, `ir`, `routing`, `drc`, `exceptions`,
-  `constrained`, `sdc` and `goals`; `structure` passes on `route2`.
+  `constrained`, `sdc`, `goals` and `structure`.
 - The project's own checks on the final database: four-state simulation, scan shift simulation of all 16
   chains, SLVT share, floorplan and starting utilization, reserved M7 tracks and the north-row drop map pass
-  on `release1` and `route2`. Each of them, and the insertion and skew report, has been seen to fail on its
+  on `release1`, `route2` and `release2`. Each of them, and the insertion and skew report, has been seen to fail on its
   bad input (`tests/cases/checks/`, `tests/scan/`, `tests/cases/floorplan/`).
 
 Open:
 
-- Not signed off. `route2`, the flow of the current commit, has not yet run from a clean checkout; `release1`
-  did, on the earlier tree step. The pending list was rewritten from `route2`'s run, and the signoff command
-  has not run again with it.
+- Not signed off: the verdict of `release2` is SIGNOFF OPEN, with the misses below on the pending list.
 - Setup at SS misses by 112 ps on 292 endpoints: the aligner's lane select (`nxt_s_q`, fanout 31 behind three
   buffer levels) ahead of about 700 ps of logic. Timing repair after the tree works on the worst tenth of the
   failing endpoints only, and none runs after global route.
