@@ -99,6 +99,10 @@ puts "Clock: divider flops [join $dividers {, }] on [$root_net getName]"
 # scan_out[0] about 150 ps too early for the port's hold budget in shift mode (route1). At a chain's start it takes
 # its bit from the scan_in port, where an early clock costs no hold, and the hold repair below pads the one path
 # to the next flop.
+# That repair left 143 ps of the miss (route2). With CLOCK_LOCKUP_CELL set, a latch that is open while the root
+# clock is low, clocked at the root beside the divider, passes the bit half a period after the divider's edge: the
+# next flop's hold then has that half period less the tree's insertion, and its setup half a period plus the
+# insertion. The chain keeps its length and polarity. Left empty, a small buffer takes the latch's place.
 proc chain_successor {flop} {
   foreach term [net_loads [[$flop findITerm QN] getNet]] {
     set name [[$term getMTerm] getName]
@@ -151,15 +155,26 @@ foreach name $dividers {
   # Close the gap, then put the flop ahead of the chain's first flop
   $next connect [[$flop findITerm SI] getNet]
   [$flop findITerm SI] connect [[$head findITerm SI] getNet]
-  # A small buffer at the divider keeps the scan wire off the divided clock's net
+  # A small buffer or the lockup latch beside the divider keeps the scan wire off the divided clock's net
   set scan_net [odb::dbNet_create $block ${name}_scan]
-  set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] ${name}_scan_buffer]
-  [$scan_buffer findITerm A] connect [[$flop findITerm QN] getNet]
-  [$scan_buffer findITerm Y] connect $scan_net
-  $scan_buffer setLocation {*}[$flop getLocation]
-  $scan_buffer setPlacementStatus PLACED
+  if {[info exists ::env(CLOCK_LOCKUP_CELL)] && $::env(CLOCK_LOCKUP_CELL) ne ""} {
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_LOCKUP_CELL)] ${name}_lockup]
+    [$latch findITerm D] connect [[$flop findITerm QN] getNet]
+    [$latch findITerm CLK] connect $root_net
+    [$latch findITerm Q] connect $scan_net
+    $latch setLocation {*}[$flop getLocation]
+    $latch setPlacementStatus PLACED
+    set behind "behind [$latch getName]"
+  } else {
+    set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] ${name}_scan_buffer]
+    [$scan_buffer findITerm A] connect [[$flop findITerm QN] getNet]
+    [$scan_buffer findITerm Y] connect $scan_net
+    $scan_buffer setLocation {*}[$flop getLocation]
+    $scan_buffer setPlacementStatus PLACED
+    set behind "behind a buffer"
+  }
   [$head findITerm SI] connect $scan_net
-  puts "Clock: divider flop $name moved to the start of the chain, ahead of [$head getName]"
+  puts "Clock: divider flop $name moved to the start of the chain, ahead of [$head getName], $behind"
 }
 
 # Gather the clock entry at the clk_core pin: root mux, divider flops and the divided clocks' muxes

@@ -78,6 +78,9 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_JOIN_LIMIT = 4
 export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_DIVIDER_CELL = SDFHx4_ASAP7_75t_SL
+# Lockup latches behind the divider flops on scan chain 0 (flow/clock.tcl): DLLx2_ASAP7_75t_SL turns them on. Off
+# until a run with them has been signed off; they need an [[allow]] entry for latches in signoff/chapala_mdp.toml.
+export CLOCK_LOCKUP_CELL ?=
 export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
@@ -91,11 +94,25 @@ export REPAIR_ITERATIONS = 2000
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prep.tcl
-# Timing repair after the tree is bounded; global route does no repair of its own in this pass.
+# Timing repair after the tree is bounded; global route does no repair of its own. The ECO round below, when it is
+# turned on, repairs after detailed routing against extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# ECO round on the routed database, ahead of filler placement (flow/eco.tcl); margins in ps and percent
+# ECO_ROUND=1 turns it on. Off until a run with it has reached GDS and been signed off (route3 has not).
+ECO_ROUND ?= 0
+export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_ITERATIONS = 2000
+export ECO_PORT_MARGIN = 10
+export ECO_CLOCK_SLEW = 75
+export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -1,27 +1,417 @@
-# Chapala-MDP ECO round
-# Runs on a routed database with the parasitics that sign-off extracted: ECO_DB, ECO_SPEF_SLOW, ECO_SPEF_FAST,
-# ECO_EDITS (a Tcl file of netlist edits) and ECO_OUT.
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_DB)
+# Chapala-MDP ECO round on the routed database
+# Sourced ahead of filler placement (PRE_FILLCELL_TCL, set by ECO_ROUND=1), on 5_2_route.odb. It extracts the
+# parasitics with the platform's extraction rules in a child session (flow/extract.tcl) and reads them for both
+# corners; splits the clock gates whose flops see too slow a clock edge; delays the clocks of port registers that
+# stand too far ahead of their clock's mean; repairs slew and capacitance, then setup, then hold, against the
+# flow's constraints; legalises only the new, resized and moved cells; destroys the wires of every net whose pins
+# changed or moved, and of the cells beside them; routes them again, retrying where the router finds a pin without
+# an access point; and repairs antennas. reports/5_3_eco.rpt gives timing before and after, the edits and the
+# router's violations, and 5_3_eco_{setup,hold}_{before,after}.rpt the worst paths. The database before filler
+# placement is 5_3_eco.odb.
+# The tree step's repair works at placement parasitics, with bounds (flow/clock.tcl), and none runs at global route
+# (SKIP_INCREMENTAL_REPAIR): route2 left setup at -112 ps, hold at -143 ps and 91 pins over the slew limit.
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set ::report [open $::env(REPORTS_DIR)/5_3_eco.rpt w]
+proc note {text} {
+  puts "ECO: $text"
+  puts $::report $text
+  flush $::report
+}
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+if {![env_var_exists_and_non_empty RCX_RULES] || ![file exists $::env(RCX_RULES)]} {
+  error "ECO: no extraction rules (RCX_RULES)"
+}
+
+# Extract a database in a child session, and read the result for every corner
+proc extract {db tag} {
+  set spef $::env(RESULTS_DIR)/5_3_eco_$tag.spef
+  set log $::env(LOG_DIR)/5_3_eco_extract_$tag.log
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  file delete $spef
+  if {[catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(FLOW_DIR)/extract.tcl > $log 2>@1} message]} {
+    error "ECO: extraction of $db failed ($message), see $log"
+  }
+  if {![file exists $spef]} {
+    error "ECO: extraction of $db wrote no $spef, see $log"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
+
+# Timing summary over the loaded corners
+proc summary {when} {
+  note "$when: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+    [sta::endpoint_violation_count max] setup endpoints failing"
+  note "$when: worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+    [sta::endpoint_violation_count min] hold endpoints failing"
+  note "$when: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# The constraints are sourced after the parasitics, since their port budgets count from the mean clock arrival,
+# and the parasitics are read again after them, since a load set later is timed wrongly until then.
+set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+summary before
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_before.rpt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_before.rpt
 
-# Open the routing for incremental changes
-remove_fillers
+# What the database holds before the edits
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
 global_route -start_incremental
 
-# Apply the edits and repair around them
-source $::env(ECO_EDITS)
-repair_timing -setup
-repair_timing -hold
+# Clock gates whose flops see too slow a clock edge
+# The tree step splits each clock gate into gates of up to CLOCK_GATE_GROUP flops taken in row order
+# (flow/tree.tcl), and some groups run along whole rows: route2 had 604 clock pins over sign-off's 60 ps at TT,
+# up to 244 ps. A gate whose worst flop clock slew at the slow corner exceeds ECO_CLOCK_SLEW has its flops cut in
+# halves across the longer side of their box, as often as the excess asks (at most eighths), and each part but
+# the first gets a copy of the gate on the same clock, enable and test-enable nets, at the middle of its flops.
+# The gate itself moves to the middle of the first part. The Liberty tables give an ICGx4 about 1.5 times the
+# output slew at SS that they give at TT, so ECO_CLOCK_SLEW stands above 60 ps.
+proc bisect {terms depth} {
+  if {$depth == 0 || [llength $terms] < 2} {
+    return [list $terms]
+  }
+  set xs {}
+  set ys {}
+  set keyed {}
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend keyed [list $x $y $term]
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set ordered [lmap item [lsort -integer -index [expr {$wide ? 0 : 1}] $keyed] {lindex $item 2}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [bisect [lrange $ordered 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
+    [bisect [lrange $ordered $half end] [expr {$depth - 1}]]]
+}
+proc middle {terms} {
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $terms]}] [expr {$sum_y / [llength $terms]}]]
+}
+set gates_split 0
+set gates_added 0
+set slowest 0.0
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  set gclk [get_pins -of_objects $cell -filter "direction == output"]
+  set worst 0.0
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lappend loads [sta::sta_to_db_pin $pin]
+  }
+  set slowest [expr {max($slowest, $worst)}]
+  if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $loads] < 2} {
+    continue
+  }
+  set depth [expr {min(3, int(ceil(log($worst / $::env(ECO_CLOCK_SLEW)) / log(2))))}]
+  set parts [bisect $loads [expr {max(1, $depth)}]]
+  set gate [[sta::sta_to_db_pin $gclk] getInst]
+  set master [$gate getMaster]
+  $gate setLocation {*}[middle [lindex $parts 0]]
+  for {set part 1} {$part < [llength $parts]} {incr part} {
+    set name [$gate getName]_eco$part
+    set copy [odb::dbInst_create $block $master $name]
+    foreach term [$gate getITerms] {
+      set pin_name [[$term getMTerm] getName]
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$copy findITerm $pin_name] connect [$term getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach term [lindex $parts $part] {
+      $term connect $net
+    }
+    $copy setLocation {*}[middle [lindex $parts $part]]
+    $copy setPlacementStatus PLACED
+    incr gates_added
+  }
+  incr gates_split
+}
+note [format "clock gates: slowest flop clock slew %.1f ps at the slow corner; %d gates split, %d copies added" \
+  $slowest $gates_split $gates_added]
+
+# Port registers against their clock's mean arrival
+# Port budgets count from the mean clock arrival at the registers, and sign-off holds each register on a port path
+# within 5% of its clock's period (30 ps at least) of that mean at every corner. route2 had three clk_mac port
+# registers 111.5 ps ahead of the mean, against a bar of 111.1 ps. A register ahead by more than the bar less
+# ECO_PORT_MARGIN gets a CLOCK_PORT_BUFFER between its leaf net and its clock pin, one for the registers of each
+# leaf net, for up to three rounds. The arrivals and means are those of the signoff command's SDC helper (the
+# middle of early and late latency at each corner, clock gates, dividers and macros left out).
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  error "ECO: net [$net getName] has no driver"
+}
+proc port_registers {} {
+  set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_*]
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] {get_full_name $port}] scan_*]
+  set found [dict create]
+  foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] {
+    dict set found [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells -flat] {
+    dict set found [get_full_name $cell] 1
+  }
+  return $found
+}
+set port_cells [port_registers]
+set port_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set early [dict create]
+  foreach clock {clk_core clk_mac clk_fab} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set bar [expr {max(0.05 * [get_property [get_clocks $clock] period], 30.0) - $::env(ECO_PORT_MARGIN)}]
+    set worst_early 0.0
+    set worst_late 0.0
+    dict for {pin corners} $pins {
+      set cell [get_full_name [$pin instance]]
+      if {![dict exists $port_cells $cell]} {
+        continue
+      }
+      dict for {corner time} $corners {
+        set off [sta::time_sta_ui [expr {[dict get $means $corner] - $time}]]
+        set worst_early [expr {max($worst_early, $off)}]
+        set worst_late [expr {max($worst_late, -$off)}]
+        if {$off > $bar} {
+          set term [sta::sta_to_db_pin $pin]
+          dict set early [[$term getNet] getName] [get_full_name $pin] [$term getInst]
+        }
+      }
+    }
+    note [format "port registers, round %d, %s: up to %.1f ps ahead of and %.1f ps behind the mean, bar %.1f ps" \
+      $round $clock $worst_early $worst_late [expr {$bar + $::env(ECO_PORT_MARGIN)}]]
+  }
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net_name loads} $early {
+    set xs {}
+    set ys {}
+    foreach inst [dict values $loads] {
+      lassign [$inst getLocation] x y
+      lappend xs [microns $x]
+      lappend ys [microns $y]
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -load_pins [get_pins [dict keys $loads]] \
+      -buffer_name eco_port_clock_$port_buffers -net_name eco_port_clock_${port_buffers}_net
+    # insert_buffer may number the names that it is given: find the buffer from its loads
+    set new_net [[sta::sta_to_db_pin [get_pins [lindex [dict keys $loads] 0]]] getNet]
+    $new_net setSigType CLOCK
+    set buffer [[net_driver $new_net] getInst]
+    $buffer setLocation [dbu [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+      [dbu [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    $buffer setPlacementStatus PLACED
+    note "port registers: [$buffer getName] ahead of [join [dict keys $loads] {, }] on $net_name"
+    incr port_buffers
+  }
+}
+
+# Repair against the extracted parasitics
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+  -max_iterations $::env(ECO_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_ITERATIONS) -verbose
+
+# Legalise the new, resized and moved cells; every other cell stays where it is
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    lappend changed_insts $inst
+    continue
+  }
+  lassign [dict get $before_insts $name] master location status
+  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+    lappend changed_insts $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+note "edits: [llength $changed_insts] new, resized or moved cells"
+
+# Destroy the wires of every net whose pins changed, or whose cells changed or moved
+set touched [dict create]
+foreach inst $changed_insts {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+note "edits: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+# Destroy the wires of the nets of the cells beside each changed cell in its row
+# The router finds a pin's access afresh where a new cell abuts its cell, and stopped on a routed pin of an
+# untouched flop beside a hold buffer that had none (DRT-1231, route3).
+proc destroy_wires {inst} {
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [dbu 1]
+set beside 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach item [dict get $rows [$box yMin]] {
+    lassign $item lx ux other
+    if {$ux >= [$box xMin] - $reach && $lx <= [$box xMax] + $reach && $other ne $inst} {
+      incr beside [destroy_wires $other]
+    }
+  }
+}
+note "edits: $beside more wires destroyed beside the changed cells"
 
 # Route what changed
-global_route -end_incremental
-detailed_route
-filler_placement $::env(FILL_CELLS)
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+
+# Pins that the router named as having no access point, from this step's log (the flow writes it as .tmp.log
+# until the step ends)
+proc pins_without_access {} {
+  set found {}
+  set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
+  if {![file exists $log]} {
+    error "ECO: no log of this step at $log"
+  }
+  set handle [open $log]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend found $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $found]
+}
+# Should the router still stop on such a pin, destroy the wires of that pin's cell and route again, up to three times
+set retried {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set pins {}
+  foreach pin [pins_without_access] {
+    if {$pin ni $retried} {
+      lappend pins $pin
+    }
+  }
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+    error "ECO: detailed route failed: $message"
+  }
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "ECO: the router named $pin, whose cell is not in the database"
+    }
+    note "routing: $pin had no access point; [destroy_wires $inst] wires of its cell destroyed"
+    lappend retried $pin
+  }
+}
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas]
+note "routing: $violations violations, antenna check [expr {$antennas ? "fails" : "passes"}]"
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
 global_connect
-write_db $::env(ECO_OUT)
+
+# Timing after the ECO, from the database as routed
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+set spef [extract $::env(RESULTS_DIR)/5_3_eco.odb after]
+summary after
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_after.rpt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_after.rpt
+close $::report

@@ -92,13 +92,21 @@ Closed (each passes as stated, figures above):
 Open:
 
 - Not signed off: the verdict of `release2` is SIGNOFF OPEN, with the misses below on the pending list.
+- Two closing steps are written and off by default, since their first run (`route3`, `runs/route3/route3.rst`)
+  has not yet reached GDS: lockup latches behind the divider flops (`CLOCK_LOCKUP_CELL`) and an ECO round on
+  the routed database (`flow/eco.tcl`, `ECO_ROUND=1`) that splits slow clock gates, delays early port
+  registers' clocks, and repairs slew, setup and hold against extracted parasitics. With the latches, hold
+  before the round read -58.3 ps (-143.5 ps on `route2`); the round's repair reached +5 ps setup and +10 ps
+  hold at its own extraction, and its routing of the 1,276 changed cells stopped twice on pins without an
+  access point (DRT-1231). With both off, the committed flow builds the `release2` database; that rests on
+  reading the code, and `make signoff` has not run on this commit.
 - Setup at SS misses by 112 ps on 292 endpoints: the aligner's lane select (`nxt_s_q`, fanout 31 behind three
   buffer levels) ahead of about 700 ps of logic. Timing repair after the tree works on the worst tenth of the
   failing endpoints only, and none runs after global route.
 - Hold misses by 143 ps at SS (123 ps at FF) on one path: the divider flop, clocked at the root and first on
   scan chain 0, into the next flop's scan input, clocked some 300 ps later. The bounded hold repair after
-  the tree gave it two buffers. 42 to 383 other endpoints miss by less, per corner and mode. No hold repair or
-  ECO runs on the routed database yet.
+  the tree gave it two buffers. 42 to 383 other endpoints miss by less, per corner and mode. No hold repair
+  runs on the routed database by default (the ECO round above is off).
 - Insertion is over the limits and skew is over 80 ps (figures above). The divided clocks' means stand about
   90 ps after `clk_core` on the routed database, although the tree step balanced them at placement
   parasitics. The tree builder drives a region of up to 15 clusters from one buffer, which leaves long
@@ -121,7 +129,11 @@ Open:
   no output shows after the reset that must follow a shift.
 - The floorplan check's signal-layer item reads only pins on a placed database, because this OpenROAD's
   Python API gives no wire shapes. The routed check (`scripts/check_bypass_routed.py`) reads the DEF.
-- `make ci` takes about 65 minutes, over the 20-minute aim; `make signoff` about 4 hours at 8 threads.
+- The scan chain report (`scan_chains.txt`) lists the divider flops at the end of chain 0, where the scan step
+  put them; the tree step moves them to its start and does not rewrite the report. The scan shift simulation
+  reads only the chains' lengths from it.
+- `make ci` takes about 55 minutes (52 on `3c5b495`), over the 20-minute aim; `make signoff` 165 minutes at
+  8 threads (`release2`).
 
 ## Using the repository
 
