@@ -1,13 +1,12 @@
-Route 3: lockup latches and the ECO round (not yet at GDS)
-=========================================================
+Route 3: lockup latches and the ECO round (no GDS)
+==================================================
 
 This run tries two closing steps on the flow of ``route2``: lockup latches behind the divider flops on scan
 chain 0 (``CLOCK_LOCKUP_CELL = DLLx2_ASAP7_75t_SL`` in ``flow/clock.tcl``), and an ECO round on the routed
 database ahead of filler placement (``flow/eco.tcl``, ``ECO_ROUND=1``). It started from the ``release2``
 placement, copied into the main build, at 8 threads: tree step, global route, detailed route, then the ECO
-round. Both steps are off by default in the committed configuration, since this run has not reached GDS and
-has not been signed off; ``make signoff`` runs the flow of ``release2``. The ECO round's last attempt was still
-routing when this record was written.
+round. The round's routing failed in every attempt (below), so the run has no GDS and was not signed off. Both
+steps are off by default in the committed configuration, and ``make signoff`` runs the flow of ``release2``.
 
 Tree step and routing, with the lockup latches
 ----------------------------------------------
@@ -65,12 +64,17 @@ Attempts at routing the edits:
    the old log by hand while the run went on, which is what the mended round reads by itself; the second retry
    then destroyed the wires of ``window1[3]`` and routed again. A rebuild with the mended round skips the
    detour and need not give the same database.
+4. That last route ran a first pass (31,501 violations) and stopped with DRT-1231 on another untouched flop,
+   ``g_slot[3].u_slot.window1[33]/D``. The round as it ran read the old log again, found no new pin and gave up,
+   so the step failed. The run ended there.
 
 Open
 ----
 
-- The round has not yet routed clean, so its timing after routing, the GDS and the sign-off of this run are
-  unknown. Routing the edits costs three to four passes of the whole router, against one for the first pass of
-  ``route2``.
-- Each DRT-1231 costs a restart of the router. The cells beside a changed cell in its row are not always the
-  ones whose access changes.
+- The round has not routed clean, so its timing after routing, the GDS and the sign-off of this run are
+  unknown. Each attempt cost one to three passes of the whole router before it stopped.
+- Every DRT-1231 was on a flop that the round had not touched, two of them on ``window1`` flops of the slots,
+  where the hold buffers crowd the rows. Destroying the wires of the cells beside each changed cell did not
+  prevent them. Not yet tried: the router's pin access (``pin_access``) run on the legalised database ahead of
+  global routing, as the global-route step does, to name every such pin at once; and legalising the new cells
+  with a site of padding on each side, so that no new cell abuts a routed one.

@@ -93,13 +93,14 @@ Open:
 
 - Not signed off: the verdict of `release2` is SIGNOFF OPEN, with the misses below on the pending list.
 - Two closing steps are written and off by default, since their first run (`route3`, `runs/route3/route3.rst`)
-  has not yet reached GDS: lockup latches behind the divider flops (`CLOCK_LOCKUP_CELL`) and an ECO round on
+  has not reached GDS: lockup latches behind the divider flops (`CLOCK_LOCKUP_CELL`) and an ECO round on
   the routed database (`flow/eco.tcl`, `ECO_ROUND=1`) that splits slow clock gates, delays early port
   registers' clocks, and repairs slew, setup and hold against extracted parasitics. With the latches, hold
   before the round read -58.3 ps (-143.5 ps on `route2`); the round's repair reached +5 ps setup and +10 ps
-  hold at its own extraction, and its routing of the 1,276 changed cells stopped twice on pins without an
-  access point (DRT-1231). With both off, the committed flow builds the `release2` database; that rests on
-  reading the code, and `make signoff` has not run on this commit.
+  hold at its own extraction, and its routing of the 1,276 changed cells stopped in every attempt, three
+  times on pins of untouched flops without an access point (DRT-1231). With both off, the tree step of commit `3892a89` wrote a database byte for byte
+  equal to that of `release2` (`4_cts.odb`, same SHA-1), and no later stage's settings differ, so the
+  default flow builds the `release2` database; `make signoff` itself has not run on that commit.
 - Setup at SS misses by 112 ps on 292 endpoints: the aligner's lane select (`nxt_s_q`, fanout 31 behind three
   buffer levels) ahead of about 700 ps of logic. Timing repair after the tree works on the worst tenth of the
   failing endpoints only, and none runs after global route.
