@@ -5,7 +5,7 @@ This run tries two closing steps on the flow of ``route2``: lockup latches behin
 chain 0 (``CLOCK_LOCKUP_CELL = DLLx2_ASAP7_75t_SL`` in ``flow/clock.tcl``), and an ECO round on the routed
 database ahead of filler placement (``flow/eco.tcl``, ``ECO_ROUND=1``). It started from the ``release2``
 placement, copied into the main build, at 8 threads: tree step, global route, detailed route, then the ECO
-round. The round's routing failed in every attempt (below), so the run has no GDS and was not signed off. Both
+round. The round's routing failed in every attempt that ended (below), so the run has no GDS and was not signed off. Both
 steps are off by default in the committed configuration, and ``make signoff`` runs the flow of ``release2``.
 
 Tree step and routing, with the lockup latches
@@ -66,7 +66,12 @@ Attempts at routing the edits:
    detour and need not give the same database.
 4. That last route ran a first pass (31,501 violations) and stopped with DRT-1231 on another untouched flop,
    ``g_slot[3].u_slot.window1[33]/D``. The round as it ran read the old log again, found no new pin and gave up,
-   so the step failed. The run ended there.
+   so the step failed.
+5. A trial that is not in the committed round: the changed cells legalised with a site of padding on each side
+   (``set_placement_padding -instances``), from the same routed database. The router stopped with DRT-1231 on
+   ``u_aligner.cur_end_q[12]/SE`` again, in its first pass; the mended retry read the current log, destroyed the
+   wires of that cell and routed again, and that route was still running when this record was written.
+   Padding did not keep that pin's access, so it was left out of ``flow/eco.tcl``.
 
 Open
 ----
@@ -75,6 +80,6 @@ Open
   unknown. Each attempt cost one to three passes of the whole router before it stopped.
 - Every DRT-1231 was on a flop that the round had not touched, two of them on ``window1`` flops of the slots,
   where the hold buffers crowd the rows. Destroying the wires of the cells beside each changed cell did not
-  prevent them. Not yet tried: the router's pin access (``pin_access``) run on the legalised database ahead of
-  global routing, as the global-route step does, to name every such pin at once; and legalising the new cells
-  with a site of padding on each side, so that no new cell abuts a routed one.
+  prevent them. A site of padding around the new cells did not prevent the first of them (attempt 5). Not yet
+  tried: the router's pin access (``pin_access``) run on the legalised database ahead of global routing, as the
+  global-route step does, to name every such pin at once; and destroying every wire while keeping the guides.

@@ -97,8 +97,8 @@ Open:
   the routed database (`flow/eco.tcl`, `ECO_ROUND=1`) that splits slow clock gates, delays early port
   registers' clocks, and repairs slew, setup and hold against extracted parasitics. With the latches, hold
   before the round read -58.3 ps (-143.5 ps on `route2`); the round's repair reached +5 ps setup and +10 ps
-  hold at its own extraction, and its routing of the 1,276 changed cells stopped in every attempt, three
-  times on pins of untouched flops without an access point (DRT-1231). With both off, the tree step of commit `3892a89` wrote a database byte for byte
+  hold at its own extraction, and its routing of the 1,276 changed cells stopped in every attempt that
+  ended, three times on pins of untouched flops without an access point (DRT-1231). With both off, the tree step of commit `3892a89` wrote a database byte for byte
   equal to that of `release2` (`4_cts.odb`, same SHA-1), and no later stage's settings differ, so the
   default flow builds the `release2` database; `make signoff` itself has not run on that commit.
 - Setup at SS misses by 112 ps on 292 endpoints: the aligner's lane select (`nxt_s_q`, fanout 31 behind three
@@ -133,8 +133,8 @@ Open:
 - The scan chain report (`scan_chains.txt`) lists the divider flops at the end of chain 0, where the scan step
   put them; the tree step moves them to its start and does not rewrite the report. The scan shift simulation
   reads only the chains' lengths from it.
-- `make ci` takes about 55 minutes (52 on `3c5b495`), over the 20-minute aim; `make signoff` 165 minutes at
-  8 threads (`release2`).
+- `make ci` takes 45 to 52 minutes (fresh clones of `3892a89` and `3c5b495`), over the 20-minute aim; `make
+  signoff` 165 minutes at 8 threads (`release2`).
 
 ## Using the repository
 
