@@ -133,8 +133,8 @@ Open:
 - The scan chain report (`scan_chains.txt`) lists the divider flops at the end of chain 0, where the scan step
   put them; the tree step moves them to its start and does not rewrite the report. The scan shift simulation
   reads only the chains' lengths from it.
-- `make ci` takes 45 to 52 minutes (fresh clones of `3892a89` and `3c5b495`), over the 20-minute aim; `make
-  signoff` 165 minutes at 8 threads (`release2`).
+- `make ci` takes 45 to 52 minutes (fresh clones of `3892a89` and `3c5b495`), over the 20-minute aim;
+  `make signoff` takes 165 minutes at 8 threads (`release2`).
 
 ## Using the repository
 
