@@ -266,6 +266,12 @@ row's first half and no emitting word is in the pipeline, so that a lone record 
 the cycle after a commit, a removal, a forced commit or an error record. How
 records pair into beats therefore depends on timing, but their order does not.
 
+A word is in the pipeline from the cycle in which the sequencer issues it. For example, take two one-beat
+payloads laid out alike, each holding one message whose one-word program emits one record, sent to an idle
+block with an empty FIFO. With three idle ``clk_mac`` cycles between the two beats, the second word is issued
+in the cycle that would close the first record, so both records leave in one beat. With four idle cycles the
+first record leaves alone.
+
 One open message can emit more than the FIFO holds (for example 138 records for one message). The write side
 then forces a commit of every record written so far, as it writes the message's 122nd record, when the FIFO
 holds no committed record for the read side. The count is the same whichever half of a row took the
@@ -793,9 +799,15 @@ open:
 - The synthesized block has 86,189 cells at ``SLOT_COUNT`` = 6 against the planned 50,000, about 72% over,
   and 87,247 with the RTL changes after the freeze. The excess is mostly in registers (run record "Sizing:
   SLOT_COUNT at the first synthesis").
-- Mutants 8, 94 and 96 survive. A read during shift (8) changes only the macro's read data, which no output
-  shows after the reset that must follow a shift; 94 changes only how records pair into beats, which this
-  document leaves to timing; 96 is equivalent under the specified clocking (the testbench notes why).
+- Mutant 96 of the sign-off draw survives, and it is equivalent under the block's own clocking. It lets the
+  aligner write a beat while ``fifo_flush`` is high. ``fifo_flush`` is the mac reset registered on
+  ``clk_core``, and the aligner writes only in a core cycle that begins with a ``clk_mac`` edge. The skid
+  buffer is emptied at every ``clk_mac`` edge while the mac reset is high, so it holds no beat in any such
+  cycle in which ``fifo_flush`` is high. The sign-off proof cuts out the clock muxes, so it does not tie the
+  ``clk_mac`` edges to ``clk_core``, and it finds a difference after six cycles that the block's own clocking
+  cannot produce. Mutant 8 (a FIFO macro read in scan shift) is caught by the macro checks in the scan
+  run, and mutant 94 (a lone record closed in the cycle in which the next emitting word is issued) by the
+  pinned beats of the long case.
 - The floorplan check's signal-layer item reads only pins on a placed database, because the Python API of
   the installed OpenROAD gives no wire shapes. On the routed database, ``scripts/check_bypass_routed.py``
   reads the DEF for wires on the reserved M7 tracks and for signals above M7.

@@ -193,6 +193,10 @@ class Case:
     def hold(self, beats, cycles):
         self.lines.append(f"O P {beats:x} {cycles:x}")
 
+    def pin_beat(self, count):
+        """The next record starts a beat of count records."""
+        self.lines.append(f"O C {count:x}")
+
     def mark(self, text):
         self.lines.append(f"T {text}")
 
@@ -455,6 +459,10 @@ def long(case):
         case.load_word(address, sequencer_word(address + 1, KIND_GOTO))
     case.load_word(0x58, sequencer_word(0x50, loop, advance=1))
     case.add_template(1, 0x27, 0x50, 0x17, threshold=1)
+
+    case.note("single: one word, one record")
+    case.load_word(0x60, EMIT_END, {0: field(2, 8, dest=0), 1: field(10, 4, dest=8)})
+    case.add_template(1, 0x28, 0x60, 0x18)
     case.flush_directory()
     keys = [rng.getrandbits(64) for _ in range(5)]
     for key in keys[:4]:
@@ -517,6 +525,25 @@ def long(case):
     case.note("a book of one record, then a 100-byte idle walk of some 900 words that emits nothing")
     case.note("the book's lone record must leave at once instead of waiting in its half row for the walk to end")
     send([book(1), message(make_body(rng, 100, 0, 0x27))])
+    case.gap(600)
+
+    def single():
+        return message(make_body(rng, 30, 0, 0x28))
+
+    case.note("one-record messages, each alone in a one-beat payload, sent to an empty FIFO")
+    case.note("with three idle cycles between them the second word issues in the cycle that would close the first")
+    case.note("record in its half row, so the two share a beat, and with four the first record leaves alone")
+    case.pin_beat(2)
+    send([single()])
+    case.gap(3)
+    send([single()])
+    case.gap(20)
+    case.pin_beat(1)
+    send([single()])
+    case.gap(4)
+    case.pin_beat(1)
+    send([single()])
+    case.gap(20)
     case.sync()
     case.check_counters()
 

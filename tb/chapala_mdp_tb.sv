@@ -148,6 +148,9 @@ module chapala_mdp_tb;
   bit scan_clocking = 0;
   longint unsigned core_cycle = 0;
 
+  always @(scan_mode, scan_en)
+    macro_shift_check_pkg::shift_active = scan_mode === 1'b1 && scan_en === 1'b1;
+
   // Bench copy of the divider
   logic [1:0] divide_count;
   bit divide_count_known = 0;
@@ -256,6 +259,7 @@ module chapala_mdp_tb;
   logic [255:0] expected_records [$];
   int expected_lines [$];
   int expected_index = 0;
+  int pinned_beats [int];
   int pause_after [$];
   int pause_length [$];
   int pause_records_before [$];
@@ -907,6 +911,19 @@ module chapala_mdp_tb;
     end
   endtask
 
+  // Check a beat whose first record the case pins to a record count
+  task automatic check_pinned_beat();
+    int second;
+
+    second = expected_index + 1;
+    if (pinned_beats.exists(expected_index) && sampled_egress_count != 2'(pinned_beats[expected_index]))
+      fail($sformatf("record %0d (line %0d): expected in a beat of %0d records, seen in one of %0d", expected_index,
+                     expected_lines[expected_index], pinned_beats[expected_index], sampled_egress_count));
+    else if (sampled_egress_count == 2'd2 && pinned_beats.exists(second))
+      fail($sformatf("record %0d (line %0d): expected to start a beat, seen second in one", second,
+                     expected_lines[second]));
+  endtask
+
   task automatic egress_step();
     bit taken;
     bit exempt;
@@ -931,9 +948,8 @@ module chapala_mdp_tb;
     end
 
     // Check the records taken
-    // Records are checked in order, not by the beat that carries them, since the specification leaves
-    // their pairing to timing. A lone record closed while the next message's emitting word is still in
-    // the assembler's first stage therefore passes every run.
+    // Records are checked in order. How they pair into beats depends on timing, so a beat is checked
+    // only where a case pins it.
     if (taken) begin
       egress_beats++;
       stall_cycles = 0;
@@ -942,6 +958,8 @@ module chapala_mdp_tb;
                  sampled_egress_data);
       if (pause_armed && pause_beats_left > 0)
         pause_beats_left--;
+      if (!built_in_traffic)
+        check_pinned_beat();
       for (int record = 0; record < 2; record++) begin
         if (record < sampled_egress_count) begin
           if (built_in_traffic)
@@ -1135,6 +1153,11 @@ module chapala_mdp_tb;
           expected_records.push_back(value[0][255:0]);
           expected_lines.push_back(line_number);
         end
+      end
+      else if (tokens[0] == "O" && tokens.size() == 3 && tokens[1] == "C") begin
+        good = parse_hex(tokens[2], 1, value[0]) && (value[0] == 1 || value[0] == 2);
+        if (good)
+          pinned_beats[expected_records.size()] = int'(value[0][1:0]);
       end
       else if (tokens[0] == "O" && tokens.size() == 4 && tokens[1] == "P") begin
         good = parse_hex(tokens[2], 8, value[0]) && parse_hex(tokens[3], 8, value[1]);
@@ -2113,11 +2136,22 @@ module chapala_mdp_tb;
     #(DRIVE_DELAY);
   endtask
 
+  // Fail on any macro enable seen in scan shift
+  task automatic check_shift_enables();
+    if (macro_shift_check_pkg::enabled_edges != 0)
+      fail($sformatf("%0d macro clock edges with an enable high in scan shift, the first in %s",
+                     macro_shift_check_pkg::enabled_edges, macro_shift_check_pkg::first_edge));
+    else
+      $display("%0.3f ns: no macro enabled in the shift", $realtime);
+    macro_shift_check_pkg::enabled_edges = 0;
+  endtask
+
   // Shift with table writes on the host port
-  // The RAM wrappers hold their enables low while scan_en is high, so none of these writes may land.
-  // Reads are not checked. A read in the shift changes only a macro's read data, which the reset after
-  // the shift hides from every port, and the egress registers that could show it during the shift are
-  // on the chains of a stitched netlist, where this run must pass too.
+  // The RAM wrappers hold their enables low while scan_en is high, so none of these writes may land,
+  // and the macro checks see no enable. Reads are judged at the macro pins alone. A read in the shift
+  // changes only a macro's read data, which the reset after the shift hides from every port, and the
+  // egress registers that could show it during the shift are on the chains of a stitched netlist, where
+  // this run must pass too.
   task automatic scan_shift();
     int shift_start;
 
@@ -2143,6 +2177,7 @@ module chapala_mdp_tb;
     #(RESET_DELAY);
     scan_en = 1'b0;
     $display("%0.3f ns: scan_en cleared after %0d cycles", $realtime, mac_edge_count - shift_start);
+    check_shift_enables();
   endtask
 
   // Return the clocks to clk_core and run the initialization sequence
@@ -2173,6 +2208,69 @@ module chapala_mdp_tb;
     repeat (8) @(fab_edge);
     host_idle_patterns = 1'b1;
     agents_on = 1'b1;
+  endtask
+
+  // Enter shift while the egress still reads the FIFO
+  // In silicon the shift fills the egress registers with chain data, so the FIFO's read enable can be
+  // high in any shift cycle. The RTL has no chains, so the run gets the same enable another way. The
+  // resets are asserted about one core cycle before scan_mode and scan_en rise together, and the egress
+  // goes on taking rows until the mac reset has passed its synchronizer on scan_clk. Only the wrappers
+  // then keep the FIFO macros idle. The outputs are not judged, since they are not defined in scan mode.
+  task automatic scan_shift_reading();
+    int unsigned low [COUNTER_TOTAL];
+    int unsigned high [COUNTER_TOTAL];
+
+    // Fill the FIFO behind a held egress
+    $display("%0.3f ns: filling the FIFO for a shift with the egress reading", $realtime);
+    counters_clear();
+    hold_egress = 1'b1;
+    traffic_start(2, 16);
+    while (traffic_payloads_left != 0 || payload_open || !ingress_idle())
+      @(mac_edge);
+    repeat (32) @(mac_edge);
+
+    // Release the egress, then stop the agents with rows still to read
+    host_idle_patterns = 1'b0;
+    hold_egress = 1'b0;
+    repeat (4) @(fab_edge);
+    agents_on = 1'b0;
+    traffic_on = 1'b0;
+
+    // Assert the resets 1 ns before scan_clk falls, and switch as it falls
+    // At most one clk_mac edge passes in between, so the mac reset has not passed its synchronizer when
+    // scan_clk first rises, and the egress reads at that edge.
+    @(posedge scan_clk);
+    #4.0;
+    output_checks_on = 1'b0;
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_fab_n = 1'b0;
+    fab_reset_pulses++;
+    stability_exempt_until = 32'h7fffffff;
+    @(negedge scan_clk);
+    if (clk_core)
+      @(negedge clk_core);
+    scan_clocking = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    $display("%0.3f ns: scan_mode and scan_en set with egress_valid %b", $realtime, egress_valid);
+    if (egress_valid !== 1'b1)
+      fail("the egress had no row left to send as the shift began");
+
+    repeat (32) @(posedge scan_clk);
+    #(RESET_DELAY);
+    scan_en = 1'b0;
+    check_shift_enables();
+    leave_scan_mode();
+
+    // Check that traffic runs again
+    counters_clear();
+    traffic_start(2, 2);
+    while (traffic_payloads_left != 0)
+      @(mac_edge);
+    traffic_stop();
+    counters_exact(tally_payloads, tally_beats, low, high);
+    check_counters(low, high);
   endtask
 
   task automatic scan_entries_write();
@@ -2231,6 +2329,8 @@ module chapala_mdp_tb;
     traffic_stop();
     counters_exact(tally_payloads, tally_beats, low, high);
     check_counters(low, high);
+
+    scan_shift_reading();
   endtask
 
   // Test sequence

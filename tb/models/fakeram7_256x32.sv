@@ -1,5 +1,21 @@
 // fakeram7_256x32 simulation model
 
+// Shared by every model, declared by whichever is read first
+`ifndef MACRO_SHIFT_CHECK_PKG
+`define MACRO_SHIFT_CHECK_PKG
+package macro_shift_check_pkg;
+  bit shift_active = 1'b0;
+  int enabled_edges = 0;
+  string first_edge = "";
+
+  task automatic count_enabled_edge(string where);
+    if (enabled_edges == 0)
+      first_edge = where;
+    enabled_edges++;
+  endtask
+endpackage
+`endif
+
 module fakeram7_256x32 (
   input  logic        clk,
   input  logic        ce_in,
@@ -8,6 +24,8 @@ module fakeram7_256x32 (
   input  logic [31:0] wd_in,
   output logic [31:0] rd_out
 );
+
+  import macro_shift_check_pkg::*;
 
   logic [31:0] memory [256];
 
@@ -28,5 +46,11 @@ module fakeram7_256x32 (
         memory[addr_in] <= wd_in;
     end
   end
+
+  // Count clock edges with the macro enabled in scan shift
+  // The testbench raises shift_active in scan shift, where the wrappers must hold every enable low.
+  always @(posedge clk)
+    if (shift_active && ce_in !== 1'b0)
+      count_enabled_edge($sformatf("%m at %0.3f ns", $realtime));
 
 endmodule

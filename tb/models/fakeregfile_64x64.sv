@@ -1,5 +1,21 @@
 // fakeregfile_64x64 simulation model
 
+// Shared by every model, declared by whichever is read first
+`ifndef MACRO_SHIFT_CHECK_PKG
+`define MACRO_SHIFT_CHECK_PKG
+package macro_shift_check_pkg;
+  bit shift_active = 1'b0;
+  int enabled_edges = 0;
+  string first_edge = "";
+
+  task automatic count_enabled_edge(string where);
+    if (enabled_edges == 0)
+      first_edge = where;
+    enabled_edges++;
+  endtask
+endpackage
+`endif
+
 module fakeregfile_64x64 (
   input  logic        wclk,
   input  logic        rclk,
@@ -11,6 +27,8 @@ module fakeregfile_64x64 (
   input  logic [63:0] wmask_in,
   output logic [63:0] rdata_out
 );
+
+  import macro_shift_check_pkg::*;
 
   logic [63:0] memory [64];
   logic [63:0] previous [64];
@@ -46,5 +64,15 @@ module fakeregfile_64x64 (
     else if (ren_in)
       rdata_out <= memory[raddr_in];
   end
+
+  // Count clock edges with a port enabled in scan shift
+  // The testbench raises shift_active in scan shift, where the wrappers must hold every enable low.
+  always @(posedge wclk)
+    if (shift_active && wen_in !== 1'b0)
+      count_enabled_edge($sformatf("%m at %0.3f ns", $realtime));
+
+  always @(posedge rclk)
+    if (shift_active && ren_in !== 1'b0)
+      count_enabled_edge($sformatf("%m at %0.3f ns", $realtime));
 
 endmodule
