@@ -44,7 +44,7 @@ exactly, unless the row names another run. Figures of later runs at global-route
 | Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | bench `test=workload`, ae88610 |
 | Testbench, RTL and gate level | all pass | bench 16 of 16 (clean clone, CI); `gatesim` 24 of 24 items | release3, 4361f86; route2, c53b83f |
 | Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | route2, c53b83f |
-| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | 2 of 2 items pass; survivors 8 (all), 94 and 96 (control) | release3, 4361f86 (CI) |
+| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; survivor 96 (control), equivalent under the block's clocking | `signoff --only design,bench,coverage,mutants`, c4b6c52 |
 | Coverage (lines, branches) | 90%, 90% | 3 of 3 items pass | release3, 4361f86 (CI) |
 | Cells at synthesis | about 50,000 (ceiling 100,000) | 87,247 | route4, 51303d9 |
 | Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.2% | route4, 51303d9 |
