@@ -88,7 +88,9 @@ returns to 0. The divided clocks' muxes see ``scan_clk`` up to 122 ps after the 
 Port                             While scan_mode is 1
 ================================ =======================================================================
 ingress_ready                    0. No beat is taken, and the other ingress inputs are ignored.
-egress_valid                     0, since no record enters the FIFO and the resets at entry emptied it.
+egress_valid                     0 with ``scan_en`` at 0, once the resets asserted at entry have passed their
+                                 synchronizers (two ``scan_clk`` edges), since no record enters the FIFO.
+                                 Not defined while ``scan_en`` is 1, when its registers hold chain data.
 egress_data, egress_count        Not defined.
 AHB-Lite slave                   With ``scan_en`` at 0, as in functional mode, on ``scan_clk``, provided
                                  that every transfer with wait states is followed by at least four idle
