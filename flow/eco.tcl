@@ -54,15 +54,18 @@ proc summary {when} {
   note "$when: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-# The constraints are sourced after the parasitics, since their port budgets count from the mean clock arrival,
-# and the parasitics are read again after them, since a load set later is timed wrongly until then.
-set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+# Keep the constraints that the stage loaded
+# 5_1_grt.sdc already holds the global-route stage's hold-repair clocks, shift budgets and exceptions, and its port
+# budgets count from reference pins, so they follow the extracted arrivals. Reading an SDC again redefines the
+# clocks, and the timer then crashed on input delays whose reference pins it had freed (signal 11 in
+# enqueueRefPinInputDelays, eco8).
+if {[llength [get_clocks -quiet {scan_clk scan_clk_mac scan_clk_fab}]] != 3} {
+  error "ECO: the loaded constraints lack the hold-repair clocks of flow/setup.tcl"
 }
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
 summary before
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_before.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_before.rpt
@@ -256,7 +259,6 @@ for {set round 0} {$round < 3} {incr round} {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -max_iterations $::env(ECO_ITERATIONS) -verbose
-hold_repair_constraints
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_ITERATIONS) -verbose
 
 # Legalise the new, resized and moved cells; every other cell stays where it is
