@@ -126,6 +126,9 @@ def route_shapes(statement, widths, vias):
                     raise ValueError(f"a RECT patch with no point before it: {chunk[:80]}")
                 dx1, dy1, dx2, dy2 = values
                 shapes.append((layer, (previous[0] + dx1, previous[1] + dy1, previous[0] + dx2, previous[1] + dy2)))
+            elif token == "TAPER" or token == "TAPERRULE":
+                width = widths.get(layer, 0)
+                index += 2 if token == "TAPERRULE" else 1
             elif token == "VIRTUAL" or token == "MASK":
                 index += 2 if token == "MASK" else 1
             elif token in vias:

@@ -35,8 +35,18 @@ proc read_session {folder} {
   return $session
 }
 
+# Whether a cell output drives no other pin
+proc unloaded {term} {
+  if {$term eq "NULL"} {
+    return 0
+  }
+  set net [$term getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}]
+}
+
 # Read a parasitics file and stop unless every driver is annotated
-# Tie cells and ports that drive no pin may go without, since an estimate leaves them out.
+# Tie cells, and ports and cell outputs that drive no pin (the tree's dummy loads), may go without, since an
+# extraction leaves them out.
 proc read_parasitics {spef args} {
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef {*}$args $spef
@@ -57,8 +67,9 @@ proc read_parasitics {spef args} {
     set port [$block findBTerm $name]
     if {$port ne "NULL" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
       incr excused
-    } elseif {[regexp {^(.+)/[^/]+$} $name -> inst_name] && [$block findInst $inst_name] ne "NULL" &&
-              [string match TIE* [[[$block findInst $inst_name] getMaster] getName]]} {
+    } elseif {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name] && [$block findInst $inst_name] ne "NULL" &&
+              ([string match TIE* [[[$block findInst $inst_name] getMaster] getName]] ||
+               [unloaded [[$block findInst $inst_name] findITerm $pin_name]])} {
       incr excused
     } else {
       lappend missing $name
@@ -70,7 +81,7 @@ proc read_parasitics {spef args} {
   if {[llength $missing]} {
     error "[llength $missing] drivers have no parasitics in $spef, such as [lindex $missing 0]"
   }
-  puts "parasitics: $spef, every driver annotated but $excused tie cells and unloaded ports"
+  puts "parasitics: $spef, every driver annotated but $excused tie cells and unloaded outputs and ports"
 }
 
 # Set the session's variables as the constraints expect them

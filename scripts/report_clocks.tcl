@@ -94,7 +94,7 @@ line "# Arrivals are late arrivals (ps) at register clock pins, derates and para
 line ""
 
 # Divider flops: the clock generator, clocked at the root and left out of clk_core's spread
-set dividers [get_cells -quiet -filter "is_sequential == true && ref_name =~ SDF*" u_clocking.divide_count*]
+set dividers [get_cells -quiet -filter "ref_name =~ SDF*" u_clocking.divide_count*]
 if {![llength $dividers]} {
   fail_run "no divider flops u_clocking.divide_count*"
 }
