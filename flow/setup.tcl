@@ -133,6 +133,14 @@ proc hold_repair_constraints {} {
   set inputs [all_inputs -no_clocks]
   set_input_delay {*}$scan_edge -min 0 -add_delay $inputs
   set_output_delay {*}$scan_edge -min 0 -add_delay [all_outputs]
+  # Time the resets' shift budgets for hold as well
+  # The functional constraints take hold off the reset ports into their synchronizers, which hid the shift misses
+  # there from the flow: release4 missed hold by 62 ps at every corner on rst_core_n into the first stage. Hold
+  # repair only adds delay there, within the functional bound of one period.
+  foreach domain {core mac fab} {
+    unset_path_exceptions -hold -from [get_ports rst_${domain}_n] \
+      -to [get_pins u_clocking.u_${domain}_reset_sync.stage1_q*/D]
+  }
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_mac clk_fab}] \
     -comment "flow only: both corners loaded read these at FF with the divided clocks' SS latency"
   set_false_path -hold -from [all_registers -clock scan_clk] -to [get_clocks {scan_clk_mac scan_clk_fab}] \
