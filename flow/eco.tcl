@@ -58,7 +58,7 @@ proc summary {when} {
 # 5_1_grt.sdc already holds the global-route stage's hold-repair clocks, shift budgets and exceptions, and its port
 # budgets count from reference pins, so they follow the extracted arrivals. Reading an SDC again redefines the
 # clocks, and the timer then crashed on input delays whose reference pins it had freed (signal 11 in
-# enqueueRefPinInputDelays, eco8).
+# enqueueRefPinInputDelays, run eco1).
 if {[llength [get_clocks -quiet {scan_clk scan_clk_mac scan_clk_fab}]] != 3} {
   error "ECO: the loaded constraints lack the hold-repair clocks of flow/setup.tcl"
 }
