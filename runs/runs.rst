@@ -27,6 +27,7 @@ legsc     see record global rt.  -16.2     -33.5       -51.0      0         not 
 release3  4361f86    detailed rt -16.6     -27.8       -38.3      0         51      not read
 route5    1b371da    global rt.  +0.1      0           -47.2      0         not run not read
 route6    a37255f    detailed rt -16.6     -27.8       -38.3      0         0       not read
+release4  ecd6f2a    sign-off    -29.4     -313.5      -62.4      0         0       not read
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
 Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``, ``cts1/cts1.rst``,
@@ -49,6 +50,7 @@ route was stopped in hold repair once its clock arrivals had been read.
 The ``release3`` row gives its global-route report (equal to route4's) and the router's count when it was stopped.
 The ``route5`` row gives setup after its repair at global route and hold where its repair was stopped.
 The ``route6`` row is release3's global route with its detailed route run again; the DRC column is the router's count.
+The ``release4`` row is the signoff command's, the hold column the worst over both modes and all corners.
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
 ``signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_ARGS=--record``, or ``signoff run
