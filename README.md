@@ -7,60 +7,62 @@ order-book builder. It is one flat ASAP7 block, `chapala_mdp`, clocked at 900 MH
 (`clk_mac`) and divide-by-4 (`clk_fab`) clocks made on the block, and it holds 15 + `SLOT_COUNT` SRAM
 macros (21 at the chosen `SLOT_COUNT` of 6).
 
-![Routed layout](runs/route6/layout.png)
+![Routed layout](runs/release4/layout.png)
 
-The picture is the routed layout of run `route6` (the designed clock tree, routed with no violation, not signed
-off): the north row of directory and VLIW memories, the constant pair, the remap pair on the south side, and the
-egress FIFO as four columns of two on the east edge.
+The picture is the final layout of run `release4`: the north row of directory and VLIW memories, the constant
+pair, the remap pair in the middle, and the egress FIFO as four columns of two on the east side.
 
-**Status: not signed off, and release 1.0 has not been made.** The last whole sign-off is `release2`, `make
-signoff` from a clean checkout of commit `3c5b495`: SIGNOFF OPEN, 25 checks pass, and every item of `slack`,
-`clocks` and `electrical` that fails stands in `signoff/pending` with its figure and cause. Since then the RTL
-has taken the aligner's lane-select copies (the setup miss's cause), the forced commit at 122 records and the
-ingress port closed in scan mode. The flow has a designed clock-tree top with a lockup latch behind the divider
-flops, a scan leg for the divided clocks matched to the divider (`runs/clock5/clock5.rst`), hold repair after
-global route in both modes, and the trunk drawn at double spacing in detailed route. No run of these changes has
-yet reached sign-off: `release3` (clean checkout of `4361f86`) passed `make ci` and stopped in detailed route on
-the trunk's double-width wires (`runs/release3/release3.rst`), and `route5` (clean checkout of `39fd884`, global
-route at `1b371da`) met setup after global route and was stopped when its hold repair, now covering shift,
-stalled (`runs/route5/route5.rst`). Release3's global route, routed again with the trunk at double spacing,
-ended with no router violation (`route6`, `runs/route6/route6.rst`).
+## Release 1.0
+
+**Release 1.0 is commit `ecd6f2a`, and it is not signed off.** Run `release4` built it from a clean checkout
+with `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `signoff run signoff/chapala_mdp.toml --release`
+(`runs/release4/release4.rst`). The release run ends `SIGNOFF FAIL: 25 passed; failed: slack, clocks,
+electrical, rebuilt`. Routing, DRC, LVS, IR drop, power, the bench on RTL and gates, coverage, mutants and
+equivalence pass. The misses, each with its cause in `signoff/pending`, are these:
+
+| Miss at release4 | Figure | Cause |
+|---|---|---|
+| Setup, SS, func | -29.4 ps, 34 endpoints | lane-select flops into the directory macro's address, with no repair on the routed database |
+| Hold, func, SS / TT / FF | -9.4 / -19.7 / -25.4 ps, 1 / 14 / 122 endpoints | the repair after global route stops at its 2.5% bound |
+| Hold, shift, SS / TT / FF | -62.4 / -55.8 / -51.3 ps, 13 / 54 / 150 endpoints | reset ports into their synchronizers, hidden from the flow's repair by the functional exceptions |
+| Data slew, SS / TT / FF | 21 / 19 / 57 pins, worst 355.8 ps against 320 | nets routed longer than their estimate |
+| Clock-pin slew, TT | 61.4 ps against 60, 4 pins | leaf nets of the tree builder |
+| Insertion, SS | 464.6 ps on `clk_core` (350), 434.5 and 422.5 ps divided (420) | the divided clocks' divider and mux, which `clk_core` follows within 80 ps |
+| Macro clock lead | 7 pins up to 19.4 ps behind, against 0 to 80 ps ahead | macro clock pins on the general leaves |
+| Hand-off views | not committed (`rebuilt`) | `make handoff` stopped on the SDC, Liberty and skew steps, mended later |
+
+Later commits add what release4's record asks for: the ECO round on the routed database, the reset ports in
+the flow's hold repair, and the own-check and hand-off fixes. They have not yet been through a clean-checkout
+`make signoff`.
 
 ## Targets and results
 
 The RTL is frozen at commit `a53c932`, and after the freeze an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. The outline was fixed from the frozen scan netlist (run
-`place3`): a die of 230.364 x 177.930 um and a core of 226.584 x 174.150 um, 1.301:1, at 52.0% starting
-utilization.
-
-Routed figures are the signoff command's on `route2` (commit `c53b83f`), whose database `release2` rebuilt
-exactly, unless the row names another run. Figures of later runs at global-route parasitics are the flow's or
-`make hold-classes`' readings, not sign-off figures.
+review or a failing test, written in its commit. Figures are the signoff command's on `release4` (commit
+`ecd6f2a`) unless the row names another run.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; `slack`, `clocks`, `electrical` open, each miss listed | release2, 3c5b495 |
-| Sign-off verdict, designed tree | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; `slack`, `clocks`, `electrical`, `record` failed; `rebuilt` open. Setup -25.4 ps (26 endpoints); hold func -2.5 / -12.4 / -17.2 ps, shift -62.8 ps (SS / TT / FF); clock-pin slew 71.2 ps (6 pins); `routing`, `drc`, `lvs` pass | route6, a37255f on release3's global route (4361f86) |
-| Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | bench `test=workload`, ae88610 |
-| Testbench, RTL and gate level | all pass | bench 16 of 16 (clean clone, CI); `gatesim` 24 of 24 items | release3, 4361f86; route2, c53b83f |
-| Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | route2, c53b83f |
-| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; survivor 96 (control), equivalent under the block's clocking | `signoff --only design,bench,coverage,mutants`, c4b6c52 |
-| Coverage (lines, branches) | 90%, 90% | 3 of 3 items pass | release3, 4361f86 (CI) |
-| Cells at synthesis | about 50,000 (ceiling 100,000) | 87,247 | route4, 51303d9 |
-| Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.2% | route4, 51303d9 |
-| SLVT share | at most 32% of cells | 8.1% of 93,925 cells | route2, c53b83f |
-| Setup, SS, func | no negative slack | -112 ps, 292 endpoints (routed); +12.9 ps at global-route parasitics after the lane-select copies, +0.05 ps after the repair there | route2, c53b83f; leg, 87351ae; route5, 1b371da |
-| Hold, func, SS / FF | no negative slack | -143 / -123 ps (routed); -14.9 / -29.3 ps, 69 / 1,626 endpoints at global-route parasitics with the repair stopped at 2.5% | route2, c53b83f; legsc |
-| Hold, shift, SS / FF | no negative slack | -143 / -123 ps (routed); -54.5 / -54.9 ps at global-route parasitics, mostly input ports into D pins | route2, c53b83f; legsc |
-| Insertion delay, SS, largest | 350 ps clk_core, 420 ps divided | 425.1 / 505.4 / 489.7 ps (routed); 454.6 / 455.1 / 428.8 ps at global-route parasitics; 447.1 / 394.4 / 398.3 ps with bounded heads (not kept) | route2, c53b83f; route4, 51303d9; heads2, 5267e4b |
-| Skew within each clock, SS | at most 80 ps | clk_core 62.1, clk_mac 52.4, clk_fab 23.7 ps at global-route parasitics | route4, 51303d9 |
-| Skew at crossings, SS and FF | at most 80 ps | -187 ps clk_mac to clk_core (routed); not read since | route2, c53b83f |
-| Clock-pin slew at TT | at most 60 ps | 244.2 ps, 604 pins over | route2, c53b83f |
-| Slew and capacitance | Liberty's and the SDC's | 91 pins over slew at SS (worst 382 ps) | route2, c53b83f |
-| Power of the workload run | (figure only) | 57.6 mW | route2, c53b83f |
-| Static IR drop, VDD and VSS | at most 3% per rail | within; north row 1.38% VDD, 1.44% VSS | route2, c53b83f |
-| Detailed routing, DRC, LVS | no violation | 0 violations, `drc` and `lvs` pass; with the designed tree, 51 router violations on the double-width trunk when stopped, and 0 with the trunk at double spacing (router's count, not sign-off) | route2, c53b83f; release3, 4361f86; route6, a37255f |
-| Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | route2, c53b83f |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 passed (release run) | release4, ecd6f2a |
+| Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | release4, ecd6f2a |
+| Testbench, RTL and gate level | all pass | bench 16 of 16, `gatesim` 24 of 24 items | release4, ecd6f2a |
+| Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | release4, ecd6f2a |
+| Mutants (all modules, control logic) | 26 of 30, 14 of 20 | 30 of 30 and 19 of 20, survivor 96 (control); release4 29 and 18 | `signoff run --only design,bench,coverage,mutants`, c4b6c52 |
+| Coverage (lines, branches) | 90%, 90% | 3 of 3 items pass | release4, ecd6f2a |
+| Cells at synthesis | about 50,000 (ceiling 100,000) | 87,226 | release4, ecd6f2a |
+| Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.19% | release4, ecd6f2a |
+| SLVT share | at most 32% of cells | 11.5% of 93,528 cells | release4, ecd6f2a |
+| Setup, SS, func | no negative slack | -29.4 ps, 34 endpoints | release4, ecd6f2a |
+| Hold, func / shift, worst corner | no negative slack | -25.4 ps (FF) / -62.4 ps (SS) | release4, ecd6f2a |
+| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 464.6 / 434.5 / 422.5 ps at SS; 310.9 / 276.5 / 263.4 ps at FF | release4, 7ab2eca's report |
+| Skew within each clock, SS | at most 80 ps | 65.5, 51.6, 24.5 ps | release4, 7ab2eca's report |
+| Skew at crossings, SS and FF | at most 80 ps | worst -70.7 ps, `clk_core` to `clk_mac` at SS | release4, 7ab2eca's report |
+| Clock-pin slew at TT | at most 60 ps | 61.4 ps, 4 of 11,385 pins over | release4, ecd6f2a |
+| Slew and capacitance | Liberty's and the SDC's | slew 21 / 19 / 57 pins over at SS / TT / FF | release4, ecd6f2a |
+| Power of the workload run | (figure only) | 59.8 mW | release4, ecd6f2a |
+| Static IR drop | at most 3% per rail | 2.49% | release4, ecd6f2a |
+| Detailed routing, DRC, LVS | no violation | 0 router violations, `routing`, `drc` and `lvs` pass | release4, ecd6f2a |
+| Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
 | CI time | 20 minutes | 25 minutes (function half 7, flow half 25) | release3, 4361f86 |
 
 ## What is closed and what is open
@@ -68,23 +70,18 @@ exactly, unless the row names another run. Figures of later runs at global-route
 Closed:
 
 - The specification, interface guide, review tables and integration notes (`doc/`); the reference model and
-  its cases; the RTL of every unit at full size; the testbench and the sign-off checks `lock`, `design`,
-  `bench`, `coverage` and `mutants`, which CI runs and which pass from a clean checkout.
-- Constraints for `func` and `shift`, the flow from synthesis to GDS with 16 scan chains, and the project's
-  own checks, each seen to fail on its bad input. `make handoff` builds every view (run on a placed database
-  only so far).
+  its cases; the RTL of every unit at full size; the testbench, with the sign-off checks `lock`, `design`,
+  `bench`, `coverage` and `mutants`, which CI runs.
+- Constraints for `func` and `shift`, the flow from synthesis to GDS with 16 scan chains, the project's own
+  checks, each seen to fail on its bad input, and `make handoff` for every view.
+- Skew within each clock and at every crossing, at both corners.
 
 Open (details in `signoff/pending`, the run records and the specification's Known limitations):
 
-- No sign-off of the current RTL and flow, no committed hand-off views, and no release 1.0.
-- Insertion is over its limits in every attempt (builder tree, designed top, bounded heads): the divided
-  clocks' divider, mux and edge branches set the balance target, which `clk_core` must follow within 80 ps.
-- Hold needs thousands of buffers at FF: macro inputs (50 ps of hold in the kit's view), scan inputs beside
-  their neighbours, and input ports into `clk_mac` in shift. The repair after global route now covers shift
-  and is bounded at 2.5% of the cells (at 6% it stalled near -47 ps, route5); the ECO round on the routed
-  database, which would repair one corner's reading, is written and off by default.
-- With both corners in one session the timer reads crossings into the divided clocks at FF with their SS
-  latency; the flow leaves those to sign-off's single-corner timing.
+- The sign-off misses of the table above, and no committed hand-off views.
+- Insertion at SS, after three attempts (builder tree, designed top, bounded heads).
+- The flow times both corners in one session, in which a divided clock's latency up to its mux is read at SS
+  for FF too, so its hold repair leaves the paths from `clk_core` into the divided clocks to sign-off.
 - Scan capture is timed in no mode (design review, C5).
 - CI takes 25 minutes against a 20-minute aim.
 
