@@ -289,29 +289,26 @@ estimates:
 Known limitations
 -----------------
 
-The block is not signed off. The last whole sign-off, ``make signoff`` from a clean checkout (run ``release2``),
-ends SIGNOFF OPEN, and every item that fails stands in ``signoff/pending`` with its figure and cause. The RTL and
-flow changes that followed (the aligner's lane-select copies, the designed clock-tree top with a lockup latch on
-chain 0, and repair after global route) have run through global route only, so no hand-off view of them has been
-built from a routed database yet. On ``release2`` the misses that matter on the chip are these:
+The block is not signed off. Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean
+checkout, whose release run ends SIGNOFF FAIL with every miss listed in ``signoff/pending``. Its ``make
+handoff`` stopped on the SDC, Liberty and skew steps, which later commits mend, so no view of release 1.0 is
+committed under ``views/``. The misses that matter on the chip are these:
 
-- Setup misses by 112 ps at SS in ``func`` mode on 292 endpoints, behind the aligner's lane select. TT and
-  FF meet setup. The lane select now has a register copy for each group of consumers.
-- Hold misses by 143 ps at SS, 127 ps at TT and 123 ps at FF, in both modes, on the path from the divider
-  flop at the start of chain 0 into the next flop's scan input. In shift mode that path is the shift itself,
-  so chain 0 can lose a bit at its start on silicon. The scan shift simulation runs without delays and does
-  not show it. A lockup latch now follows each divider flop on that chain.
-- Insertion delay is over its limit at SS, and skew is over 80 ps within every clock and between several
-  clock pairs (table below). With the designed top, the spread within each clock is 62, 52 and 24 ps at
-  global-route parasitics, but the insertion follows the divided clocks' depth and stays about 100 ps over the
-  350 ps limit of ``clk_core``.
-- Clock-pin slew reaches 244 ps at TT against 60 ps (604 pins over), and 91 data pins exceed the slew limit
-  at SS (worst 382 ps against 320 ps). Three ``clk_mac`` port registers (``egress_count``) stand 111.5 ps
-  ahead of the clock's mean, 0.4 ps over sign-off's port-skew bar.
-- The signoff command reported a static drop of 2.15% on ``route2``, within the 3% limit but over the
-  block's 2% share, which leaves you 0.85% (about 6 mV) in place of 1%. No check holds the block to its share. The
-  north macro row alone drops 1.38% on ``VDD`` and 1.44% on ``VSS``.
-- ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge 17 rules that stock blocks
+- Setup misses by 29.4 ps at SS in ``func`` mode on 34 endpoints, from the aligner's lane-select flops into the
+  directory macro's address. TT and FF meet setup.
+- Hold misses by 9.4 ps at SS, 19.7 ps at TT and 25.4 ps at FF in ``func`` mode, on 1, 14 and 122 endpoints,
+  the worst from ``div_sync`` into its register. In ``shift`` mode it misses by 62.4, 55.8 and 51.3 ps on 13,
+  54 and 150 endpoints, the worst from ``rst_core_n`` into its synchronizer. Hold the resets and ``div_sync``
+  steady for one ``scan_clk`` period around each capture edge.
+- Insertion delay is over its limit at SS (table below) and within it at FF. Skew is within 80 ps inside
+  every clock and at every crossing, at both corners.
+- Clock-pin slew reaches 61.4 ps at TT against 60 ps (4 pins), and 21, 19 and 57 data pins exceed the slew
+  limit at SS, TT and FF (worst 355.8 ps against 320 ps).
+- Seven macro clock pins stand up to 19.4 ps behind the registers that drive them, where a lead of 0 to 80 ps
+  is planned, which takes that much from the macros' 50 ps input hold margin.
+- The signoff command reported a static drop of 2.49%, within the 3% limit but over the block's 2% share,
+  which leaves you about 0.5% (about 4 mV) in place of 1%. No check holds the block to its share.
+- ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge 16 rules that stock blocks
   break too. ``lvs`` traced metal and vias to cell pins, since the kit has no LVS deck, with the macros taken
   as their LEF pins. Both are limits that the signoff command states.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is timed in no mode. The ports accept no transfer while
@@ -319,16 +316,15 @@ built from a routed database yet. On ``release2`` the misses that matter on the 
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 
-Insertion at the ``route2`` database, in ps:
+Insertion at the ``release4`` database, in ps:
 
 ========== ================ =============== =============== ===========
 Clock      SS mean          SS largest      FF largest      Limit
 ========== ================ =============== =============== ===========
-clk_core   339.3            425.1           297.2           350
-clk_mac    438.6            505.4           341.9           420
-clk_fab    436.1            489.7           321.7           420
+clk_core   422.6            464.6           310.9           350
+clk_mac    403.7            434.5           276.5           420
+clk_fab    409.3            422.5           263.4           420
 ========== ================ =============== =============== ===========
 
-The worst skew at SS is -323 ps within ``clk_core``, at the divider flop, and -187 ps from ``clk_mac`` to
-``clk_core``. The pairs over the limit at both corners are ``clk_core`` to ``clk_mac``, ``clk_mac`` to
-``clk_core`` and ``clk_fab`` to ``clk_core``, besides every clock with itself.
+The worst crossing skew is -70.7 ps from ``clk_core`` to ``clk_mac`` at SS, and the largest spread within a
+clock is 65.5 ps on ``clk_core`` at SS.
