@@ -298,8 +298,9 @@ committed under ``views/``. The misses that matter on the chip are these:
   directory macro's address. TT and FF meet setup.
 - Hold misses by 9.4 ps at SS, 19.7 ps at TT and 25.4 ps at FF in ``func`` mode, on 1, 14 and 122 endpoints,
   the worst from ``div_sync`` into its register. In ``shift`` mode it misses by 62.4, 55.8 and 51.3 ps on 13,
-  54 and 150 endpoints, the worst from ``rst_core_n`` into its synchronizer. Hold the resets and ``div_sync``
-  steady for one ``scan_clk`` period around each capture edge.
+  54 and 150 endpoints, the worst from ``rst_core_n`` into its synchronizer. Until these close, give
+  ``div_sync`` at least 26 ps of hold at the pin in ``func`` mode, and keep the resets and ``div_sync`` steady
+  across each rising edge of ``scan_clk`` in scan mode.
 - Insertion delay is over its limit at SS (table below) and within it at FF. Skew is within 80 ps inside
   every clock and at every crossing, at both corners.
 - Clock-pin slew reaches 61.4 ps at TT against 60 ps (4 pins), and 21, 19 and 57 data pins exceed the slew
