@@ -115,8 +115,13 @@ hold-classes:
 		HOLD_LIBS="$$($(ORFS) -s print-$(if $(filter FF,$(HOLD_CORNER)),FAST,SLOW)_LIB_FILES | sed 's/^[^:]*: *//')"
 
 # Show the four-state and SLVT checks failing on their bad inputs
+# Each must fail for its own reason, so the log is searched for it: a bad input gone stale against the RTL had
+# failed to compile instead.
 test-own-checks:
-	! scripts/run_fourstate.sh --replace tests/cases/checks/fourstate_lost_reset/mdp_ingress.sv --build build/checks/fourstate_bad
+	@mkdir -p build/checks
+	! scripts/run_fourstate.sh --replace tests/cases/checks/fourstate_lost_reset/mdp_ingress.sv --build build/checks/fourstate_bad \
+	  | tee build/checks/fourstate_bad.log
+	grep -q 'unknown control output samples' build/checks/fourstate_bad.log
 	! python3 scripts/check_vt_share.py tests/cases/checks/vt_share_slvt_heavy.def
 
 # What CI runs: the function checks and the flow through global placement side by side
@@ -179,18 +184,24 @@ bypass-routed:
 drop-map:
 	python3 scripts/drop_map.py --ir $(SIGNOFF_OUT)/ir --def $(RESULTS)/6_final.def --out build/checks/drop_map
 
-# Show the final checks failing on bad inputs
+# Show the final checks failing on bad inputs, each for its own reason
 test-final-checks:
 	@mkdir -p build/checks/bad
 	python3 tests/cases/checks/bypass_intruder.py $(RESULTS)/6_final.def build/checks/bad/intruder.def
-	! python3 scripts/check_bypass_routed.py build/checks/bad/intruder.def
+	! python3 scripts/check_bypass_routed.py build/checks/bad/intruder.def | tee build/checks/bad/intruder.log
+	grep -q 'signal nets on reserved M7 tracks' build/checks/bad/intruder.log
 	! EXTRA_SDC=tests/cases/checks/clocks_late_core.sdc SESSION=$(SIGNOFF_OUT)/timing/func/FF \
 	  REPORT=build/checks/bad/clocks_late_core.txt openroad -no_init -exit scripts/report_clocks.tcl
+	grep -Eq '^clk_core +[0-9]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ +350 +FAIL' build/checks/bad/clocks_late_core.txt
 	python3 tests/cases/checks/drop_hot.py $(SIGNOFF_OUT)/ir build/checks/bad/ir
-	! python3 scripts/drop_map.py --ir build/checks/bad/ir --def $(RESULTS)/6_final.def --out build/checks/bad/drop_map
+	! python3 scripts/drop_map.py --ir build/checks/bad/ir --def $(RESULTS)/6_final.def --out build/checks/bad/drop_map \
+	  | tee build/checks/bad/drop_map.log
+	grep -q 'over the north row' build/checks/bad/drop_map.log
 	python3 tests/scan/break_chain.py --netlist build/checks/scan_shift/netlist.v \
 	  --chains $(REPORTS)/scan_chains.txt --output build/checks/bad/scan_broken.v
-	! scripts/run_scan_shift.sh --netlist build/checks/bad/scan_broken.v --build build/checks/bad/scan
+	! scripts/run_scan_shift.sh --netlist build/checks/bad/scan_broken.v --build build/checks/bad/scan \
+	  | tee build/checks/bad/scan.log
+	grep -Eq 'chain [0-9]+, cycle [0-9]+, scan_out' build/checks/bad/scan.log
 
 # Insertion and skew from sign-off's timing sessions, one corner a session
 clocks:

@@ -4,6 +4,7 @@ module mdp_ingress (
   input  logic         clk_mac,
   input  logic         mac_reset,
   input  logic         core_reset_in_mac,
+  input  logic         scan_mode,
 
   input  logic         ingress_valid,
   output logic         ingress_ready,
@@ -43,7 +44,10 @@ module mdp_ingress (
   logic  valid0_d;
   logic  valid1_d;
 
-  assign domain_reset = mac_reset | core_reset_in_mac;
+  // Keep the port closed in scan mode
+  // The handoff to the core assumes two core edges to each clk_mac edge, and scan mode clocks all three
+  // domains alike, so beats taken there are lost.
+  assign domain_reset = mac_reset | core_reset_in_mac | scan_mode;
   assign pin_beat.data = ingress_data;
   assign pin_beat.start = ingress_start;
   assign pin_beat.last = ingress_end;
