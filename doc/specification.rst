@@ -789,15 +789,16 @@ open:
   clock pins (heads2, 447.1 ps, not kept since the ``clk_core`` spread rose to 78 ps). The divided clocks pass
   the divider flop (66 ps at SS), their mux (34 ps) and a branch to registers on the east and west edges, and
   ``clk_core`` must follow them within the 80 ps crossing limit, so its insertion follows theirs
-  (run record "Clock5").
+  (run record "Clock5"). The routed designed top of release 1.0 gives 464.6 ps on ``clk_core`` at SS, with
+  every crossing within 80 ps (run record "Release4").
 - The flow times both corners in one session, in which a divided clock's latency up to its mux is read at SS
   for FF too. Its hold repair therefore leaves the paths from ``clk_core`` into the divided clocks to sign-off's
   one-corner timing, and over-reads the input paths into ``clk_mac`` in shift (run record "Route5").
 - The RTL and the build use ``SLOT_COUNT`` = 6 (21 macros), while this document gives 8 as the default. The
   macro area, the power table and the IR figures of `Sizes and margins`_ are the plan's at 8 slots. The
-  workload run has since been run, and the routed block draws 57.6 mW in it.
+  workload run has since been run, and the routed block draws 59.8 mW in it (run release4).
 - The synthesized block has 86,189 cells at ``SLOT_COUNT`` = 6 against the planned 50,000, about 72% over,
-  and 87,247 with the RTL changes after the freeze. The excess is mostly in registers (run record "Sizing:
+  and 87,226 with the RTL changes after the freeze (run release4). The excess is mostly in registers (run record "Sizing:
   SLOT_COUNT at the first synthesis").
 - Mutant 96 of the sign-off draw survives, and it is equivalent under the block's own clocking. It lets the
   aligner write a beat while ``fifo_flush`` is high. ``fifo_flush`` is the mac reset registered on
