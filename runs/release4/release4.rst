@@ -56,8 +56,10 @@ Clock-pin slew at TT         71.2 ps, 6 pins                61.4 ps, 4 pins
 Power of the workload run    59.3 mW                        59.8 mW
 ============================ ============================== ==============================
 
-The scan leg removed the shift misses between the divided clocks and ``clk_core``: 13 endpoints are left at SS.
-The worst, at every corner, is ``rst_core_n`` into the first stage of its synchronizer. The functional
+With the scan leg, 13 shift misses are left at SS. The worst, at every corner, is ``rst_core_n`` into the first
+stage of its synchronizer. At FF most misses are ``u_host.host_request`` into ``u_load_engine.table_request``
+(``clk_fab`` into ``clk_core``): 79 of the 122 in func, by up to 18.9 ps, and 97 of the 150 in shift, by up to
+24.9 ps. The functional
 constraints take hold off the reset ports there, so the flow's hold repair never saw the shift budget of those
 ports. Commit ``a77ee8f`` removes those exceptions for hold in the flow's repair constraints only. In func mode
 the worst hold path is ``div_sync`` into ``u_clocking.sync_q``. The setup miss is the same lane-select path into

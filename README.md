@@ -23,8 +23,8 @@ equivalence pass. The misses, each with its cause in `signoff/pending`, are thes
 | Miss at release4 | Figure | Cause |
 |---|---|---|
 | Setup, SS, func | -29.4 ps, 34 endpoints | lane-select flops into the directory macro's address, with no repair on the routed database |
-| Hold, func, SS / TT / FF | -9.4 / -19.7 / -25.4 ps, 1 / 14 / 122 endpoints | the repair after global route stops at its 2.5% bound |
-| Hold, shift, SS / TT / FF | -62.4 / -55.8 / -51.3 ps, 13 / 54 / 150 endpoints | reset ports into their synchronizers, hidden from the flow's repair by the functional exceptions |
+| Hold, func, SS / TT / FF | -9.4 / -19.7 / -25.4 ps, 1 / 14 / 122 endpoints | `div_sync` into its register; at FF mostly `clk_fab` into `clk_core` (`u_load_engine.table_request`); the repair after global route stops at its 2.5% bound |
+| Hold, shift, SS / TT / FF | -62.4 / -55.8 / -51.3 ps, 13 / 54 / 150 endpoints | reset ports into their synchronizers, hidden from the flow's repair by the functional exceptions; at FF the same `clk_fab` class as in func |
 | Data slew, SS / TT / FF | 21 / 19 / 57 pins, worst 355.8 ps against 320 | nets routed longer than their estimate |
 | Clock-pin slew, TT | 61.4 ps against 60, 4 pins | leaf nets of the tree builder |
 | Insertion, SS | 464.6 ps on `clk_core` (350), 434.5 and 422.5 ps divided (420) | the divided clocks' divider and mux, which `clk_core` follows within 80 ps |
