@@ -291,8 +291,8 @@ Known limitations
 
 The block is not signed off. Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean
 checkout, whose release run ends SIGNOFF FAIL with every miss listed in ``signoff/pending``. Its ``make
-handoff`` stopped on the SDC, Liberty and skew steps, which later commits mend, so no view of release 1.0 is
-committed under ``views/``. The misses that matter on the chip are these:
+handoff`` stopped on the SDC, Liberty and skew steps. With those steps mended, ``make handoff`` built every view
+from the same database, and the views under ``views/`` are those. The misses that matter on the chip are these:
 
 - Setup misses by 29.4 ps at SS in ``func`` mode on 34 endpoints, from the aligner's lane-select flops into the
   directory macro's address. TT and FF meet setup.
