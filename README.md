@@ -35,9 +35,11 @@ The release run's `make handoff` stopped on the SDC, Liberty and skew steps. Wit
 abstract LEF, the Liberty models, the pin order, the scan chains and the skew reports are committed in `views/`.
 `signoff run --only rebuilt` finds every committed view equal to the rebuilt one.
 
-Later commits add what release4's record asks for: the ECO round on the routed database, the reset ports in
-the flow's hold repair, and the own-check and hand-off fixes. They have not yet been through a clean-checkout
-`make signoff`.
+Later commits add the reset ports to the flow's hold repair, mend the own checks' bad inputs, and mend the
+ECO round's start. The ECO round, run on release4's routed database (`runs/eco1/eco1.rst`), met setup and hold
+in the flow's reading with 2,821 buffers, but its route stopped on a pin without access and did not converge
+in the session, so it stays off (`ECO_ROUND` 0). None of these has been through a clean-checkout `make
+signoff`.
 
 ## Targets and results
 
