@@ -28,6 +28,7 @@ release3  4361f86    detailed rt -16.6     -27.8       -38.3      0         51  
 route5    1b371da    global rt.  +0.1      0           -47.2      0         not run not read
 route6    a37255f    detailed rt -16.6     -27.8       -38.3      0         0       not read
 release4  ecd6f2a    sign-off    -29.4     -313.5      -62.4      0         0       not read
+eco1      b237ce0    ECO route   +5.0      0           +7.0       not run   42,090  not read
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
 Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``, ``cts1/cts1.rst``,
@@ -51,6 +52,8 @@ The ``release3`` row gives its global-route report (equal to route4's) and the r
 The ``route5`` row gives setup after its repair at global route and hold where its repair was stopped.
 The ``route6`` row is release3's global route with its detailed route run again; the DRC column is the router's count.
 The ``release4`` row is the signoff command's, the hold column the worst over both modes and all corners.
+The ``eco1`` row gives the ECO round's repair in the flow's two-corner reading, and the router's count after
+the second pass of its fallback route, when it was stopped.
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
 ``signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_ARGS=--record``, or ``signoff run

@@ -63,11 +63,16 @@ routed every net again from the guides, and the router met far more violations t
 ============ =================== =====================
 Iteration    release4 (full)     eco1 (fallback)
 ============ =================== =====================
-0            23,628              77,586
-1            4,373               66,741 at 50%
+0            33,903              77,586
+1            4,772               42,090
+2            3,821               41,548 at 40%
+3            132                 not reached
 ============ =================== =====================
 
-The run was stopped during the second pass, since it could not reach sign-off in the session. No ECO database
+These are the router's counts after each pass (DRT-0199), and the third eco1 figure is its progress line.
+
+The run was stopped at 40% of the third pass, after 42 minutes of the fallback route, since it was not
+converging and could not reach sign-off in the session. No ECO database
 reached GDS, and ``ECO_ROUND`` stays 0.
 
 What follows
