@@ -96,6 +96,23 @@ run. The hot north row and the broken chain failed for their own reasons.
 
 ``make handoff`` wrote the GDS, abstract LEF, netlist, SPEF, pin order and scan chains, and stopped on the two
 SDC views and the two Liberty models (183 dummy loads of the tree, whose outputs drive nothing, have no
-parasitics, which the session reader refused) and on the skew report (the error above). Commit ``7ab2eca`` lets
-unloaded outputs go without parasitics. With it, the SDC steps and the skew report ran on this run's sessions.
-``rebuilt`` fails, since no view was committed at ``ecd6f2a``.
+parasitics, which the session reader refused) and on the skew report (the error above). ``rebuilt`` failed,
+since no view was committed at ``ecd6f2a``.
+
+After the release run
+---------------------
+
+With the scripts of commit ``8cd072d`` (the fixes of ``7ab2eca``, and bad-input tests that search each log for
+the failure they plant), these ran on release4's database and sign-off folder:
+
+.. code-block:: text
+
+   make handoff                  HANDOFF PASS: 14 views (12 minutes)
+   make handoff-views-commit     5 views copied to views/
+   signoff run --only rebuilt    5 of 6 items passed; the one failure is the pending row, which is removed
+   make clocks                   CLOCKS FAIL at SS and FF (insertion at SS, macro clock lead)
+   make bypass-routed            BYPASS PASS: 0 failed
+   make test-final-checks        every bad input failed for its own reason
+   make test-handoff             BAD INPUTS CAUGHT
+
+The committed views in ``views/`` are these, with the skew reports of both corners beside them.
