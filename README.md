@@ -69,7 +69,7 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Static IR drop | at most 3% per rail | 2.49% | release4, ecd6f2a |
 | Detailed routing, DRC, LVS | no violation | 0 router violations, `routing`, `drc` and `lvs` pass | release4, ecd6f2a |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
-| CI time | 20 minutes | 25 minutes (function half 7, flow half 25) | release3, 4361f86 |
+| CI time | 20 minutes | 29 minutes (function half 8, flow half 29, of which placement 19) | `.ci/run` on a clean clone of 40c70ca |
 
 ## What is closed and what is open
 
@@ -89,7 +89,7 @@ Open (details in `signoff/pending`, the run records and the specification's Know
 - The flow times both corners in one session, in which a divided clock's latency up to its mux is read at SS
   for FF too, so its hold repair leaves the paths from `clk_core` into the divided clocks to sign-off.
 - Scan capture is timed in no mode (design review, C5).
-- CI takes 25 minutes against a 20-minute aim.
+- CI takes 29 minutes against a 20-minute aim.
 
 ## Using the repository
 
