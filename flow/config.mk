@@ -25,6 +25,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner, which the signoff command also times; only the ECO round's child sessions read it
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
@@ -121,10 +123,22 @@ export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 10
+# Hold: endpoints under this slack at some corner, as the child sessions read them, get a chain of buffers (ps).
+# The child sessions read release4's routed database as the signoff command did: -25.4 ps and 122 endpoints in
+# func at FF, the same as sign-off; -49.2 against -51.3 in shift.
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_CHAIN = 8
+export ECO_HOLD_SETUP_MARGIN = 20
+export ECO_HOLD_PASSES = 1
+export ECO_TIMING_THREADS = 2
 export ECO_ITERATIONS = 2000
+export ECO_PAD_SITES = 1
+export ECO_ROUTE_TRIES = 5
 export ECO_PORT_MARGIN = 10
 export ECO_CLOCK_SLEW = 75
+# Clock pins over this slew at TT get their leaf driver split (ps); the specification's limit is 60
+export ECO_CLOCK_SLEW_TT = 57
 export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
 
 # Final report

@@ -1,14 +1,16 @@
 # Chapala-MDP ECO round on the routed database
 # Sourced ahead of filler placement (PRE_FILLCELL_TCL, set by ECO_ROUND=1), on 5_2_route.odb. It extracts the
 # parasitics with the platform's extraction rules in a child session (flow/extract.tcl) and reads them for both
-# corners; splits the clock gates whose flops see too slow a clock edge; delays the clocks of port registers that
-# stand too far ahead of their clock's mean; repairs slew and capacitance, then setup, then hold, against the
-# flow's constraints; legalises only the new, resized and moved cells; destroys the wires of every net whose pins
-# changed or moved, and of the cells beside them; routes them again, or routes every net again from its guides
-# where the router finds a pin without an access point; and repairs antennas. With no edit, it says so and leaves
-# the database as routed. reports/5_3_eco.rpt gives timing before and after, the edits and the
-# router's violations, and 5_3_eco_{setup,hold}_{before,after}.rpt the worst paths. The database before filler
-# placement is 5_3_eco.odb.
+# corners; times every corner and mode as the signoff command does, one a child session (flow/eco_timing.tcl);
+# splits the clock gates whose flops see too slow a clock edge; delays the clocks of port registers that stand too
+# far ahead of their clock's mean; repairs slew and capacitance, then setup, against the flow's constraints; puts
+# a chain of buffers ahead of each endpoint that the child sessions find short of hold; legalises only the new,
+# resized and moved cells, with a site of padding each side; destroys the wires of every net whose pins changed
+# or moved; routes them again, destroying as well the wires of any cell whose pin the router finds without an
+# access point; and repairs antennas. With no edit, it says so and leaves the database as routed.
+# reports/5_3_eco.rpt gives timing before and after, in this session and in the child sessions, the edits and the
+# router's violations, and 5_3_eco_{setup,hold}_{before,after}.rpt the worst paths in this session. The database
+# before filler placement is 5_3_eco.odb.
 source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
@@ -54,6 +56,78 @@ proc summary {when} {
   note "$when: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
+# Timing at each corner and in each mode, in child sessions as the signoff command times them (flow/eco_timing.tcl)
+# Returns, for each endpoint under ECO_HOLD_MARGIN, the hold delay that it needs at the slow corner and at the
+# fast or typical corner; the totals of each go to the report.
+proc corner_libs {corner} {
+  return [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
+}
+proc time_corners {db spef tag} {
+  set jobs {}
+  set outputs {}
+  foreach mode {func shift} {
+    foreach corner {SS TT FF} {
+      set out $::env(RESULTS_DIR)/5_3_eco_timing_${tag}_${mode}_$corner.txt
+      set log $::env(LOG_DIR)/5_3_eco_timing_${tag}_${mode}_$corner.log
+      file delete $out
+      set vars [list ECO_TIMING_LIBS=$::env([corner_libs $corner]) ECO_TIMING_DB=$db ECO_TIMING_SPEF=$spef \
+        ECO_TIMING_SDC=$::env(PROJECT_DIR)/constraints/$mode.sdc ECO_TIMING_MODE=$mode ECO_TIMING_CORNER=$corner \
+        ECO_TIMING_MARGIN=$::env(ECO_HOLD_MARGIN) ECO_TIMING_OUT=$out]
+      if {$corner eq "TT"} {
+        lappend vars ECO_TIMING_CLOCK_SLEW=$::env(ECO_CLOCK_SLEW_TT)
+      }
+      lappend jobs "env [join [lmap var $vars {string cat ' $var '}]] $::env(OPENROAD_EXE) -no_init -no_splash\
+        -threads $::env(ECO_TIMING_THREADS) -exit $::env(FLOW_DIR)/eco_timing.tcl > $log 2>&1 &"
+      lappend outputs $mode $corner $out $log
+    }
+  }
+  exec bash -c "[join $jobs \n]\nwait"
+  set needs [dict create]
+  set ::clock_slews [dict create]
+  foreach {mode corner out log} $outputs {
+    if {![file exists $out]} {
+      error "ECO: no timing of $mode at $corner, see $log"
+    }
+    set handle [open $out]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {![regexp {^summary } [lindex $lines 0]]} {
+      error "ECO: the timing of $mode at $corner has no summary, see $log"
+    }
+    lassign [lindex $lines 0] - - - hold hold_count setup setup_count
+    note "$tag, $mode at $corner: worst hold $hold ps, $hold_count failing; worst setup $setup ps, $setup_count failing"
+    foreach line [lrange $lines 1 end] {
+      lassign $line kind pin slack
+      if {$kind eq "setup" && [string is double -strict $slack]} {
+        continue
+      }
+      if {$kind eq "clock_slew" && [string is double -strict $slack]} {
+        dict set ::clock_slews $pin $slack
+        continue
+      }
+      if {$kind ne "hold" || ![string is double -strict $slack]} {
+        error "ECO: unparsed line in $out: $line"
+      }
+      set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+      set key [expr {$corner eq "SS" ? "slow" : "fast"}]
+      if {![dict exists $needs $pin $key] || [dict get $needs $pin $key] < $need} {
+        dict set needs $pin $key $need
+      }
+    }
+  }
+  return $needs
+}
+proc buffer_delays {buffer} {
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set fast 1e6
+  set slow 0.0
+  foreach edge [get_timing_edges -from $input -to $output] {
+    set fast [expr {min($fast, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    set slow [expr {max($slow, [get_property $edge delay_max_rise], [get_property $edge delay_max_fall])}]
+  }
+  return [list $fast $slow]
+}
 # Keep the constraints that the stage loaded
 # 5_1_grt.sdc already holds the global-route stage's hold-repair clocks, shift budgets and exceptions, and its port
 # budgets count from reference pins, so they follow the extracted arrivals. Reading an SDC again redefines the
@@ -67,6 +141,7 @@ if {[info commands ::clock_arrival::measure] eq ""} {
 }
 set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
 summary before
+time_corners $::env(RESULTS_DIR)/5_2_route.odb $spef before
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_before.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_before.rpt
 
@@ -176,6 +251,58 @@ foreach cell [get_cells -filter "ref_name =~ ICG*"] {
 note [format "clock gates: slowest flop clock slew %.1f ps at the slow corner; %d gates split, %d copies added" \
   $slowest $gates_split $gates_added]
 
+# Clock leaves over the typical corner's clock slew limit
+# The signoff command holds every clock pin to 60 ps at TT; release4 had four over, up to 61.4 ps, on leaf nets
+# of the tree builder under the taps. The driver of each clock pin that the typical corner's child session reads
+# over ECO_CLOCK_SLEW_TT gets a copy on the same input nets, which takes the half of its loads across the longer
+# side of their box.
+set leaves_split 0
+set leaf_drivers [dict create]
+dict for {name slew} $::clock_slews {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "ECO: clock pin $name is not in the database"
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      dict set leaf_drivers [[$term getInst] getName] $term
+    }
+  }
+}
+dict for {name output} $leaf_drivers {
+  set driver [$output getInst]
+  set loads {}
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] < 2} {
+    note "clock leaves: $name drives one pin and is left as it is"
+    continue
+  }
+  set parts [bisect $loads 1]
+  $driver setLocation {*}[middle [lindex $parts 0]]
+  set copy [odb::dbInst_create $block [$driver getMaster] ${name}_eco_leaf]
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    }
+  }
+  set net [odb::dbNet_create $block ${name}_eco_leaf_net]
+  $net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $net
+  foreach term [lindex $parts 1] {
+    $term connect $net
+  }
+  $copy setLocation {*}[middle [lindex $parts 1]]
+  $copy setPlacementStatus PLACED
+  incr leaves_split
+}
+note "clock leaves: [dict size $::clock_slews] clock pins over $::env(ECO_CLOCK_SLEW_TT) ps at TT,\
+  $leaves_split drivers split"
+
 # Port registers against their clock's mean arrival
 # Port budgets count from the mean clock arrival at the registers, and sign-off holds each register on a port path
 # within 5% of its clock's period (30 ps at least) of that mean at every corner. route2 had three clk_mac port
@@ -259,7 +386,75 @@ for {set round 0} {$round < 3} {incr round} {
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
   -max_iterations $::env(ECO_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_ITERATIONS) -verbose
+
+# Hold as the signoff command reads it: one corner a session
+# Each corner and mode is timed in a child session (flow/eco_timing.tcl) on a copy of the database as it stands,
+# with the extracted parasitics of the routed nets; nets that the round made have none there, and their cells
+# stand beside their loads. Every endpoint under ECO_HOLD_MARGIN at some corner gets a chain of ECO_HOLD_CELL
+# buffers just ahead of it, long enough for the fast corner's need (and the typical corner's, whose delays are
+# longer) and the slow corner's, as this session's delay calculation gives each buffer; the chain stops short
+# where the endpoint's setup slack at the slow corner, less ECO_HOLD_SETUP_MARGIN, would not hold it. This
+# session's own hold reading is not used: with both corners loaded it read u_load_engine.table_request 24 to 29
+# ps worse than sign-off did (run eco1).
+set hold_buffers 0
+set hold_short {}
+set slow_step 30.0
+for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+  set mid $::env(RESULTS_DIR)/5_3_eco_pass$pass.odb
+  orfs_write_db $mid
+  set needs [time_corners $mid $spef pass$pass]
+  file delete $mid
+  set fixed 0
+  set added 0
+  dict for {name need} $needs {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      note "hold, pass $pass: $name is not a cell pin, left as it is"
+      continue
+    }
+    set need_fast [expr {[dict exists $need fast] ? [dict get $need fast] : 0.0}]
+    set need_slow [expr {[dict exists $need slow] ? [dict get $need slow] : 0.0}]
+    set room [expr {[get_property $pin slack_max] - $::env(ECO_HOLD_SETUP_MARGIN)}]
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    set load $pin
+    set fast 0.0
+    set slow 0.0
+    set count 0
+    while {($fast < $need_fast || $slow < $need_slow) && $count < $::env(ECO_HOLD_CHAIN) && $slow + $slow_step <= $room} {
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $load -buffer_name eco_hold_$hold_buffers \
+        -net_name eco_hold_${hold_buffers}_net
+      set net [[sta::sta_to_db_pin $load] getNet]
+      set buffer [[net_driver $net] getInst]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set sta_buffer [get_cells [$buffer getName]]
+      lassign [buffer_delays $sta_buffer] step_fast step_slow
+      set fast [expr {$fast + $step_fast}]
+      set slow [expr {$slow + $step_slow}]
+      set slow_step $step_slow
+      set load [get_pins -of_objects $sta_buffer -filter "direction == input"]
+      incr hold_buffers
+      incr count
+      incr added
+    }
+    if {$fast < $need_fast || $slow < $need_slow} {
+      dict set hold_short $name [format "needs %.1f ps fast and %.1f slow, got %.1f and %.1f from %d buffers,\
+        setup room %.1f" $need_fast $need_slow $fast $slow $count $room]
+    } else {
+      dict unset hold_short $name
+      incr fixed
+    }
+  }
+  note "hold, pass $pass: [dict size $needs] endpoints under $::env(ECO_HOLD_MARGIN) ps, $fixed met their need,\
+    $added buffers of $::env(ECO_HOLD_CELL) added"
+  if {![dict size $needs]} {
+    break
+  }
+}
+dict for {name text} $hold_short {
+  note "hold short: $name $text"
+}
+note "hold: $hold_buffers buffers in all, [dict size $hold_short] endpoints short of their need"
 
 # Legalise the new, resized and moved cells; every other cell stays where it is
 set changed_insts {}
@@ -278,7 +473,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site of padding on each side of every changed cell keeps the cells beside it as they were routed: route3 and
+# eco1 stopped on untouched flops whose pins had lost their access points to new cells abutting them (DRT-1231).
+foreach inst $changed_insts {
+  dpl::set_padding_inst $inst $::env(ECO_PAD_SITES) $::env(ECO_PAD_SITES)
+}
 detailed_placement
+foreach inst $changed_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -322,9 +525,18 @@ dict for {name net} $touched {
 }
 note "edits: [dict size $touched] nets touched, $destroyed wires destroyed"
 
-# Destroy the wires of the nets of the cells beside each changed cell in its row
-# The router finds a pin's access afresh where a new cell abuts its cell, and stopped on a routed pin of an
-# untouched flop beside a hold buffer that had none (DRT-1231, route3).
+# Route what changed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+
+# Route the touched nets
+# Should the router stop on a pin without an access point (DRT-1231), the wires of every net of that pin's cell
+# are destroyed too and the route runs again, up to ECO_ROUTE_TRIES times. Destroying every wire and routing the
+# whole block again from its guides did not converge (eco1: 42,090 violations after its second pass).
 proc destroy_wires {inst} {
   set count 0
   foreach term [$inst getITerms] {
@@ -336,50 +548,26 @@ proc destroy_wires {inst} {
   }
   return $count
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [dbu 1]
-set beside 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
   }
-  foreach item [dict get $rows [$box yMin]] {
-    lassign $item lx ux other
-    if {$ux >= [$box xMin] - $reach && $lx <= [$box xMax] + $reach && $other ne $inst} {
-      incr beside [destroy_wires $other]
-    }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text - pin_name] || $try >= $::env(ECO_ROUTE_TRIES)} {
+    error "ECO: detailed route failed on try $try: $message"
   }
-}
-note "edits: $beside more wires destroyed beside the changed cells"
-
-# Route what changed
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-
-# Route the touched nets; should the router stop on a pin without an access point (DRT-1231, route3), destroy
-# every signal wire, keep the guides and route the whole block again
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error "ECO: detailed route failed: $message"
+  if {[info exists tried($pin_name)]} {
+    error "ECO: detailed route stopped again on $pin_name, whose cell's wires were already destroyed"
   }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
+  set tried($pin_name) 1
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst [string map [list \\ {}] $inst_name]]
+  if {$inst eq "NULL"} {
+    error "ECO: detailed route stopped on $pin_name, whose cell is not in the database"
   }
-  note "routing: a pin had no access point ($message); all $destroyed signal wires destroyed and routed again"
-  detailed_route {*}$route_args
+  note "routing, try $try: $pin_name had no access point; [destroy_wires $inst] wires of [$inst getName] destroyed"
 }
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
@@ -397,6 +585,7 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 set spef [extract $::env(RESULTS_DIR)/5_3_eco.odb after]
 summary after
+time_corners $::env(RESULTS_DIR)/5_3_eco.odb $spef after
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_after.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_after.rpt
 close $::report

@@ -1,0 +1,86 @@
+# Chapala-MDP hold and setup slack of a routed database at one corner and in one mode, in a session of its own
+# flow/eco.tcl runs it as a child process for each corner and mode, as the signoff command times them: one
+# corner's Liberty (ECO_TIMING_LIBS), the database (ECO_TIMING_DB), its extracted parasitics (ECO_TIMING_SPEF) and
+# the mode's committed constraints (ECO_TIMING_SDC). With both corners in one session, as the flow's stages run,
+# a divided clock takes the slow corner's latency up to its divider at the fast corner too, and hold repair there
+# answered 2,005 endpoints where sign-off failed 122 (run eco1).
+# ECO_TIMING_OUT gets one line of totals, then one line for each endpoint whose hold slack is under
+# ECO_TIMING_MARGIN (ps), with its hold and setup slack in ps:
+#   summary <mode> <corner> <worst hold> <hold failing> <worst setup> <setup failing>
+#   hold <pin> <hold slack> <setup slack> <start>
+#   clock_slew <pin> <slew>
+#   setup <pin> <setup slack> <start>
+# where <start> is the pin that the worst hold path leaves its launching register by, or its input port, and the
+# clock_slew lines give each register or macro clock pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set,
+# and the setup lines the endpoints that fail setup, up to 100.
+# It exits 1 when it cannot time the design.
+if {[catch {
+  suppress_message STA 1212
+  foreach lib $::env(ECO_TIMING_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_TIMING_DB)
+  read_spef $::env(ECO_TIMING_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_TIMING_SDC)
+  # As in the placement checks: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so
+  # shift mode holds the scan flops' own enables instead of the port.
+  if {$::env(ECO_TIMING_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+  }
+  set_propagated_clock [all_clocks]
+
+  set out [open $::env(ECO_TIMING_OUT) w]
+  puts $out [format "summary %s %s %.1f %d %.1f %d" $::env(ECO_TIMING_MODE) $::env(ECO_TIMING_CORNER) \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
+  set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_TIMING_MARGIN)]
+  # Path ends are freed by the next timing query, so read them all before the setup slack of each pin
+  set ends {}
+  foreach path $paths {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "output"} {
+          set start $point_pin
+          break
+        }
+      }
+    }
+    lappend ends [list [get_property $path endpoint] [get_property $path slack] [get_full_name $start]]
+  }
+  foreach item $ends {
+    lassign $item pin slack start
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup eq ""} {
+      set setup 1e6
+    }
+    puts $out [format "hold %s %.1f %.1f %s" [get_full_name $pin] $slack $setup $start]
+  }
+  set count [llength $ends]
+  if {[info exists ::env(ECO_TIMING_CLOCK_SLEW)]} {
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $::env(ECO_TIMING_CLOCK_SLEW)} {
+        puts $out [format "clock_slew %s %.1f" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]]]
+  }
+  foreach item $ends {
+    puts $out [format "setup %s %.1f %s" {*}$item]
+  }
+  close $out
+  puts "eco timing: $::env(ECO_TIMING_MODE) $::env(ECO_TIMING_CORNER): $count endpoints under\
+    $::env(ECO_TIMING_MARGIN) ps of hold slack"
+} message]} {
+  puts "ECO TIMING ERROR: $message"
+  exit 1
+}
