@@ -116,9 +116,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # ECO round on the routed database, ahead of filler placement (flow/eco.tcl); margins in ps and percent
-# The last violations are repaired there against extracted parasitics. ECO_ROUND=1 turns it on; it stays off until
-# a run with it has reached GDS (route3 stopped on DRT-1231 before the all-wires retry was written).
-ECO_ROUND ?= 0
+# The last violations are repaired there against extracted parasitics, hold as the signoff command times it, one
+# corner a session. It runs by default; ECO_ROUND=0 leaves the routed database as it is.
+ECO_ROUND ?= 1
 export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5

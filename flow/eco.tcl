@@ -563,7 +563,8 @@ for {set try 1} {1} {incr try} {
   }
   set tried($pin_name) 1
   set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst [string map [list \\ {}] $inst_name]]
+  # The router prints the name as the database holds it, brackets escaped
+  set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "ECO: detailed route stopped on $pin_name, whose cell is not in the database"
   }
