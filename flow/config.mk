@@ -122,7 +122,9 @@ ECO_ROUND ?= 1
 export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
-export ECO_SETUP_MARGIN = 5
+# The child sessions read the setup repair of release4 at -15.1 ps at SS where this session read +5 (eco2), so
+# the repair aims 25 ps above zero
+export ECO_SETUP_MARGIN = 25
 # Hold: endpoints under this slack at some corner, as the child sessions read them, get a chain of buffers (ps).
 # The child sessions read release4's routed database as the signoff command did: -25.4 ps and 122 endpoints in
 # func at FF, the same as sign-off; -49.2 against -51.3 in shift.
