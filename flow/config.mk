@@ -135,7 +135,9 @@ export ECO_HOLD_SETUP_MARGIN = 20
 export ECO_HOLD_PASSES = 1
 export ECO_TIMING_THREADS = 2
 export ECO_ITERATIONS = 2000
-export ECO_PAD_SITES = 1
+# Sites of padding each side of a changed cell when it is legalised; eco2 stopped on DRT-1231 at a flop beside
+# the clock leaf buffer of its group with one
+export ECO_PAD_SITES = 2
 export ECO_ROUTE_TRIES = 5
 export ECO_PORT_MARGIN = 10
 export ECO_CLOCK_SLEW = 75
