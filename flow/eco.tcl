@@ -5,8 +5,8 @@
 # splits the clock gates whose flops see too slow a clock edge; delays the clocks of port registers that stand too
 # far ahead of their clock's mean; repairs slew and capacitance, then setup, against the flow's constraints; puts
 # a chain of buffers ahead of each endpoint that the child sessions find short of hold; legalises only the new,
-# resized and moved cells, with ECO_PAD_SITES of padding each side; destroys the wires of every net whose pins changed
-# or moved; routes them again, destroying as well the wires of any cell whose pin the router finds without an
+# resized and moved cells, with ECO_PAD_SITES of padding each side; destroys the wires of every net whose pins
+# changed or moved; routes them again, destroying as well the wires of any cell whose pin the router finds without an
 # access point; and repairs antennas. With no edit, it says so and leaves the database as routed.
 # reports/5_3_eco.rpt gives timing before and after, in this session and in the child sessions, the edits and the
 # router's violations, and 5_3_eco_{setup,hold}_{before,after}.rpt the worst paths in this session. The database
@@ -473,8 +473,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# ECO_PAD_SITES of padding on each side of every changed cell keeps the cells beside it as they were routed: route3 and
-# eco1 stopped on untouched flops whose pins had lost their access points to new cells abutting them (DRT-1231).
+# ECO_PAD_SITES of padding on each side of every changed cell keeps the cells beside it as they were routed:
+# route3 and eco1 stopped on untouched flops whose pins had lost their access points to new cells abutting them
+# (DRT-1231).
 foreach inst $changed_insts {
   dpl::set_padding_inst $inst $::env(ECO_PAD_SITES) $::env(ECO_PAD_SITES)
 }
