@@ -35,21 +35,33 @@ The release run's `make handoff` stopped on the SDC, Liberty and skew steps. Wit
 abstract LEF, the Liberty models, the pin order, the scan chains and the skew reports are committed in `views/`.
 `signoff run --only rebuilt` finds every committed view equal to the rebuilt one.
 
-Later commits add the reset ports to the flow's hold repair, mend the own checks' bad inputs, and mend the
-ECO round's start. The ECO round, run on release4's routed database (`runs/eco1/eco1.rst`), met setup and hold
-in the flow's reading with 2,821 buffers, but its route stopped on a pin without access and did not converge
-in the session, so it stays off (`ECO_ROUND` 0). None of these has been through a clean-checkout `make
-signoff`.
+## Since release 1.0
+
+Run `route7` is the latest run of the whole flow and of `make signoff` (`runs/route7/route7.rst`): the stages
+to detailed route from a clean checkout of `fc68d7b`, then, in the same build, the ECO round, the final stages
+and `make signoff` at `21b330e`, which differs from `fc68d7b` only in the ECO round's scripts and settings and
+the run records. It is not one clean checkout. Its verdict is `SIGNOFF FAIL: 24 passed; failed: slack, clocks,
+rebuilt; open: electrical` (`rebuilt` because `make handoff` was not run on it).
+
+The ECO round on the routed database now times each corner and mode in a session of its own, as the signoff
+command does, and its readings equalled sign-off's in every mode and corner of route7. It puts a chain of
+buffers ahead of each endpoint short of hold (1,445 buffers on 1,362 endpoints), splits clock leaf drivers
+over 57 ps at TT, and routes the changes again, destroying the wires of any cell whose pin the router finds
+without access (DRT-1231 came once, and the retry passed it). Against release4, hold now passes at SS and TT in
+both modes and clock-pin slew passes at TT; hold at FF and setup at SS are closer, and still missed.
+The round's router ended on its own count of 832 violations, while the signoff command's routing and DRC checks
+pass on the final database; the two readings were not reconciled.
 
 ## Targets and results
 
 The RTL is frozen at commit `a53c932`, and after the freeze an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. Figures are the signoff command's on `release4` (commit
-`ecd6f2a`) unless the row names another run.
+`ecd6f2a`) unless the row names another run; `route7` is the run above (`fc68d7b` to detailed route, then
+`21b330e`).
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 passed (release run) | release4, ecd6f2a |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 24 passed (release4: 25 passed in the release run) | route7 |
 | Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | release4, ecd6f2a |
 | Testbench, RTL and gate level | all pass | bench 16 of 16, `gatesim` 24 of 24 items | release4, ecd6f2a |
 | Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | release4, ecd6f2a |
@@ -58,16 +70,16 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Cells at synthesis | about 50,000 (ceiling 100,000) | 87,226 | release4, ecd6f2a |
 | Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.19% | release4, ecd6f2a |
 | SLVT share | at most 32% of cells | 11.5% of 93,528 cells | release4, ecd6f2a |
-| Setup, SS, func | no negative slack | -29.4 ps, 34 endpoints | release4, ecd6f2a |
-| Hold, func / shift, worst corner | no negative slack | -25.4 ps (FF) / -62.4 ps (SS) | release4, ecd6f2a |
-| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 464.6 / 434.5 / 422.5 ps at SS; 310.9 / 276.5 / 263.4 ps at FF | release4, 7ab2eca's report |
-| Skew within each clock, SS | at most 80 ps | 65.5, 51.6, 24.5 ps | release4, 7ab2eca's report |
-| Skew at crossings, SS and FF | at most 80 ps | worst -70.7 ps, `clk_core` to `clk_mac` at SS | release4, 7ab2eca's report |
-| Clock-pin slew at TT | at most 60 ps | 61.4 ps, 4 of 11,385 pins over | release4, ecd6f2a |
-| Slew and capacitance | Liberty's and the SDC's | slew 21 / 19 / 57 pins over at SS / TT / FF | release4, ecd6f2a |
+| Setup, SS, func | no negative slack | -20.2 ps, 9 endpoints (release4: -29.4 ps, 34) | route7 |
+| Hold, func / shift, worst corner | no negative slack | -9.3 ps / -9.3 ps, both at FF; SS and TT pass (release4: -25.4 / -62.4 ps) | route7 |
+| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 445.0 / 436.7 / 420.9 ps at SS; 290.2 / 270.8 / 263.0 ps at FF | route7, `make clocks` |
+| Skew within each clock, SS | at most 80 ps | 56.9, 51.7, 20.5 ps | route7, `make clocks` |
+| Skew at crossings, SS and FF | at most 80 ps | worst -57.6 ps, `clk_core` to `clk_mac` at SS | route7, `make clocks` |
+| Clock-pin slew at TT | at most 60 ps | passes (release4: 61.4 ps, 4 pins over) | route7 |
+| Slew and capacitance | Liberty's and the SDC's | slew 2 / 1 / 1 pins over at SS / TT / FF, worst 414.7 ps | route7 |
 | Power of the workload run | (figure only) | 59.8 mW | release4, ecd6f2a |
 | Static IR drop | at most 3% per rail | 2.49% | release4, ecd6f2a |
-| Detailed routing, DRC, LVS | no violation | 0 router violations, `routing`, `drc` and `lvs` pass | release4, ecd6f2a |
+| Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router counted 832 violations | route7 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
 | CI time | 20 minutes | 29 minutes (function half 8, flow half 29, of which placement 19) | `.ci/run` on a clean clone of 40c70ca |
 
@@ -80,14 +92,18 @@ Closed:
   `bench`, `coverage` and `mutants`, which CI runs.
 - Constraints for `func` and `shift`, the flow from synthesis to GDS with 16 scan chains, the project's own
   checks, each seen to fail on its bad input, and `make handoff` for every view.
-- Skew within each clock and at every crossing, at both corners.
+- Skew within each clock and at every crossing, at both corners; hold at SS and TT in both modes, and
+  clock-pin slew at TT (route7).
 
 Open (details in `signoff/pending`, the run records and the specification's Known limitations):
 
-- The sign-off misses of the table above.
+- Setup at SS (-20.2 ps, 9 endpoints) and hold at FF (-9.3 ps, 141 endpoints, nearly all egress FIFO
+  write-data pins whose hold and setup paths meet only at the macro pin), in route7.
+- Data slew on 2 scan inputs, and 11 macro clock pins behind their registers at SS.
 - Insertion at SS, after three attempts (builder tree, designed top, bounded heads).
-- The flow times both corners in one session, in which a divided clock's latency up to its mux is read at SS
-  for FF too, so its hold repair leaves the paths from `clk_core` into the divided clocks to sign-off.
+- The repair after global route still times both corners in one session, and stops at its bound with
+  thousands of endpoints left; the ECO round then mends them on the routed database.
+- The ECO round's router count (832 at route7) against the signoff command's passing routing check.
 - Scan capture is timed in no mode (design review, C5).
 - CI takes 29 minutes against a 20-minute aim.
 
