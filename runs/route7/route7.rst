@@ -75,7 +75,9 @@ more (hold at SS and TT, clock-pin slew at TT), which ``signoff/pending`` no lon
 because ``make handoff`` was not run on this database. ``electrical``: 2 data pins over 320 ps at SS, 1 at TT
 and FF, worst ``u_ingress.head_data[238]`` scan input at 414.7 ps. ``routing`` (0 opens, 0 shorts, 0
 violations), ``drc``, ``lvs``, ``ir``, ``power`` and the bench, coverage, mutants and equivalence checks pass.
-The ``lock`` check was not applicable in this build. ``signoff.txt`` holds the check lines.
+The ``lock`` check was not applicable in this build. ``signoff.txt`` holds the check lines. With the pending list of ``c6f3605``, ``signoff run --only
+slack,clocks,electrical`` on the same build gave ``clocks`` PASS (16 of 16) and ``slack`` and ``electrical`` OPEN,
+every miss under its pending row.
 
 The own checks: ``clocks`` fails (below); ``fourstate-final``, ``scan-shift``, ``vt-share-final`` (SLVT 11.9%),
 ``check-floorplan``, ``bypass-routed`` and ``drop-map`` pass, and ``test-final-checks`` saw each bad input fail

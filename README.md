@@ -81,7 +81,7 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Static IR drop | at most 3% per rail | 2.49% | release4, ecd6f2a |
 | Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router counted 832 violations | route7 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
-| CI time | 20 minutes | 29 minutes (function half 8, flow half 29, of which placement 19) | `.ci/run` on a clean clone of 40c70ca |
+| CI time | 20 minutes | 27 minutes (function half 8, flow half 27, of which placement 17) | `.ci/run` on a clean clone of c6f3605 |
 
 ## What is closed and what is open
 
@@ -105,7 +105,7 @@ Open (details in `signoff/pending`, the run records and the specification's Know
   thousands of endpoints left; the ECO round then mends them on the routed database.
 - The ECO round's router count (832 at route7) against the signoff command's passing routing check.
 - Scan capture is timed in no mode (design review, C5).
-- CI takes 29 minutes against a 20-minute aim.
+- CI takes 27 minutes against a 20-minute aim.
 
 ## Using the repository
 
