@@ -121,6 +121,7 @@ export MAX_ROUTING_LAYER = M7
 ECO_ROUND ?= 1
 export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
 export ECO_SLEW_MARGIN = 5
+export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_CAP_MARGIN = 5
 # The child sessions read the setup repair of release4 at -15.1 ps at SS where this session read +5 (eco2), so
 # the repair aims 25 ps above zero
@@ -132,7 +133,9 @@ export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CHAIN = 8
 export ECO_HOLD_SETUP_MARGIN = 20
-export ECO_HOLD_PASSES = 1
+# A second pass reads the chains of the first and lengthens them, or chains endpoints whose worst hold path missed
+# the first pass's chain
+export ECO_HOLD_PASSES = 2
 export ECO_TIMING_THREADS = 2
 export ECO_ITERATIONS = 2000
 # Sites of padding each side of a changed cell when it is legalised; eco2 stopped on DRT-1231 at a flop beside
@@ -144,6 +147,11 @@ export ECO_CLOCK_SLEW = 75
 # Clock pins over this slew at TT get their leaf driver split (ps); the specification's limit is 60
 export ECO_CLOCK_SLEW_TT = 57
 export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
+# Macro clock pins whose lead on their registers at SS lies outside this window get their buffer moved to the tree
+# net that gives ECO_MACRO_LEAD (ps); the specification's window is 0 to 80 ps
+export ECO_MACRO_LEAD = 15
+export ECO_MACRO_LEAD_MIN = 5
+export ECO_MACRO_LEAD_MAX = 75
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

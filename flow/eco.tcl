@@ -83,6 +83,7 @@ proc time_corners {db spef tag} {
   }
   exec bash -c "[join $jobs \n]\nwait"
   set needs [dict create]
+  set ::hold_paths [dict create]
   set ::clock_slews [dict create]
   foreach {mode corner out log} $outputs {
     if {![file exists $out]} {
@@ -97,7 +98,7 @@ proc time_corners {db spef tag} {
     lassign [lindex $lines 0] - - - hold hold_count setup setup_count
     note "$tag, $mode at $corner: worst hold $hold ps, $hold_count failing; worst setup $setup ps, $setup_count failing"
     foreach line [lrange $lines 1 end] {
-      lassign $line kind pin slack
+      lassign $line kind pin slack - - path
       if {$kind eq "setup" && [string is double -strict $slack]} {
         continue
       }
@@ -105,13 +106,14 @@ proc time_corners {db spef tag} {
         dict set ::clock_slews $pin $slack
         continue
       }
-      if {$kind ne "hold" || ![string is double -strict $slack]} {
+      if {$kind ne "hold" || ![string is double -strict $slack] || $path eq ""} {
         error "ECO: unparsed line in $out: $line"
       }
       set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
       set key [expr {$corner eq "SS" ? "slow" : "fast"}]
       if {![dict exists $needs $pin $key] || [dict get $needs $pin $key] < $need} {
         dict set needs $pin $key $need
+        dict set ::hold_paths $pin $key [expr {$path eq "-" ? [list $pin] : [split $path ,]}]
       }
     }
   }
@@ -140,6 +142,10 @@ if {[info commands ::clock_arrival::measure] eq ""} {
   source /opt/signoff/sdc.tcl
 }
 set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
+# The routed nets keep their extracted parasitics, and the nets that the repairs make or change get placement
+# estimates. With no source set, the resizer warned EST-0027 and gave the nets that it made wire load models,
+# which this kit's Liberty does not define, so no wire at all.
+est::set_parasitics_src placement
 summary before
 time_corners $::env(RESULTS_DIR)/5_2_route.odb $spef before
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_before.rpt
@@ -382,6 +388,76 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# Macro clock pins against the registers that drive them
+# The tree step hangs each macro clock pin on a CLOCK_MACRO_BUFFER fed from the tree net whose arrival, at
+# placement parasitics, gives the pin CLOCK_MACRO_LEAD ahead of the mean of the registers that drive the macro
+# (flow/balance.tcl). Routed, route7 had 11 macro clock pins behind those registers at the slow corner, up to
+# 22.4 ps (the directory's way 0), against a lead of 0 to 80 ps. A pin whose lead at the slow corner, from the
+# extracted parasitics, lies outside ECO_MACRO_LEAD_MIN to ECO_MACRO_LEAD_MAX has its buffer moved to the tree net
+# within CLOCK_MACRO_REACH whose driver arrives closest to ECO_MACRO_LEAD ahead of that mean, less what the buffer
+# and its wires take now. The round aims low in the window, since every picosecond of lead comes off the setup
+# of the macro's inputs: the directory's way 1 missed setup on its address by 20.2 ps at a lead of 14.5 ps.
+source $::env(FLOW_DIR)/balance.tcl
+proc macro_leads {} {
+  set block [ord::get_db_block]
+  functional_clocks_only
+  set handle [open $::env(RESULTS_DIR)/4_held_clock_pins.txt]
+  set held [split [string trim [read $handle]] \n]
+  close $handle
+  set moved 0
+  set index 0
+  foreach entry $held {
+    lassign $entry inst_name pin net_name
+    set buffer [$block findInst clock_macro_buffer_$index]
+    incr index
+    if {$buffer eq "NULL"} {
+      error "ECO: no clock_macro_buffer_[expr {$index - 1}] for $inst_name/$pin"
+    }
+    set clock [clock_of_net $net_name]
+    set arrival [pin_arrival [$block findInst $inst_name] $pin]
+    set mean [macro_driver_mean $inst_name $clock]
+    set lead [expr {$mean - $arrival}]
+    if {$lead >= $::env(ECO_MACRO_LEAD_MIN) && $lead <= $::env(ECO_MACRO_LEAD_MAX)} {
+      continue
+    }
+    set current [[$buffer findITerm A] getNet]
+    set offset [expr {$arrival - [pin_arrival [[net_driver $current] getInst] [[[net_driver $current] getMTerm] getName]]}]
+    set target [expr {$mean - $::env(ECO_MACRO_LEAD) - $offset}]
+    lassign [$buffer getLocation] x y
+    set best $current
+    set best_arrival [expr {$arrival - $offset}]
+    set best_cost [expr {abs($best_arrival - $target)}]
+    foreach net [clock_tree_nets $clock] {
+      set driver [net_driver_term $net]
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {$distance > $::env(CLOCK_MACRO_REACH)} {
+        continue
+      }
+      set driver_arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
+      set cost [expr {abs($driver_arrival - $target) + 0.5 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_arrival $driver_arrival
+      }
+    }
+    if {$best eq $current} {
+      note [format "macro clocks: %s/%s leads by %.1f ps at the slow corner; no tree net within reach does better" \
+        $inst_name $pin $lead]
+      continue
+    }
+    [$buffer findITerm A] connect $best
+    note [format "macro clocks: %s/%s led by %.1f ps at the slow corner; its buffer moves from %s to %s, whose\
+      driver arrives %.1f ps ahead of the registers' mean less %.1f" $inst_name $pin $lead [$current getName] \
+      [$best getName] [expr {$mean - $best_arrival}] $offset]
+    incr moved
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $moved
+}
+note "macro clocks: [macro_leads] buffers moved to other tree nets"
+
 # Repair against the extracted parasitics
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
@@ -391,13 +467,37 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 # Each corner and mode is timed in a child session (flow/eco_timing.tcl) on a copy of the database as it stands,
 # with the extracted parasitics of the routed nets; nets that the round made have none there, and their cells
 # stand beside their loads. Every endpoint under ECO_HOLD_MARGIN at some corner gets a chain of ECO_HOLD_CELL
-# buffers just ahead of it, long enough for the fast corner's need (and the typical corner's, whose delays are
-# longer) and the slow corner's, as this session's delay calculation gives each buffer; the chain stops short
-# where the endpoint's setup slack at the slow corner, less ECO_HOLD_SETUP_MARGIN, would not hold it. This
-# session's own hold reading is not used: with both corners loaded it read u_load_engine.table_request 24 to 29
-# ps worse than sign-off did (run eco1).
+# buffers, long enough for the fast corner's need (and the typical corner's, whose delays are longer) and the
+# slow corner's, as this session's delay calculation gives each buffer. This session's own hold reading is not
+# used: with both corners loaded it read u_load_engine.table_request 24 to 29 ps worse than sign-off did (run eco1).
+# The chain goes on the worst hold path's own branch: ahead of the cell input pin nearest the endpoint whose setup
+# slack, less ECO_HOLD_SETUP_MARGIN, holds the whole chain, or of the pin with the most room when none does.
+# Route7 put every chain at its endpoint and left 163 egress FIFO write-data pins short, whose setup path from
+# u_clocking.mac_reset_in_core joins the hold path from u_assembler only at the last gate. The chain stops short
+# where its pin's setup room would not hold it. Endpoints go largest need first, and a chain counts for every
+# later endpoint whose worst hold path passes its pin.
+proc path_candidates {name need_fast need_slow} {
+  set key [expr {$need_fast >= $need_slow ? "fast" : "slow"}]
+  set path [expr {[dict exists $::hold_paths $name $key] ? [dict get $::hold_paths $name $key] : [list $name]}]
+  set candidates {}
+  foreach pin_name [lreverse $path] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      lappend candidates $pin_name
+    }
+  }
+  return $candidates
+}
+proc setup_room {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack eq ""} {
+    set slack 1e6
+  }
+  return [expr {$slack - $::env(ECO_HOLD_SETUP_MARGIN)}]
+}
 set hold_buffers 0
 set hold_short {}
+set fast_step 8.0
 set slow_step 30.0
 for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
   set mid $::env(RESULTS_DIR)/5_3_eco_pass$pass.odb
@@ -406,47 +506,94 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
   file delete $mid
   set fixed 0
   set added 0
+  set branches 0
+  set chained [dict create]
+  set order {}
   dict for {name need} $needs {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      note "hold, pass $pass: $name is not a cell pin, left as it is"
-      continue
-    }
     set need_fast [expr {[dict exists $need fast] ? [dict get $need fast] : 0.0}]
     set need_slow [expr {[dict exists $need slow] ? [dict get $need slow] : 0.0}]
-    set room [expr {[get_property $pin slack_max] - $::env(ECO_HOLD_SETUP_MARGIN)}]
-    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-    set load $pin
+    lappend order [list $name $need_fast $need_slow [expr {max($need_fast, $need_slow)}]]
+  }
+  foreach item [lsort -real -decreasing -index 3 $order] {
+    lassign $item name need_fast need_slow
+    set candidates [path_candidates $name $need_fast $need_slow]
+    if {![llength $candidates]} {
+      note "hold, pass $pass: $name has no cell pin on its worst hold path, left as it is"
+      continue
+    }
+    # What earlier chains of this pass already add on this path
     set fast 0.0
     set slow 0.0
+    foreach pin_name $candidates {
+      if {[dict exists $chained $pin_name]} {
+        lassign [dict get $chained $pin_name] chain_fast chain_slow
+        set fast [expr {$fast + $chain_fast}]
+        set slow [expr {$slow + $chain_slow}]
+      }
+    }
     set count 0
-    while {($fast < $need_fast || $slow < $need_slow) && $count < $::env(ECO_HOLD_CHAIN) && $slow + $slow_step <= $room} {
-      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $load -buffer_name eco_hold_$hold_buffers \
-        -net_name eco_hold_${hold_buffers}_net
-      set net [[sta::sta_to_db_pin $load] getNet]
-      set buffer [[net_driver $net] getInst]
-      $buffer setLocation {*}$location
-      $buffer setPlacementStatus PLACED
-      set sta_buffer [get_cells [$buffer getName]]
-      lassign [buffer_delays $sta_buffer] step_fast step_slow
-      set fast [expr {$fast + $step_fast}]
-      set slow [expr {$slow + $step_slow}]
-      set slow_step $step_slow
-      set load [get_pins -of_objects $sta_buffer -filter "direction == input"]
-      incr hold_buffers
-      incr count
-      incr added
+    if {$fast < $need_fast || $slow < $need_slow} {
+      set want [expr {max(ceil(($need_fast - $fast) / $fast_step), ceil(($need_slow - $slow) / $slow_step), 1)}]
+      set want [expr {$want * $slow_step}]
+      set load_name ""
+      set best -1e9
+      foreach pin_name $candidates {
+        set candidate_room [setup_room [get_pins $pin_name]]
+        if {$candidate_room >= $want} {
+          set load_name $pin_name
+          set room $candidate_room
+          break
+        }
+        if {$candidate_room > $best} {
+          set best $candidate_room
+          set load_name $pin_name
+          set room $candidate_room
+        }
+      }
+      set load [get_pins $load_name]
+      set location [[[sta::sta_to_db_pin $load] getInst] getLocation]
+      set chain_fast 0.0
+      set chain_slow 0.0
+      while {($fast < $need_fast || $slow < $need_slow) && $count < $::env(ECO_HOLD_CHAIN) && \
+          $chain_slow + $slow_step <= $room} {
+        insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $load -buffer_name eco_hold_$hold_buffers \
+          -net_name eco_hold_${hold_buffers}_net
+        set net [[sta::sta_to_db_pin $load] getNet]
+        set buffer [[net_driver $net] getInst]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set sta_buffer [get_cells [$buffer getName]]
+        lassign [buffer_delays $sta_buffer] step_fast step_slow
+        set fast [expr {$fast + $step_fast}]
+        set slow [expr {$slow + $step_slow}]
+        set chain_fast [expr {$chain_fast + $step_fast}]
+        set chain_slow [expr {$chain_slow + $step_slow}]
+        set fast_step $step_fast
+        set slow_step $step_slow
+        set load [get_pins -of_objects $sta_buffer -filter "direction == input"]
+        incr hold_buffers
+        incr count
+        incr added
+      }
+      if {$count} {
+        set earlier [expr {[dict exists $chained $load_name] ? [dict get $chained $load_name] : {0.0 0.0}}]
+        dict set chained $load_name [list [expr {[lindex $earlier 0] + $chain_fast}] \
+          [expr {[lindex $earlier 1] + $chain_slow}]]
+        if {$load_name ne [lindex $candidates 0]} {
+          incr branches
+        }
+      }
     }
     if {$fast < $need_fast || $slow < $need_slow} {
-      dict set hold_short $name [format "needs %.1f ps fast and %.1f slow, got %.1f and %.1f from %d buffers,\
-        setup room %.1f" $need_fast $need_slow $fast $slow $count $room]
+      dict set hold_short $name [format "needs %.1f ps fast and %.1f slow, got %.1f and %.1f, %d buffers at %s,\
+        setup room %.1f" $need_fast $need_slow $fast $slow $count $load_name $room]
     } else {
       dict unset hold_short $name
       incr fixed
     }
   }
   note "hold, pass $pass: [dict size $needs] endpoints under $::env(ECO_HOLD_MARGIN) ps, $fixed met their need,\
-    $added buffers of $::env(ECO_HOLD_CELL) added"
+    $added buffers of $::env(ECO_HOLD_CELL) added, [dict size $chained] chains, $branches of them on a branch"
   if {![dict size $needs]} {
     break
   }
@@ -455,6 +602,56 @@ dict for {name text} $hold_short {
   note "hold short: $name $text"
 }
 note "hold: $hold_buffers buffers in all, [dict size $hold_short] endpoints short of their need"
+
+# Slew and capacitance once more, on the nets that the chains made
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# Inputs that repair_design leaves over their slew limit
+# Route7 ended with two scan inputs over the limit at SS, each at the end of a net of one load, some 180 and 250
+# um long (from the scan_in_14 port buffer, and from a divider's lockup latch); repair_design left both as they
+# were. Each input still over its limit gets an ECO_SLEW_BUFFER half way from its driver, for up to three rounds.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] - name]} {
+      lappend pins $name
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ECO: unparsed slew line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set inserted 0
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      note "slew, round $round: $name is no cell input, left as it is"
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set term [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$term getNet]]
+    lassign [[$driver getInst] getLocation] dx dy
+    lassign [[$term getInst] getLocation] lx ly
+    set x [microns [expr {($dx + $lx) / 2}]]
+    set y [microns [expr {($dy + $ly) / 2}]]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
+    note [format "slew, round %d: %s at %.1f ps gets eco_slew_%d at (%.1f, %.1f)" $round $name $slew \
+      $slew_buffers $x $y]
+    incr slew_buffers
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+}
+summary "after the chains"
 
 # Legalise the new, resized and moved cells; every other cell stays where it is
 set changed_insts {}

@@ -7,10 +7,11 @@
 # ECO_TIMING_OUT gets one line of totals, then one line for each endpoint whose hold slack is under
 # ECO_TIMING_MARGIN (ps), with its hold and setup slack in ps:
 #   summary <mode> <corner> <worst hold> <hold failing> <worst setup> <setup failing>
-#   hold <pin> <hold slack> <setup slack> <start>
+#   hold <pin> <hold slack> <setup slack> <start> <path>
 #   clock_slew <pin> <slew>
 #   setup <pin> <setup slack> <start>
-# where <start> is the pin that the worst hold path leaves its launching register by, or its input port, and the
+# where <start> is the pin that the worst hold path leaves its launching register by, or its input port, <path> the
+# cell input pins of that path from <start> to the endpoint, comma-separated, and the
 # clock_slew lines give each register or macro clock pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set,
 # and the setup lines the endpoints that fail setup, up to 100.
 # It exits 1 when it cannot time the design.
@@ -41,24 +42,32 @@ if {[catch {
   set ends {}
   foreach path $paths {
     set start [get_property $path startpoint]
-    if {![get_property $start is_port]} {
-      foreach point [get_property $path points] {
-        set point_pin [get_property $point pin]
+    set inputs {}
+    set launched [get_property $start is_port]
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {!$launched} {
         if {[get_property $point_pin direction] eq "output"} {
           set start $point_pin
-          break
+          set launched 1
         }
+      } elseif {![get_property $point_pin is_port] && [get_property $point_pin direction] eq "input"} {
+        lappend inputs [get_full_name $point_pin]
       }
     }
-    lappend ends [list [get_property $path endpoint] [get_property $path slack] [get_full_name $start]]
+    lappend ends [list [get_property $path endpoint] [get_property $path slack] [get_full_name $start] \
+      [join $inputs ,]]
   }
   foreach item $ends {
-    lassign $item pin slack start
+    lassign $item pin slack start inputs
     set setup [get_property $pin slack_max]
     if {$setup eq "INF" || $setup eq ""} {
       set setup 1e6
     }
-    puts $out [format "hold %s %.1f %.1f %s" [get_full_name $pin] $slack $setup $start]
+    if {$inputs eq ""} {
+      set inputs -
+    }
+    puts $out [format "hold %s %.1f %.1f %s %s" [get_full_name $pin] $slack $setup $start $inputs]
   }
   set count [llength $ends]
   if {[info exists ::env(ECO_TIMING_CLOCK_SLEW)]} {
