@@ -395,8 +395,11 @@ for {set round 0} {$round < 3} {incr round} {
 # 22.4 ps (the directory's way 0), against a lead of 0 to 80 ps. A pin whose lead at the slow corner, from the
 # extracted parasitics, lies outside ECO_MACRO_LEAD_MIN to ECO_MACRO_LEAD_MAX has its buffer moved to the tree net
 # within CLOCK_MACRO_REACH whose driver arrives closest to ECO_MACRO_LEAD ahead of that mean, less what the buffer
-# and its wires take now. The round aims low in the window, since every picosecond of lead comes off the setup
-# of the macro's inputs: the directory's way 1 missed setup on its address by 20.2 ps at a lead of 14.5 ps.
+# and its wires take now. In route7 the late pins' buffers hung on the input net of a clock gate, behind the BUFx2
+# that the clock balance had put ahead of that gate (some 35 ps at SS); the reach counts to the nearest cell of a
+# net, so that the net ahead of such a buffer is within it. The round aims low in the window, since every
+# picosecond of lead comes off the setup of the macro's inputs: the directory's way 1 missed setup on its address
+# by 20.2 ps at a lead of 14.5 ps.
 source $::env(FLOW_DIR)/balance.tcl
 proc macro_leads {} {
   set block [ord::get_db_block]
@@ -428,12 +431,19 @@ proc macro_leads {} {
     set best_arrival [expr {$arrival - $offset}]
     set best_cost [expr {abs($best_arrival - $target)}]
     foreach net [clock_tree_nets $clock] {
-      set driver [net_driver_term $net]
-      lassign [[$driver getInst] getLocation] dx dy
-      set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+      if {$net eq $current} {
+        continue
+      }
+      # The reach counts to the nearest cell on the net, so that the net ahead of a delay buffer counts as near
+      set distance 1e9
+      foreach term [$net getITerms] {
+        lassign [[$term getInst] getLocation] tx ty
+        set distance [expr {min($distance, [microns [expr {abs($tx - $x) + abs($ty - $y)}]])}]
+      }
       if {$distance > $::env(CLOCK_MACRO_REACH)} {
         continue
       }
+      set driver [net_driver_term $net]
       set driver_arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
       set cost [expr {abs($driver_arrival - $target) + 0.5 * $distance}]
       if {$cost < $best_cost} {
@@ -448,9 +458,9 @@ proc macro_leads {} {
       continue
     }
     [$buffer findITerm A] connect $best
-    note [format "macro clocks: %s/%s led by %.1f ps at the slow corner; its buffer moves from %s to %s, whose\
-      driver arrives %.1f ps ahead of the registers' mean less %.1f" $inst_name $pin $lead [$current getName] \
-      [$best getName] [expr {$mean - $best_arrival}] $offset]
+    note [format "macro clocks: %s/%s led by %.1f ps at the slow corner; its buffer moves from %s to %s, for a\
+      lead of %.1f ps less the new wire's delay" $inst_name $pin $lead [$current getName] [$best getName] \
+      [expr {$mean - $best_arrival - $offset}]]
     incr moved
   }
   unset_case_analysis [get_ports scan_mode]
