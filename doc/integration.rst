@@ -290,23 +290,21 @@ Known limitations
 -----------------
 
 The block is not signed off. Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean
-checkout, whose release run ends SIGNOFF FAIL with every miss listed in ``signoff/pending``. Its ``make
-handoff`` stopped on the SDC, Liberty and skew steps. With those steps mended, ``make handoff`` built every view
-from the same database, and the views under ``views/`` are those. The misses that matter on the chip are these:
+checkout, whose release run ends SIGNOFF FAIL with every miss listed in ``signoff/pending``. The views under
+``views/`` are now those of run ``route8``: the stages to detailed route of run ``route7`` (a clean checkout),
+then the ECO round and ``make signoff`` at a later commit that changes only the round
+(``runs/route8/route8.rst``). Its misses, which matter on the chip, are these:
 
-- Setup misses by 29.4 ps at SS in ``func`` mode on 34 endpoints, from the aligner's lane-select flops into the
-  directory macro's address. TT and FF meet setup.
-- Hold misses by 9.4 ps at SS, 19.7 ps at TT and 25.4 ps at FF in ``func`` mode, on 1, 14 and 122 endpoints,
-  the worst from ``div_sync`` into its register. In ``shift`` mode it misses by 62.4, 55.8 and 51.3 ps on 13,
-  54 and 150 endpoints, the worst from ``rst_core_n`` into its synchronizer. Until these close, give
-  ``div_sync`` at least 26 ps of hold at the pin in ``func`` mode, and keep the resets and ``div_sync`` steady
-  across each rising edge of ``scan_clk`` in scan mode.
+- Setup misses by 17.1 ps at SS in ``func`` mode on 22 endpoints, the worst from
+  ``u_clocking.mac_reset_in_core`` into the egress FIFO's write data. TT and FF meet setup.
+- Hold misses by 3.1 ps at FF in both modes on 5 endpoints (egress FIFO write data and two scan inputs of the
+  remap unit). SS and TT meet hold in both modes, the inputs and ``div_sync`` included.
 - Insertion delay is over its limit at SS (table below) and within it at FF. Skew is within 80 ps inside
-  every clock and at every crossing, at both corners.
-- Clock-pin slew reaches 61.4 ps at TT against 60 ps (4 pins), and 21, 19 and 57 data pins exceed the slew
-  limit at SS, TT and FF (worst 355.8 ps against 320 ps).
-- Seven macro clock pins stand up to 19.4 ps behind the registers that drive them, where a lead of 0 to 80 ps
-  is planned, which takes that much from the macros' 50 ps input hold margin.
+  every clock and at every crossing, at both corners. Clock-pin slew, data slew and capacitance are within
+  their limits in both modes at every corner.
+- Eight macro clock pins stand up to 8.1 ps behind the registers that drive them at SS, and eleven up to
+  15.3 ps at FF, where a lead of 0 to 80 ps is planned, which takes that much from the macros' 50 ps input hold
+  margin.
 - The signoff command reported a static drop of 2.49%, within the 3% limit but over the block's 2% share,
   which leaves you about 0.5% (about 4 mV) in place of 1%. No check holds the block to its share.
 - ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge 16 rules that stock blocks
@@ -317,15 +315,15 @@ from the same database, and the views under ``views/`` are those. The misses tha
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 
-Insertion at the ``release4`` database, in ps:
+Insertion at the ``route8`` database, in ps:
 
 ========== ================ =============== =============== ===========
 Clock      SS mean          SS largest      FF largest      Limit
 ========== ================ =============== =============== ===========
-clk_core   422.6            464.6           310.9           350
-clk_mac    403.7            434.5           276.5           420
-clk_fab    409.3            422.5           263.4           420
+clk_core   406.9            444.1           289.5           350
+clk_mac    400.6            436.5           270.2           420
+clk_fab    410.9            420.5           262.4           420
 ========== ================ =============== =============== ===========
 
-The worst crossing skew is -70.7 ps from ``clk_core`` to ``clk_mac`` at SS, and the largest spread within a
-clock is 65.5 ps on ``clk_core`` at SS.
+The worst crossing skew is -59.2 ps from ``clk_core`` to ``clk_mac`` at SS, and the largest spread within a
+clock is 56.4 ps on ``clk_core`` at SS.
