@@ -62,7 +62,7 @@ review or a failing test, written in its commit. Figures are the signoff command
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; open: slack | route8 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; failed: electrical (stale pending rows), rebuilt (release 1.0's views); open: slack. Run again with this commit's pending list and views, `rebuilt`, `electrical` and `clocks` pass and `slack` stays open | route8 |
 | Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | release4, ecd6f2a |
 | Testbench, RTL and gate level | all pass | bench 16 of 16, `gatesim` 24 of 24 items | release4, ecd6f2a |
 | Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | release4, ecd6f2a |
