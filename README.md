@@ -83,7 +83,7 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Static IR drop | at most 3% per rail | 2.49% | release4, ecd6f2a |
 | Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router ends on the 1,535 markers carried in from its previous try | route8 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
-| CI time | 20 minutes | 27 minutes (function half 8, flow half 27, of which placement 17) | `.ci/run` on a clean clone of c6f3605 |
+| CI time | 20 minutes | 31 minutes (function half 9, flow half 31, of which placement 20) | `.ci/run` on a clean clone of fcdc779 |
 
 ## What is closed and what is open
 
@@ -111,7 +111,7 @@ Also open:
 - Each DRT-1231 retry in the ECO round costs a whole detailed route, and the router's own count after a retry
   includes the markers of the try before.
 - Scan capture is timed in no mode (design review, C5).
-- CI takes 27 minutes against a 20-minute aim.
+- CI takes 31 minutes against a 20-minute aim.
 
 ## Using the repository
 
