@@ -152,6 +152,14 @@ export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
 export ECO_MACRO_LEAD = 15
 export ECO_MACRO_LEAD_MIN = 5
 export ECO_MACRO_LEAD_MAX = 75
+# Threshold-voltage passes after the round's route (flow/eco_vt.tcl), in ps. The signoff command read route8's
+# final database exactly as the round's child sessions did, and these passes change no wire, so the margins
+# over zero are small; each pass's child sessions read the last pass's swaps.
+export ECO_VT_PASSES = 4
+export ECO_VT_SETUP_MARGIN = 3
+export ECO_VT_HOLD_MARGIN = 2
+export ECO_VT_SETUP_KEEP = 5
+export ECO_VT_HOLD_KEEP = 3
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -8,9 +8,10 @@
 # resized and moved cells, with ECO_PAD_SITES of padding each side; destroys the wires of every net whose pins
 # changed or moved; routes them again, destroying as well the wires of any cell whose pin the router finds without an
 # access point; and repairs antennas. With no edit, it says so and leaves the database as routed.
-# reports/5_3_eco.rpt gives timing before and after, in this session and in the child sessions, the edits and the
-# router's violations, and 5_3_eco_{setup,hold}_{before,after}.rpt the worst paths in this session. The database
-# before filler placement is 5_3_eco.odb.
+# Once routed, it swaps the threshold-voltage flavour of cells on the paths that the child sessions still find
+# short (flow/eco_vt.tcl), which changes no wire. reports/5_3_eco.rpt gives timing before and after, in this
+# session and in the child sessions, the edits and the router's violations, and 5_3_eco_{setup,hold}_{before,
+# after}.rpt the worst paths in this session. The database before filler placement is 5_3_eco.odb.
 source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
@@ -62,7 +63,14 @@ proc summary {when} {
 proc corner_libs {corner} {
   return [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
 }
-proc time_corners {db spef tag} {
+# With a margin and settings given, the children time against that hold margin and take those settings
+# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_CELL_SLACKS); their setup lines go to ::setup_ends (each failing endpoint's
+# least slack and the cells of that path) and their cell lines to ::cell_slacks (each cell's least hold and setup
+# slack over every mode and corner).
+proc time_corners {db spef tag {margin ""} {settings {}}} {
+  if {$margin eq ""} {
+    set margin $::env(ECO_HOLD_MARGIN)
+  }
   set jobs {}
   set outputs {}
   foreach mode {func shift} {
@@ -72,7 +80,7 @@ proc time_corners {db spef tag} {
       file delete $out
       set vars [list ECO_TIMING_LIBS=$::env([corner_libs $corner]) ECO_TIMING_DB=$db ECO_TIMING_SPEF=$spef \
         ECO_TIMING_SDC=$::env(PROJECT_DIR)/constraints/$mode.sdc ECO_TIMING_MODE=$mode ECO_TIMING_CORNER=$corner \
-        ECO_TIMING_MARGIN=$::env(ECO_HOLD_MARGIN) ECO_TIMING_OUT=$out]
+        ECO_TIMING_MARGIN=$margin ECO_TIMING_OUT=$out {*}$settings]
       if {$corner eq "TT"} {
         lappend vars ECO_TIMING_CLOCK_SLEW=$::env(ECO_CLOCK_SLEW_TT)
       }
@@ -84,7 +92,12 @@ proc time_corners {db spef tag} {
   exec bash -c "[join $jobs \n]\nwait"
   set needs [dict create]
   set ::hold_paths [dict create]
+  set ::hold_delays [dict create]
+  set ::hold_starts [dict create]
+  set ::hold_slacks [dict create]
   set ::clock_slews [dict create]
+  set ::setup_ends [dict create]
+  set ::cell_slacks [dict create]
   foreach {mode corner out log} $outputs {
     if {![file exists $out]} {
       error "ECO: no timing of $mode at $corner, see $log"
@@ -98,8 +111,23 @@ proc time_corners {db spef tag} {
     lassign [lindex $lines 0] - - - hold hold_count setup setup_count
     note "$tag, $mode at $corner: worst hold $hold ps, $hold_count failing; worst setup $setup ps, $setup_count failing"
     foreach line [lrange $lines 1 end] {
-      lassign $line kind pin slack - - path
+      lassign $line kind pin slack - start path delays start_delay
       if {$kind eq "setup" && [string is double -strict $slack]} {
+        lassign $line - - - start cells
+        if {![dict exists $::setup_ends $pin] || [lindex [dict get $::setup_ends $pin] 0] > $slack} {
+          dict set ::setup_ends $pin [list $slack [expr {$cells eq "-" ? {} : [split $cells ,]}]]
+        }
+        continue
+      }
+      if {$kind eq "cell" && [string is double -strict $slack] && [string is double -strict [lindex $line 3]]} {
+        set hold $slack
+        set setup [lindex $line 3]
+        if {[dict exists $::cell_slacks $pin]} {
+          lassign [dict get $::cell_slacks $pin] old_hold old_setup
+          set hold [expr {min($hold, $old_hold)}]
+          set setup [expr {min($setup, $old_setup)}]
+        }
+        dict set ::cell_slacks $pin [list $hold $setup]
         continue
       }
       if {$kind eq "clock_slew" && [string is double -strict $slack]} {
@@ -109,11 +137,14 @@ proc time_corners {db spef tag} {
       if {$kind ne "hold" || ![string is double -strict $slack] || $path eq ""} {
         error "ECO: unparsed line in $out: $line"
       }
-      set need [expr {$::env(ECO_HOLD_MARGIN) - $slack}]
+      set need [expr {$margin - $slack}]
       set key [expr {$corner eq "SS" ? "slow" : "fast"}]
       if {![dict exists $needs $pin $key] || [dict get $needs $pin $key] < $need} {
         dict set needs $pin $key $need
         dict set ::hold_paths $pin $key [expr {$path eq "-" ? [list $pin] : [split $path ,]}]
+        dict set ::hold_delays $pin $key [expr {$path eq "-" ? [list 0.0] : [split $delays ,]}]
+        dict set ::hold_starts $pin $key [list $start $start_delay]
+        dict set ::hold_slacks $pin $key $slack
       }
     }
   }
@@ -498,6 +529,18 @@ proc path_candidates {name need_fast need_slow} {
   }
   return $candidates
 }
+# Where a new cell ahead of a pin goes: beside the pin itself on a macro, whose origin is its corner, and at the
+# cell's origin otherwise. Route8 put the chains ahead of macro input pins at the macro's origin, on average 37 um
+# and up to 96 um from their pins (399 chains); the long wire of such a chain's last buffer cost 84 ps at SS on
+# egress FIFO 7's write data, and the routed wires took hold margin from three of its pins.
+proc term_location {term} {
+  set inst [$term getInst]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    return [$inst getLocation]
+  }
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 proc setup_room {pin} {
   set slack [get_property $pin slack_max]
   if {$slack eq "INF" || $slack eq ""} {
@@ -561,7 +604,7 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
         }
       }
       set load [get_pins $load_name]
-      set location [[[sta::sta_to_db_pin $load] getInst] getLocation]
+      set location [term_location [sta::sta_to_db_pin $load]]
       set chain_fast 0.0
       set chain_slow 0.0
       while {($fast < $need_fast || $slow < $need_slow) && $count < $::env(ECO_HOLD_CHAIN) && \
@@ -646,8 +689,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set slew [get_property $pin slew_max]
     set term [sta::sta_to_db_pin $pin]
     set driver [net_driver [$term getNet]]
-    lassign [[$driver getInst] getLocation] dx dy
-    lassign [[$term getInst] getLocation] lx ly
+    lassign [term_location $driver] dx dy
+    lassign [term_location $term] lx ly
     set x [microns [expr {($dx + $lx) / 2}]]
     set y [microns [expr {($dy + $ly) / 2}]]
     insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pin -location [list $x $y] \
@@ -793,6 +836,18 @@ global_connect
 # Timing after the ECO, from the database as routed
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 set spef [extract $::env(RESULTS_DIR)/5_3_eco.odb after]
+summary "after the route"
+
+# Threshold-voltage passes on the routed database (flow/eco_vt.tcl): swaps of cell flavour only, which leave every
+# wire as it is, so the extraction stands. It is read again afterwards, since this session's resizer replaces the
+# parasitics of a changed cell's nets with its placement estimates.
+if {$::env(ECO_VT_PASSES) > 0} {
+  source $::env(FLOW_DIR)/eco_vt.tcl
+  orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
 summary after
 time_corners $::env(RESULTS_DIR)/5_3_eco.odb $spef after
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_after.rpt

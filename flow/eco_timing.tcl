@@ -7,13 +7,19 @@
 # ECO_TIMING_OUT gets one line of totals, then one line for each endpoint whose hold slack is under
 # ECO_TIMING_MARGIN (ps), with its hold and setup slack in ps:
 #   summary <mode> <corner> <worst hold> <hold failing> <worst setup> <setup failing>
-#   hold <pin> <hold slack> <setup slack> <start> <path>
+#   hold <pin> <hold slack> <setup slack> <start> <path> <delays> <start delay>
 #   clock_slew <pin> <slew>
-#   setup <pin> <setup slack> <start>
+#   setup <pin> <setup slack> <start> <cells>
+#   cell <instance> <hold slack> <setup slack>
 # where <start> is the pin that the worst hold path leaves its launching register by, or its input port, <path> the
-# cell input pins of that path from <start> to the endpoint, comma-separated, and the
-# clock_slew lines give each register or macro clock pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set,
-# and the setup lines the endpoints that fail setup, up to 100.
+# cell input pins of that path from <start> to the endpoint, comma-separated, and <delays> the delay of each of
+# those pins' cells on the path, in ps, in the same order, and <start delay> the launching register's delay from
+# its clock pin to <start> (- for a port); the clock_slew lines give each register or macro clock
+# pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set; the setup lines the endpoints whose setup slack is
+# under ECO_TIMING_SETUP_MARGIN (ps, 0 when unset), up to 1000, with <cells> the cells of the worst setup path
+# after its launching register, each as instance:delay in ps, comma-separated; and, when ECO_TIMING_CELL_SLACKS is
+# 1, the cell lines the worst hold slack at the outputs of every standard cell but the clock gates, and the worst
+# setup slack at its outputs or, for a register or latch, at any of its pins.
 # It exits 1 when it cannot time the design.
 if {[catch {
   suppress_message STA 1212
@@ -43,31 +49,51 @@ if {[catch {
   foreach path $paths {
     set start [get_property $path startpoint]
     set inputs {}
+    set delays {}
     set launched [get_property $start is_port]
+    set input_arrival ""
+    set start_delay -
+    set clock_arrival ""
     foreach point [get_property $path points] {
       set point_pin [get_property $point pin]
+      set arrival [get_property $point arrival]
       if {!$launched} {
         if {[get_property $point_pin direction] eq "output"} {
           set start $point_pin
           set launched 1
+          if {$clock_arrival ne ""} {
+            set start_delay [format %.1f [expr {$arrival - $clock_arrival}]]
+          }
+        } else {
+          set clock_arrival $arrival
         }
       } elseif {![get_property $point_pin is_port] && [get_property $point_pin direction] eq "input"} {
         lappend inputs [get_full_name $point_pin]
+        set input_arrival $arrival
+      } elseif {![get_property $point_pin is_port] && $input_arrival ne ""} {
+        lappend delays [format %.1f [expr {$arrival - $input_arrival}]]
+        set input_arrival ""
       }
     }
+    # The endpoint is the last input pin, and no cell of the path follows it
+    if {[llength $delays] < [llength $inputs]} {
+      lappend delays 0.0
+    }
     lappend ends [list [get_property $path endpoint] [get_property $path slack] [get_full_name $start] \
-      [join $inputs ,]]
+      [join $inputs ,] [join $delays ,] $start_delay]
   }
   foreach item $ends {
-    lassign $item pin slack start inputs
+    lassign $item pin slack start inputs delays start_delay
     set setup [get_property $pin slack_max]
     if {$setup eq "INF" || $setup eq ""} {
       set setup 1e6
     }
     if {$inputs eq ""} {
       set inputs -
+      set delays -
     }
-    puts $out [format "hold %s %.1f %.1f %s %s" [get_full_name $pin] $slack $setup $start $inputs]
+    puts $out [format "hold %s %.1f %.1f %s %s %s %s" [get_full_name $pin] $slack $setup $start $inputs $delays \
+      $start_delay]
   }
   set count [llength $ends]
   if {[info exists ::env(ECO_TIMING_CLOCK_SLEW)]} {
@@ -78,13 +104,67 @@ if {[catch {
       }
     }
   }
+  set setup_margin [expr {[info exists ::env(ECO_TIMING_SETUP_MARGIN)] ? $::env(ECO_TIMING_SETUP_MARGIN) : 0}]
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    # Each cell after the launching register, with the delay from its input pin on the path to its output
+    set cells {}
+    set input_arrival ""
+    set launched [get_property [get_property $path startpoint] is_port]
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin is_port]} {
+        continue
+      }
+      set arrival [get_property $point arrival]
+      if {[get_property $point_pin direction] eq "input"} {
+        set input_arrival $arrival
+      } elseif {!$launched} {
+        set launched 1
+      } elseif {$input_arrival ne ""} {
+        lappend cells [format %s:%.1f [get_full_name [$point_pin instance]] [expr {$arrival - $input_arrival}]]
+        set input_arrival ""
+      }
+    }
+    if {![llength $cells]} {
+      set cells -
+    }
     lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]]]
+      [get_full_name [get_property $path startpoint]] [join $cells ,]]
   }
   foreach item $ends {
-    puts $out [format "setup %s %.1f %s" {*}$item]
+    puts $out [format "setup %s %.1f %s %s" {*}$item]
+  }
+  if {[info exists ::env(ECO_TIMING_CELL_SLACKS)] && $::env(ECO_TIMING_CELL_SLACKS)} {
+    set cell_count 0
+    foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_*"] {
+      set ref_name [get_property $cell ref_name]
+      if {[string match ICG* $ref_name]} {
+        continue
+      }
+      set register [regexp {^(DFF|SDF|DHL|DLL)} $ref_name]
+      set hold 1e6
+      set setup 1e6
+      foreach pin [get_pins -of_objects $cell] {
+        set output [expr {[get_property $pin direction] eq "output"}]
+        if {!$output && !$register} {
+          continue
+        }
+        foreach {property name} {slack_min hold slack_max setup} {
+          if {$name eq "hold" && !$output} {
+            continue
+          }
+          set value [get_property $pin $property]
+          if {$value ne "INF" && $value ne "" && $value < [set $name]} {
+            set $name $value
+          }
+        }
+      }
+      puts $out [format "cell %s %.1f %.1f" [get_full_name $cell] $hold $setup]
+      incr cell_count
+    }
+    puts "eco timing: slack at the outputs of $cell_count cells"
   }
   close $out
   puts "eco timing: $::env(ECO_TIMING_MODE) $::env(ECO_TIMING_CORNER): $count endpoints under\

@@ -1,0 +1,226 @@
+# Chapala-MDP threshold-voltage passes on the routed ECO database
+# Sourced by flow/eco.tcl once the ECO round is routed and extracted, with its procedures note, time_corners and
+# corner_libs, and the extracted parasitics in ::spef. No cell moves and no wire changes here: each edit swaps a
+# cell for its twin of another threshold-voltage flavour, whose layout differs only in the implant layers (the
+# kit's LEF gives the L, R and SL flavours of a cell the same size, pins and obstructions), so the round's
+# extraction still holds and the signoff command's extraction finds the same wires.
+#
+# Route8 ended its ECO round with setup 17.1 ps short at SS on 22 endpoints and hold 3.1 ps short at FF on 5,
+# each after a full detailed route; another round of chains and repairs would cost another route and leave its
+# own misses on the new wires. Each pass here times every mode and corner in child sessions (flow/eco_timing.tcl,
+# with each cell's least hold and setup slack over all of them), then:
+# - each endpoint whose setup slack is under ECO_VT_SETUP_MARGIN has cells of its worst setup path swapped to SL,
+#   largest estimated gain first, until the gains cover its need; a cell is left as it is where its least hold
+#   slack, less its estimated speed-up at the fast corner, would fall under ECO_VT_HOLD_KEEP;
+# - each endpoint whose hold slack at some corner is under ECO_VT_HOLD_MARGIN has cells of its worst hold path
+#   swapped to R, largest estimated gain first, until the gains cover its need; a cell is left as it is where its
+#   least setup slack, less its estimated slow-down at the slow corner, would fall under ECO_VT_SETUP_KEEP. The
+#   path's launching register is among the cells, by its clock-to-output delay, since some scan inputs take a
+#   register's output with no cell between; a register's setup slack counts at its inputs as well.
+# A cell swapped one way in a pass is never swapped back in a later one. The passes end when no endpoint is under
+# its margin, when a pass finds no cell to swap, or after ECO_VT_PASSES passes; the child sessions of the pass
+# after the last swaps give the result.
+#
+# The estimates come from the kit's Liberty (BUFx2, INVx1 and BUFx4f, the middle entry of each cell_rise table):
+# R takes 1.53 times SL's delay at SS and 1.39 times at FF, L 1.20 and 1.15 times, and a cell's delay at FF is
+# about 0.55 times its delay at SS. A gain is counted at 0.8 of that estimate and a cost at 1.25 times it, and the
+# child sessions of the next pass read the real figures.
+
+set vt_ratio_slow {SL 1.0 L 1.20 R 1.53}
+set vt_ratio_fast {SL 1.0 L 1.15 R 1.39}
+set vt_fast_of_slow 0.55
+
+# The cell's flavour and its name without it, or an empty list for a cell that this round leaves alone: latches,
+# clock gates, ties, physical cells and macros, and registers unless asked for
+proc vt_split {master_name {registers 0}} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $master_name - base flavour]} {
+    return {}
+  }
+  if {[regexp {^(DHL|DLL|ICG|TIE|TAP|FILL|DECAP)} $base] || (!$registers && [regexp {^(DFF|SDF)} $base])} {
+    return {}
+  }
+  return [list $base $flavour]
+}
+proc vt_dont_use {master_name} {
+  if {![info exists ::env(DONT_USE_CELLS)]} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swap an instance to a flavour; returns 1 when done
+proc vt_swap {inst_name flavour direction {registers 0}} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "ECO: threshold-voltage swap of $inst_name, which is not in the database"
+  }
+  set split [vt_split [[$inst getMaster] getName] $registers]
+  if {![llength $split]} {
+    return 0
+  }
+  lassign $split base current
+  set twin ${base}_ASAP7_75t_$flavour
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL" || [vt_dont_use $twin]} {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  if {![$inst swapMaster $master]} {
+    error "ECO: the database refused to swap $inst_name to $twin"
+  }
+  dict set ::vt_swapped $inst_name $direction
+  incr ::vt_swaps
+  return 1
+}
+
+# The flavour of an instance, or "" for one that this round leaves alone
+proc vt_flavour {inst_name {registers 0}} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set split [vt_split [[$inst getMaster] getName] $registers]
+  return [expr {[llength $split] ? [lindex $split 1] : ""}]
+}
+
+set ::vt_swapped [dict create]
+set ::vt_swaps 0
+set vt_setup_swaps 0
+set vt_hold_swaps 0
+set vt_settings [list ECO_TIMING_SETUP_MARGIN=$::env(ECO_VT_SETUP_MARGIN) ECO_TIMING_CELL_SLACKS=1]
+for {set vt_pass 0} {1} {incr vt_pass} {
+  set mid $::env(RESULTS_DIR)/5_3_eco_vt$vt_pass.odb
+  orfs_write_db $mid
+  set needs [time_corners $mid $spef vt$vt_pass $::env(ECO_VT_HOLD_MARGIN) $vt_settings]
+  file delete $mid
+  set setup_targets {}
+  dict for {pin item} $::setup_ends {
+    lassign $item slack cells
+    lappend setup_targets [list $pin $slack $cells]
+  }
+  note "threshold voltage, pass $vt_pass: [llength $setup_targets] endpoints under $::env(ECO_VT_SETUP_MARGIN) ps\
+    of setup slack, [dict size $needs] under $::env(ECO_VT_HOLD_MARGIN) ps of hold slack"
+  if {(![llength $setup_targets] && ![dict size $needs]) || $vt_pass >= $::env(ECO_VT_PASSES)} {
+    break
+  }
+  set swapped_before $::vt_swaps
+  set short {}
+
+  # Setup: faster cells on the worst setup path
+  foreach target [lsort -real -index 1 $setup_targets] {
+    lassign $target pin slack cells
+    set need [expr {$::env(ECO_VT_SETUP_MARGIN) - $slack}]
+    set options {}
+    foreach cell $cells {
+      if {![regexp {^(.*):(-?[0-9.]+)$} $cell - inst_name delay]} {
+        error "ECO: unparsed setup path cell $cell of $pin"
+      }
+      set flavour [vt_flavour $inst_name]
+      if {$flavour eq "" || $flavour eq "SL" || [dict exists $::vt_swapped $inst_name]} {
+        continue
+      }
+      set gain [expr {0.8 * $delay * (1.0 - 1.0 / [dict get $vt_ratio_slow $flavour])}]
+      set cost [expr {1.25 * $vt_fast_of_slow * $delay / [dict get $vt_ratio_slow $flavour] *
+        ([dict get $vt_ratio_fast $flavour] - 1.0)}]
+      lappend options [list $inst_name $gain $cost]
+    }
+    set got 0.0
+    foreach option [lsort -real -decreasing -index 1 $options] {
+      if {$got >= $need} {
+        break
+      }
+      lassign $option inst_name gain cost
+      if {![dict exists $::cell_slacks $inst_name]} {
+        error "ECO: no slack of $inst_name from the child sessions"
+      }
+      set hold [lindex [dict get $::cell_slacks $inst_name] 0]
+      if {$hold - $cost < $::env(ECO_VT_HOLD_KEEP)} {
+        continue
+      }
+      if {[vt_swap $inst_name SL setup]} {
+        set got [expr {$got + $gain}]
+        incr vt_setup_swaps
+      }
+    }
+    if {$got < $need} {
+      lappend short [format "setup %s %.1f ps, estimated gain %.1f ps" $pin $slack $got]
+    }
+  }
+
+  # Hold: slower cells on the worst hold path
+  dict for {pin need} $needs {
+    set need_fast [expr {[dict exists $need fast] ? [dict get $need fast] : 0.0}]
+    set need_slow [expr {[dict exists $need slow] ? [dict get $need slow] : 0.0}]
+    set key [expr {$need_fast >= $need_slow ? "fast" : "slow"}]
+    set want [expr {max($need_fast, $need_slow)}]
+    set path [dict get $::hold_paths $pin $key]
+    set delays [dict get $::hold_delays $pin $key]
+    if {[llength $path] != [llength $delays]} {
+      error "ECO: the hold path of $pin has [llength $path] pins and [llength $delays] delays"
+    }
+    # The launching register counts too, by its clock-to-output delay: some scan inputs take their register's
+    # output with no cell between
+    lassign [dict get $::hold_starts $pin $key] start start_delay
+    set items {}
+    foreach pin_name $path delay $delays {
+      lappend items [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]] $delay 0
+    }
+    if {[string is double -strict $start_delay] && [string first / $start] > 0} {
+      lappend items [string range $start 0 [expr {[string last / $start] - 1}]] $start_delay 1
+    }
+    set options {}
+    foreach {inst_name delay registers} $items {
+      set flavour [vt_flavour $inst_name $registers]
+      if {$flavour eq "" || $flavour eq "R" || [dict exists $::vt_swapped $inst_name]} {
+        continue
+      }
+      # The path's delays are at the corner of its need: the fast ratios serve TT and FF, the slow ones SS
+      set ratios [expr {$key eq "fast" ? $vt_ratio_fast : $vt_ratio_slow}]
+      set gain [expr {0.8 * $delay * ([dict get $ratios R] / [dict get $ratios $flavour] - 1.0)}]
+      set slow_delay [expr {$key eq "fast" ? $delay / $vt_fast_of_slow : $delay}]
+      set cost [expr {1.25 * $slow_delay * ([dict get $vt_ratio_slow R] / [dict get $vt_ratio_slow $flavour] - 1.0)}]
+      lappend options [list $inst_name $gain $cost $registers]
+    }
+    set got 0.0
+    foreach option [lsort -real -decreasing -index 1 $options] {
+      if {$got >= $want} {
+        break
+      }
+      lassign $option inst_name gain cost registers
+      if {![dict exists $::cell_slacks $inst_name]} {
+        error "ECO: no slack of $inst_name from the child sessions"
+      }
+      set setup [lindex [dict get $::cell_slacks $inst_name] 1]
+      if {$setup - $cost < $::env(ECO_VT_SETUP_KEEP)} {
+        continue
+      }
+      if {[vt_swap $inst_name R hold $registers]} {
+        set got [expr {$got + $gain}]
+        incr vt_hold_swaps
+      }
+    }
+    if {$got < $want} {
+      lappend short [format "hold %s %.1f ps at %s, estimated gain %.1f ps" $pin \
+        [dict get $::hold_slacks $pin $key] $key $got]
+    }
+  }
+  note "threshold voltage, pass $vt_pass: [expr {$::vt_swaps - $swapped_before}] cells swapped,\
+    [llength $short] endpoints short of their estimated need"
+  foreach line $short {
+    note "threshold voltage, pass $vt_pass short: $line"
+  }
+  if {$::vt_swaps == $swapped_before} {
+    break
+  }
+}
+note "threshold voltage: $vt_setup_swaps cells swapped to SL for setup, $vt_hold_swaps to R for hold"
