@@ -53,7 +53,6 @@ if {[catch {
     set launched [get_property $start is_port]
     set input_arrival ""
     set start_delay -
-    set clock_arrival ""
     foreach point [get_property $path points] {
       set point_pin [get_property $point pin]
       set arrival [get_property $point arrival]
@@ -61,11 +60,13 @@ if {[catch {
         if {[get_property $point_pin direction] eq "output"} {
           set start $point_pin
           set launched 1
-          if {$clock_arrival ne ""} {
-            set start_delay [format %.1f [expr {$arrival - $clock_arrival}]]
+          # The register's clock-to-output arc, the lesser of its rise and fall delays at this corner
+          set start_delay 1e6
+          foreach edge [get_timing_edges -to $point_pin] {
+            set start_delay [expr {min($start_delay, [get_property $edge delay_min_rise],
+              [get_property $edge delay_min_fall])}]
           }
-        } else {
-          set clock_arrival $arrival
+          set start_delay [expr {$start_delay < 1e6 ? [format %.1f $start_delay] : "-"}]
         }
       } elseif {![get_property $point_pin is_port] && [get_property $point_pin direction] eq "input"} {
         lappend inputs [get_full_name $point_pin]
