@@ -53,10 +53,20 @@ proc vt_dont_use {master_name} {
   return 0
 }
 
-# Swap an instance to a flavour; returns 1 when done
-proc vt_swap {inst_name flavour direction {registers 0}} {
+# The database's instance of a timing name: the database keeps the brackets of a name that are no bus index
+# escaped, and the timer gives them plain
+proc vt_inst {inst_name} {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  return $inst
+}
+
+# Swap an instance to a flavour; returns 1 when done
+proc vt_swap {inst_name flavour direction {registers 0}} {
+  set inst [vt_inst $inst_name]
   if {$inst eq "NULL"} {
     error "ECO: threshold-voltage swap of $inst_name, which is not in the database"
   }
@@ -85,8 +95,12 @@ proc vt_swap {inst_name flavour direction {registers 0}} {
 
 # The flavour of an instance, or "" for one that this round leaves alone
 proc vt_flavour {inst_name {registers 0}} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+  set inst [vt_inst $inst_name]
   if {$inst eq "NULL"} {
+    if {![dict exists $::vt_unfound $inst_name]} {
+      dict set ::vt_unfound $inst_name 1
+      note "threshold voltage: $inst_name, on a path that the child sessions give, is not in the database; left out"
+    }
     return ""
   }
   set split [vt_split [[$inst getMaster] getName] $registers]
@@ -94,6 +108,7 @@ proc vt_flavour {inst_name {registers 0}} {
 }
 
 set ::vt_swapped [dict create]
+set ::vt_unfound [dict create]
 set ::vt_swaps 0
 set vt_setup_swaps 0
 set vt_hold_swaps 0
