@@ -289,21 +289,24 @@ estimates:
 Known limitations
 -----------------
 
-The block is not signed off. Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean
-checkout, whose release run ends SIGNOFF FAIL with every miss listed in ``signoff/pending``. The views under
-``views/`` are now those of run ``route8``: the stages to detailed route of run ``route7`` (a clean checkout),
-then the ECO round and ``make signoff`` at a later commit that changes only the round
-(``runs/route8/route8.rst``). Its misses, which matter on the chip, are these:
+Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean checkout, whose release run ends
+SIGNOFF FAIL with every miss listed in ``signoff/pending``. The views under ``views/`` are now those of run
+``route9``, whose final database the signoff command passes (SIGNOFF PASS), while the project's own insertion
+and skew report misses the insertion limit at SS and the macro clock lead (below). Route9 is the stages to
+detailed route of run ``route7`` (a clean checkout), then the ECO round and ``make signoff`` at a later commit
+that changes only the round (``runs/route9/route9.rst``); it is not one clean checkout. The signoff command's
+figures there, and what still matters on the chip, are these:
 
-- Setup misses by 17.1 ps at SS in ``func`` mode on 22 endpoints, the worst from
-  ``u_clocking.mac_reset_in_core`` into the egress FIFO's write data. TT and FF meet setup.
-- Hold misses by 3.1 ps at FF in both modes on 5 endpoints (egress FIFO write data and two scan inputs of the
-  remap unit). SS and TT meet hold in both modes, the inputs and ``div_sync`` included.
+- Setup is met by 3.3 ps at SS in ``func`` mode, the worst from ``u_aligner.cand_s_lane[8]`` into the aligner's
+  pick copies. TT and FF meet setup with room.
+- Hold is met by 0.8 ps at FF in both modes, by 12.6 ps (``func``) and 6.1 ps (``shift``) at SS and by 7.3 ps at
+  TT. The last ECO step swapped the threshold-voltage flavour of 48 cells to get there; the block's hold is
+  read in its own sessions only, so time the block flat at the chip, or keep margin for it.
 - Insertion delay is over its limit at SS (table below) and within it at FF. Skew is within 80 ps inside
   every clock and at every crossing, at both corners. Clock-pin slew, data slew and capacitance are within
   their limits in both modes at every corner.
-- Eight macro clock pins stand up to 8.1 ps behind the registers that drive them at SS, and eleven up to
-  15.3 ps at FF, where a lead of 0 to 80 ps is planned, which takes that much from the macros' 50 ps input hold
+- Eight macro clock pins stand up to 8.7 ps behind the registers that drive them at SS, and ten up to
+  15.8 ps at FF, where a lead of 0 to 80 ps is planned, which takes that much from the macros' 50 ps input hold
   margin.
 - The signoff command reported a static drop of 2.49%, within the 3% limit but over the block's 2% share,
   which leaves you about 0.5% (about 4 mV) in place of 1%. No check holds the block to its share.
@@ -315,15 +318,15 @@ then the ECO round and ``make signoff`` at a later commit that changes only the 
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 
-Insertion at the ``route8`` database, in ps:
+Insertion at the ``route9`` database, in ps:
 
 ========== ================ =============== =============== ===========
 Clock      SS mean          SS largest      FF largest      Limit
 ========== ================ =============== =============== ===========
-clk_core   406.9            444.1           289.5           350
-clk_mac    400.6            436.5           270.2           420
-clk_fab    410.9            420.5           262.4           420
+clk_core   403.6            440.9           286.8           350
+clk_mac    396.9            431.8           267.7           420
+clk_fab    406.0            415.1           258.7           420
 ========== ================ =============== =============== ===========
 
-The worst crossing skew is -59.2 ps from ``clk_core`` to ``clk_mac`` at SS, and the largest spread within a
-clock is 56.4 ps on ``clk_core`` at SS.
+The worst crossing skew is -59.3 ps from ``clk_core`` to ``clk_mac`` at SS, and the largest spread within a
+clock is 56.2 ps on ``clk_core`` at SS.

@@ -7,9 +7,9 @@ order-book builder. It is one flat ASAP7 block, `chapala_mdp`, clocked at 900 MH
 (`clk_mac`) and divide-by-4 (`clk_fab`) clocks made on the block, and it holds 15 + `SLOT_COUNT` SRAM
 macros (21 at the chosen `SLOT_COUNT` of 6).
 
-![Routed layout](runs/route8/layout.png)
+![Routed layout](runs/route9/layout.png)
 
-The picture is the final layout of run `route8`: the north row of directory and VLIW memories, the constant
+The picture is the final layout of run `route9`: the north row of directory and VLIW memories, the constant
 pair, the remap pair in the middle, and the egress FIFO as four columns of two on the east side.
 
 ## Release 1.0
@@ -33,36 +33,38 @@ equivalence pass. The misses, each with its cause in `signoff/pending`, are thes
 The release run's `make handoff` stopped on the SDC, Liberty and skew steps. With those scripts mended
 (commit `7ab2eca`), `make handoff` at commit `8cd072d` built all 14 views from release4's database, and the
 abstract LEF, the Liberty models, the pin order, the scan chains and the skew reports were committed in `views/`,
-and `signoff run --only rebuilt` found every committed view equal to the rebuilt one. `views/` now holds route8's.
+and `signoff run --only rebuilt` found every committed view equal to the rebuilt one. `views/` now holds route9's.
 
 ## Since release 1.0
 
-Run `route8` is the latest run of the ECO round and of `make signoff` (`runs/route8/route8.rst`): route7's
+Run `route9` is the latest run of the ECO round and of `make signoff` (`runs/route9/route9.rst`): route7's
 stages to detailed route, from a clean checkout of `fc68d7b`, then, in the same build, the ECO round, the final
-stages, `make signoff` and `make handoff` at `ccb1023`, which differs from `fc68d7b` only in the ECO round's
-scripts and settings and the run records. It is not one clean checkout. Its verdict is `SIGNOFF FAIL: 25 passed;
-failed: electrical, rebuilt; open: slack`: `electrical` only on pending rows that nothing fails under any more
-(since removed), and `rebuilt` on the views of release 1.0, which `views/` now replaces with route8's.
+stages, `make signoff` and `make handoff` at `7e18987`, which differs from `fc68d7b` only in the ECO round's
+scripts and settings and the run records. It is not one clean checkout. With this commit's pending list and
+route9's views, the signoff command's whole run on route9's final database ends `SIGNOFF PASS chapala_mdp: 28
+passed` (`runs/route9/signoff.txt`). The project's own insertion and skew report still fails on insertion at SS
+and on the macro clock lead (below), so `make signoff` ends in an error there.
 
 The ECO round on the routed database times each corner and mode in a session of its own, as the signoff command
-does, and its readings equal sign-off's. It puts each hold chain on the worst hold path's own branch, ahead of
-the input pin nearest the endpoint whose setup room holds it (1,660 buffers), buffers inputs that stay over the
-slew limit, moves macro clock buffers that trail their registers to an earlier tree net, and routes the changes
-again, destroying the wires of any cell whose pin the router finds without access (DRT-1231 came twice, and each
-retry passed it). Against route7, data slew now passes at every corner, hold at FF is down to 5 endpoints at
--3.1 ps, and setup at SS is at -17.1 ps on 22 endpoints. The round's router ends on a count (1,535) that equals
-the markers carried in from its previous try, while the signoff command's routing and DRC checks pass.
+does, and its readings equal sign-off's. It puts each hold chain on the worst hold path's own branch, beside the
+pin on a macro (1,663 buffers), buffers inputs that stay over the slew limit, moves macro clock buffers that
+trail their registers to an earlier tree net, and routes the changes again, destroying the wires of any cell
+whose pin the router finds without access (DRT-1231 came once, and the retry passed it). After the route it
+swaps the threshold-voltage flavour of cells on the paths still short, which changes no wire: 8 cells to SL
+for setup and 40 to R for hold met setup at SS (+3.3 ps) and hold at FF (+0.8 ps) in both modes. The round's
+router ends on a count (690) that equals the markers carried in from its previous try, while the signoff
+command's routing and DRC checks pass.
 
 ## Targets and results
 
 The RTL is frozen at commit `a53c932`, and after the freeze an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. Figures are the signoff command's on `release4` (commit
-`ecd6f2a`) unless the row names another run; `route8` is the run above (`fc68d7b` to detailed route, then
-`ccb1023`).
+`ecd6f2a`) unless the row names another run; `route9` is the run above (`fc68d7b` to detailed route, then
+`7e18987`).
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; failed: electrical (stale pending rows), rebuilt (release 1.0's views); open: slack. Run again with this commit's pending list and views, `rebuilt`, `electrical` and `clocks` pass and `slack` stays open | route8 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed, on route9's final database with this commit's pending list and views; `make signoff` on it had failed `slack` only on the stale pending rows and `rebuilt` before `make handoff` built the views | route9, `signoff run` |
 | Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | release4, ecd6f2a |
 | Testbench, RTL and gate level | all pass | bench 16 of 16, `gatesim` 24 of 24 items | release4, ecd6f2a |
 | Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | release4, ecd6f2a |
@@ -70,18 +72,18 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Coverage (lines, branches) | 90%, 90% | 3 of 3 items pass | release4, ecd6f2a |
 | Cells at synthesis | about 50,000 (ceiling 100,000) | 87,226 | release4, ecd6f2a |
 | Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.19% | release4, ecd6f2a |
-| SLVT share | at most 32% of cells | 11.8% of cells | route8, `make signoff` |
-| Setup, SS, func | no negative slack | -17.1 ps, 22 endpoints (route7: -20.2 ps, 9) | route8 |
-| Hold, func / shift, worst corner | no negative slack | -3.1 ps / -3.1 ps, 5 endpoints, both at FF; SS and TT pass (route7: -9.3 ps, 141) | route8 |
-| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 444.1 / 436.5 / 420.5 ps at SS; 289.5 / 270.2 / 262.4 ps at FF | route8, `make clocks` |
-| Skew within each clock, SS | at most 80 ps | 56.4, 51.9, 21.1 ps | route8, `make clocks` |
-| Skew at crossings, SS and FF | at most 80 ps | worst -59.2 ps, `clk_core` to `clk_mac` at SS | route8, `make clocks` |
-| Macro clock lead | 0 to 80 ps | 8 pins behind at SS (up to 8.1 ps), 11 at FF (up to 15.3 ps) | route8, `make clocks` |
-| Clock-pin slew at TT | at most 60 ps | passes (release4: 61.4 ps, 4 pins over) | route8 |
-| Slew and capacitance | Liberty's and the SDC's | no pin over in either mode at any corner (worst slew 307.7 ps at SS) | route8 |
-| Power of the workload run | (figure only) | 59.8 mW | route8 |
-| Static IR drop | at most 3% per rail | 2.49% | release4, ecd6f2a |
-| Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router ends on the 1,535 markers carried in from its previous try | route8 |
+| SLVT share | at most 32% of cells | 11.8% of cells | route9, `make signoff` |
+| Setup, SS, func | no negative slack | +3.3 ps (route8: -17.1 ps, 22 endpoints) | route9 |
+| Hold, func / shift, worst corner | no negative slack | +0.8 ps / +0.8 ps, both at FF; +12.6 / +6.1 ps at SS, +7.3 / +7.3 ps at TT (route8: -3.1 ps at FF, 5 endpoints) | route9 |
+| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 440.9 / 431.8 / 415.1 ps at SS; 286.8 / 267.7 / 258.7 ps at FF | route9, `make clocks` |
+| Skew within each clock, SS | at most 80 ps | 56.2, 51.5, 21.3 ps | route9, `make clocks` |
+| Skew at crossings, SS and FF | at most 80 ps | worst -59.3 ps, `clk_core` to `clk_mac` at SS | route9, `make clocks` |
+| Macro clock lead | 0 to 80 ps | 8 pins behind at SS (up to 8.7 ps), 10 at FF (up to 15.8 ps) | route9, `make clocks` |
+| Clock-pin slew at TT | at most 60 ps | passes, 56.2 ps (release4: 61.4 ps, 4 pins over) | route9 |
+| Slew and capacitance | Liberty's and the SDC's | no pin over in either mode at any corner | route9 |
+| Power of the workload run | (figure only) | 59.7 mW | route9 |
+| Static IR drop | at most 3% per rail | 2.49% | route9 |
+| Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router ends on the 690 markers carried in from its previous try | route9 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
 | CI time | 20 minutes | 31 minutes (function half 9, flow half 31, of which placement 20) | `.ci/run` on a clean clone of fcdc779 |
 
@@ -94,15 +96,15 @@ Closed:
   `bench`, `coverage` and `mutants`, which CI runs.
 - Constraints for `func` and `shift`, the flow from synthesis to GDS with 16 scan chains, the project's own
   checks, each seen to fail on its bad input, and `make handoff` for every view.
-- Skew within each clock and at every crossing, at both corners; hold at SS and TT in both modes, clock-pin
-  slew at TT, and data slew and capacitance in both modes at every corner (route8).
+- Setup and hold in both modes at SS, TT and FF; skew within each clock and at every crossing, at both corners;
+  clock-pin slew at TT; data slew and capacitance in both modes at every corner (route9).
 
 Open (details in `signoff/pending`, the run records and the specification's Known limitations). Each miss
-below has three attempts in the run records and stands in `signoff/pending` with its best figure and cause:
+below is in the project's own insertion and skew report (`make clocks`), not a signoff command check, has three
+attempts in the run records and stands in `signoff/pending` with its best figure and cause:
 
-- Setup at SS (-17.1 ps, 22 endpoints) and hold at FF (-3.1 ps, 5 endpoints), in route8.
-- Macro clock lead: 8 pins behind at SS and 11 at FF, by up to 15.3 ps (route8).
-- Insertion at SS (444.1 ps on `clk_core` against 350).
+- Insertion at SS: 440.9 ps on `clk_core` against 350 and 431.8 ps on `clk_mac` against 420 (route9).
+- Macro clock lead: 8 pins behind at SS, by up to 8.7 ps, and 10 at FF, by up to 15.8 ps (route9).
 
 Also open:
 
@@ -110,6 +112,8 @@ Also open:
   thousands of endpoints left; the ECO round then mends them on the routed database.
 - Each DRT-1231 retry in the ECO round costs a whole detailed route, and the router's own count after a retry
   includes the markers of the try before.
+- Hold at FF is met by 0.8 ps, read in the block's own sessions only.
+- Route9 is not one clean checkout, and `make signoff` from a clean checkout of `7e18987` was not run.
 - Scan capture is timed in no mode (design review, C5).
 - CI takes 31 minutes against a 20-minute aim.
 
@@ -143,5 +147,5 @@ by class at one corner and mode) run parts of the checks.
 | `flow/` | the flow's Tcl library and settings, and the bump sites |
 | `scripts/` | the project's own checks and report scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `views/` | abstract LEF, Liberty models, pin order, scan chains and skew reports of run route8, generated by `make handoff` |
+| `views/` | abstract LEF, Liberty models, pin order, scan chains and skew reports of run route9, generated by `make handoff` |
 | `runs/` | run table, run records and layout pictures |
