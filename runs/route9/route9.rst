@@ -4,8 +4,9 @@ Route9: chains beside their macro pins, and threshold-voltage passes after the E
 Route9 is the ECO round of ``7e18987`` and the stages after it, run on the routed database of route7, as route8
 was. The build took route7's results up to detailed route (``5_2_route.odb``, from a clean checkout of
 ``fc68d7b``) into a checkout of ``ffc3b4b``; every tracked file was dated back, so that make redid nothing before
-filler placement. ``7e18987`` came into the checkout while the round was in its first detailed route: it changes
-only ``flow/eco_vt.tcl``, which the round reads once its route is done, so the round ran as ``7e18987`` gives it.
+filler placement. ``7e18987`` came into the checkout while the round was in its repairs, before its hold chains: it
+changes only ``flow/eco_vt.tcl``, which the round reads once its route is done, so the round ran as ``7e18987``
+gives it.
 Between ``fc68d7b`` and ``7e18987`` only the ECO round's scripts and settings and the run records and documents
 differ, so a clean checkout of ``7e18987`` reaches the same routed database at 8 threads; the run is still not
 one clean checkout. The round ran as the flow's ``route`` target at 8 threads (5,199 s, peak 35.3 GB), then
