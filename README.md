@@ -85,7 +85,7 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Static IR drop | at most 3% per rail | 2.49% | route9 |
 | Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router ends on the 690 markers carried in from its previous try | route9 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
-| CI time | 20 minutes | 31 minutes (function half 9, flow half 31, of which placement 20) | `.ci/run` on a clean clone of fcdc779 |
+| CI time | 20 minutes | 25 minutes (function half 7, flow half 25, of which placement 16 and the own checks 8) | `.ci/run` on a clean clone of 5b58e1a |
 
 ## What is closed and what is open
 
@@ -115,7 +115,7 @@ Also open:
 - Hold at FF is met by 0.8 ps, read in the block's own sessions only.
 - Route9 is not one clean checkout, and `make signoff` from a clean checkout of `7e18987` was not run.
 - Scan capture is timed in no mode (design review, C5).
-- CI takes 31 minutes against a 20-minute aim.
+- CI takes 25 minutes against a 20-minute aim.
 
 ## Using the repository
 
