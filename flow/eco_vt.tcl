@@ -1,31 +1,12 @@
-# Chapala-MDP threshold-voltage passes on the routed ECO database
-# Sourced by flow/eco.tcl once the ECO round is routed and extracted, with its procedures note, time_corners and
-# corner_libs, and the extracted parasitics in ::spef. No cell moves and no wire changes here: each edit swaps a
-# cell for its twin of another threshold-voltage flavour, whose layout differs only in the implant layers (the
-# kit's LEF gives the L, R and SL flavours of a cell the same size, pins and obstructions), so the round's
-# extraction still holds and the signoff command's extraction finds the same wires.
-#
-# Route8 ended its ECO round with setup 17.1 ps short at SS on 22 endpoints and hold 3.1 ps short at FF on 5,
-# each after a full detailed route; another round of chains and repairs would cost another route and leave its
-# own misses on the new wires. Each pass here times every mode and corner in child sessions (flow/eco_timing.tcl,
-# with each cell's least hold and setup slack over all of them), then:
-# - each endpoint whose setup slack is under ECO_VT_SETUP_MARGIN has cells of its worst setup path swapped to SL,
-#   largest estimated gain first, until the gains cover its need; a cell is left as it is where its least hold
-#   slack, less its estimated speed-up at the fast corner, would fall under ECO_VT_HOLD_KEEP;
-# - each endpoint whose hold slack at some corner is under ECO_VT_HOLD_MARGIN has cells of its worst hold path
-#   swapped to R, largest estimated gain first, until the gains cover its need; a cell is left as it is where its
-#   least setup slack, less its estimated slow-down at the slow corner, would fall under ECO_VT_SETUP_KEEP. The
-#   path's launching register is among the cells, by its clock-to-output delay, since some scan inputs take a
-#   register's output with no cell between; a register's setup slack counts at its inputs as well.
-# A cell swapped one way in a pass is never swapped back in a later one. The passes end when no endpoint is under
-# its margin, when a pass finds no cell to swap, or after ECO_VT_PASSES passes; the child sessions of the pass
-# after the last swaps give the result.
-#
-# The estimates come from the kit's Liberty (BUFx2, INVx1 and BUFx4f, the middle entry of each cell_rise table):
-# R takes 1.53 times SL's delay at SS and 1.39 times at FF, L 1.20 and 1.15 times, and a cell's delay at FF is
-# about 0.55 times its delay at SS. A gain is counted at 0.8 of that estimate and a cost at 1.25 times it, and the
-# child sessions of the next pass read the real figures.
+# Chapala-MDP threshold-voltage passes
 
+# Swap flavours on the extracted route
+# A swap changes no wire, because the kit's L, R and SL cells share size, pins and obstructions and differ only in
+# their implant layers. The round's extraction therefore still holds.
+
+# Delay ratios to SL
+# From the kit's Liberty (BUFx2, INVx1 and BUFx4f, the middle entry of each cell_rise table). Gains count at 0.8
+# and costs at 1.25 times the estimate, and the next pass's child sessions read the real figures.
 set vt_ratio_slow {SL 1.0 L 1.20 R 1.53}
 set vt_ratio_fast {SL 1.0 L 1.15 R 1.39}
 set vt_fast_of_slow 0.55
@@ -107,6 +88,8 @@ proc vt_flavour {inst_name {registers 0}} {
   return [expr {[llength $split] ? [lindex $split 1] : ""}]
 }
 
+# Time every mode and corner, then swap cells on the paths still short
+# A cell swapped in one direction is never swapped back, and the passes stop when a pass finds nothing to swap.
 set ::vt_swapped [dict create]
 set ::vt_unfound [dict create]
 set ::vt_swaps 0
@@ -131,7 +114,8 @@ for {set vt_pass 0} {1} {incr vt_pass} {
   set swapped_before $::vt_swaps
   set short {}
 
-  # Setup: faster cells on the worst setup path
+  # Speed up setup paths
+  # A cell goes to SL, largest gain first, unless its hold slack would drop under ECO_VT_HOLD_KEEP.
   foreach target [lsort -real -index 1 $setup_targets] {
     lassign $target pin slack cells
     set need [expr {$::env(ECO_VT_SETUP_MARGIN) - $slack}]
@@ -172,7 +156,8 @@ for {set vt_pass 0} {1} {incr vt_pass} {
     }
   }
 
-  # Hold: slower cells on the worst hold path
+  # Slow down hold paths
+  # A cell goes to R, largest gain first, unless its setup slack would drop under ECO_VT_SETUP_KEEP.
   dict for {pin need} $needs {
     set need_fast [expr {[dict exists $need fast] ? [dict get $need fast] : 0.0}]
     set need_slow [expr {[dict exists $need slow] ? [dict get $need slow] : 0.0}]
