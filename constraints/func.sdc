@@ -8,20 +8,41 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # clk_mac and clk_fab
+# Each divided clock stands on the outputs of its division gate's copies and of the functional gates merged into
+# them in the flow, found by name, with its latency counted from the root mux output. Its rising edges are those of
+# clk_core at which the gates pass, and its high phase is half a core period.
 set root_clock [get_pins -of_objects [get_cells u_clocking.u_root_mux.u_cell] -filter "direction == output"]
-set mac_clock [get_pins -of_objects [get_cells u_clocking.u_mac_mux.u_cell] -filter "direction == output"]
-set fab_clock [get_pins -of_objects [get_cells u_clocking.u_fab_mux.u_cell] -filter "direction == output"]
-# Divided clocks start at their clock muxes, past the divider flops, and count from the root mux output so that their latency includes the divider.
-create_generated_clock -name clk_mac -source $root_clock -master_clock clk_core -divide_by 2 $mac_clock
-# Same as clk_mac, from bit 1 of the divider.
-create_generated_clock -name clk_fab -source $root_clock -master_clock clk_core -divide_by 4 $fab_clock
+foreach {clock edges} {mac {1 2 5} fab {1 2 9}} {
+  set gates [concat [get_cells u_clocking.u_${clock}_gate.u_cell*] \
+    [get_cells -quiet -filter "ref_name =~ ICG*" clock_${clock}_gate_*]]
+  set outputs [get_pins -of_objects $gates -filter "direction == output"]
+  create_generated_clock -name clk_$clock -source $root_clock -master_clock clk_core -edges $edges $outputs
+  # Stop clk_core at the loads of the gates, since the timer passes a master clock through a gate on whose output
+  # a generated clock stands. Stopped on the gate outputs themselves, it left the generated clocks no source path.
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] \
+    [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]
+}
 set_clock_uncertainty -setup 60 [get_clocks clk_mac]
 set_clock_uncertainty -hold 8 [get_clocks clk_mac]
 set_clock_uncertainty -setup 120 [get_clocks clk_fab]
 set_clock_uncertainty -hold 8 [get_clocks clk_fab]
 
+# Merged gates
+# A functional gate of a divided clock is merged into the division gate on clk_core, so its enable is captured
+# at every core edge. At every core edge but the divided clock's own, the division enable holds the merged enable
+# low whatever the functional enable does, so a functional enable launched by the divided clock has that clock's
+# whole period, as it had before the merge. Hold is checked at the core edge that launched it.
+foreach {clock setup} {mac 2 fab 4} {
+  set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" clock_${clock}_gate_*] \
+    -filter "lib_pin_name == ENA"]
+  if {[llength $enables]} {
+    set_multicycle_path -setup $setup -from [get_clocks clk_$clock] -to $enables
+    set_multicycle_path -hold -end [expr {$setup - 1}] -from [get_clocks clk_$clock] -to $enables
+  }
+}
+
 # Mode
-# Functional mode: the clock muxes pass clk_core and its divided copies, and the scan flops take D.
+# Functional mode: the root mux passes clk_core, the division gates follow their enables, and the scan flops take D.
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: scan shift is off.
 set_case_analysis 0 [get_ports scan_en]

@@ -8,7 +8,8 @@ set_clock_uncertainty -setup 120 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # Mode
-# Scan shift: the three clock muxes pass scan_clk, so every flop, the divider's included, shifts on it.
+# Scan shift: the root mux passes scan_clk and scan_mode opens the division gates, so every flop, the counter's
+# included, shifts on it.
 set_case_analysis 1 [get_ports scan_mode]
 # Scan shift: every scan flop takes SI, and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]

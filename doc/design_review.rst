@@ -371,3 +371,100 @@ misses between registers on SI (46 within ``clk_core`` at SS, and 434, 95 and 7 
 and on macro inputs (429 at FF) are the same with the leg bypassed and the same as in func, so the leg neither
 causes nor changes them. The leg also removes 298 hold misses into output ports from the divided registers at
 FF (worst -11.1 ps before the change).
+
+Review of the divided clocks by clock gating
+--------------------------------------------
+
+Route9's insertion report (``clk_core`` 440.9 ps at SS against 350) showed that the divider flops and muxes at the
+centre held insertion up, so the divided clocks are now made by clock gates on the root clock. The plan for the
+change was read once against the requirements, which gave R16 to R18. The design of the change departs from the
+plan in three details: a functional gate of a divided clock is merged into the division gate with the enable
+(division enable or ``scan_mode``) and functional enable, the divided clocks' functional enables into merged gates
+carry multicycle paths, and ``clk_core`` is stopped at the loads of every divided gate. A second review, which had
+no part in the design, worked concrete cases through the RTL, the constraints and the tree scripts before the tree
+was rebuilt. It simulated the clocking unit with the kit's cell models in Icarus, timed small netlists in OpenSTA,
+and re-timed route9's sign-off sessions with the tap chains removed. It gave D1 to D4. Its insertion figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R16
+     - One division gate per region at its tap would still drive a whole edge's registers, save only 5 to 20 ps,
+       and leave ``clk_core`` at 385 to 400 ps at SS.
+     - serious
+     - The division gate is split like every other clock gate, into copies of at most 24 registers within
+       20 um, each joining the tap of its sixteenth at leaf level. A divided register that also has a functional
+       gate passes one merged gate, never two in series.
+     - The insertion estimate from route9's tap and leaf delays (run ``clock6``), then ``make clocks`` on the
+       rebuilt tree
+   * - R17
+     - Targets of 330 ps largest on ``clk_core`` and 390 ps on the divided clocks would put crossing pairs 100 ps
+       apart, and a delay at a tap input now moves the divided copies below it as well.
+     - serious
+     - Every register hangs below the taps, so the tap and leaf balance sets all three clocks to one target, and
+       the head padding of ``clk_core`` goes. The plan is about 300 ps mean and 340 ps largest at SS, with at
+       most 60 ps of spread.
+     - ``make clocks`` by clock pair at the crossing registers, SS and FF, on the routed database
+   * - R18
+     - An enable decoded at count 0 lets a ``div_sync`` pulse of two cycles, or one that finds the counter at 2,
+       raise a divided clock twice 1,111 ps apart.
+     - minor
+     - An enable passes a core pulse only where the count goes from 3 to 0 (both clocks) or from 1 to 2
+       (``clk_mac``), decoded from the counter and the registered sync pulse. A pulse that finds the counter at
+       0 to 2 is allowed only while all three resets are asserted.
+     - The testbench's ``divsync`` run (pulses of one and three cycles at each count in reset, and a legal
+       pulse in traffic) and the clocking unit bench, which checks every divided period and high phase
+   * - D1
+     - The hold multicycle on the merged gates' enables, written without ``-end``, counted in launch periods: a
+       ``clk_mac`` flop into a merged enable was checked against the core edge at -1,111 ps (slack +1,205 ps
+       against +94 ps with ``-end``), so no hold check applied to those paths.
+     - serious
+     - ``set_multicycle_path -hold -end``, so that hold is checked at the core edge that launched the enable.
+     - ``report_checks -path_delay min`` into a merged enable on the routed database
+   * - D2
+     - A gate made after the constraints were read (the divided macros' gates of ``join_macro_clocks``, and the
+       ECO round's gate copies) is timed on ``clk_core`` in that stage, and the constraints that the stage
+       writes leave it out. ``egress_ready`` into an egress FIFO's ``ren`` would read about -600 ps.
+     - moderate
+     - The tree step reads the constraints again after the macros' gates are made. The ECO round's main session
+       does not (reading them again crashed the timer there, run ``eco1``), so its setup repair may time a split
+       gate's registers on ``clk_core``. Sign-off and the ECO round's child sessions read the committed
+       constraints, which find every copy by name.
+     - The tree step's SDC (``4_cts.sdc``) lists every divided gate
+   * - D3
+     - With both corners in one session, the timer takes a generated clock's early latency from the fast
+       corner and its late latency from the slow one. Between registers below different gate copies the error
+       is the tree's difference between the corners, about 100 ps (small netlist: ``clk_mac`` to ``clk_mac``
+       hold at FF -95.1 ps against +15.9 ps with the fast corner alone), so the flow's hold repair would spend
+       its bound on paths that do not fail.
+     - serious
+     - The flow's hold repair leaves out every path launched or captured by a divided clock (flow-only false
+       paths). Sign-off and the ECO round's child sessions time them one corner a session. Setup into the
+       divided clocks still reads about 100 ps pessimistic in the flow's stages.
+     - Hold buffers counted at each stage, and the ECO round's hold reading against sign-off's
+   * - D4
+     - The multicycle paths into the merged enables have no testbench assertion, and the integration notes
+       said that no crossing has a multicycle path.
+     - minor
+     - The integration notes list the paths with their reason. No netlist bench asserts that a merged gate
+       pulses only at its divided clock's edges.
+     - none yet
+
+The review also worked these cases without a failure. In Icarus with the kit's cell models, ``div_sync`` pulses
+of one, two and three cycles at each count gave no ``clk_mac`` period under two core periods and no ``clk_fab``
+period under four, every ``clk_fab`` rise fell on a ``clk_mac`` rise, every high phase was 555 ps, and the phase
+flags matched the divided edges at every edge. Every use of the phase flags in the RTL relies only on a flag
+cycle ending on a core edge that is not a divided edge, which holds. In shift both divided clocks rise once per
+``scan_clk`` edge. In capture a merged gate follows its functional enable and the division copies stay open. The
+gates cannot pass a glitch when an enable changes while the clock is low, and no domain reset touches the
+counter, the sync register or the flags. The ``-edges`` lists time the divided waveforms as built, and the setup
+multicycles are true. An estimate from route9's sign-off sessions, with the tap chains removed and the taps
+balanced again, gave ``clk_core`` 283 / 301 / 337 ps (least, mean, largest) at SS with a spread of 54 ps, the
+divided clocks' means within 2.3 ps of it, and a lead of 30 to 55 ps for the egress FIFO read clocks.

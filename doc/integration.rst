@@ -42,9 +42,8 @@ Scan chains         The 16 chains with their ``scan_in`` and ``scan_out`` ports,
 
 In the skew report, an arrival is the late arrival at a register clock pin, in ps, with derates and parasitics
 as sign-off reads them. The first table gives each clock's least, mean and largest arrival against its
-insertion limit, and its spread (largest less least) against the 80 ps skew limit. The divider flops follow
-apart, with their arrival and the slack of every path that starts or ends at them, since they are the clock
-generator and are clocked at the root. The next table gives, for each pair of ``clk_core`` and a divided clock,
+insertion limit, and its spread (largest less least) against the 80 ps skew limit. The next table gives, for
+each pair of ``clk_core`` and a divided clock,
 the least and largest skew over the paths between them, where skew is the capture arrival less the launch
 arrival. A positive skew costs hold margin and a negative one costs setup margin. The last table gives each
 macro clock pin's arrival against the mean arrival of the registers that drive the macro. A positive lead means
@@ -52,7 +51,8 @@ that the macro is clocked ahead of them, and the lead must be 0 to 80 ps.
 
 The Liberty models time every port against ``clk_core``, because the timing-model writer ties arcs only to
 clocks defined on ports. Ports of ``clk_mac`` and ``clk_fab`` therefore appear with arcs on ``clk_core`` that
-include the divider's latency, and your constraints must give those paths two and four ``clk_core`` periods.
+include the divided clock's latency, and your constraints must give those paths two and four ``clk_core``
+periods.
 ``scan_clk`` is held low in ``func`` mode and is not a clock of the models.
 
 Clocks
@@ -68,14 +68,17 @@ scan_clk   port ``scan_clk``            10.0 ns    not limited                  
 ========== ============================ ========== ============================ ========
 
 Skew is limited to 80 ps within each clock and between each pair of functional clocks, at SS and at FF. The
-three functional clocks are synchronous, and no crossing between them has a synchronizer, false path or
-multicycle path.
+three functional clocks are synchronous, and no crossing between them has a synchronizer or false path. The
+only multicycle paths are those into the enables of the merged clock gates (specification, Clock trees).
 
-A two-bit counter on the root clock makes the divided clocks, and both of them rise when the count returns
-to 0. ``div_sync`` is registered on the root clock, and the registered pulse loads the counter with 0. Nothing
-else resets the counter, so a domain reset never stops or shifts a clock. Your logic on the ingress, egress
-and AHB-Lite ports must run on clocks divided from the same root, in the same phase, so clear your own
-dividers with the same ``div_sync`` pulse.
+The block makes the divided clocks with clock gates on the root clock, enabled from a two-bit counter that
+the registered ``div_sync`` pulse clears. Every rising edge of a divided clock is therefore a ``clk_core``
+rising edge, each high phase lasts half a core period (555 ps), and no register, latch or macro in the block
+uses a falling edge of a divided clock. The interface guide gives the edges that follow a ``div_sync`` pulse.
+Nothing else clears the counter, so a domain reset never stops or shifts a clock. Your logic on the ingress,
+egress and AHB-Lite ports must run on clocks divided from the same root, in the same phase, so clear your own
+dividers with the same ``div_sync`` pulse. A pulse that finds the count at 0 to 2 stretches a divided cycle, as
+the specification (Clocks) gives for each count.
 
 Balance the root clock to the block with the insertion delays of the skew report. The port budgets below
 count from the mean arrival at the block's port registers, so the block's insertion delay does not use them
@@ -84,7 +87,7 @@ up, but your clock must reach your registers at that mean arrival.
 Initialization and resets
 -------------------------
 
-The divider counter powers up at random and leaves scan shift with the shifted value. After power-up and
+The division counter powers up at random and leaves scan shift with the shifted value. After power-up and
 after every scan test, you must run this sequence:
 
 1. Assert ``rst_core_n``, ``rst_mac_n`` and ``rst_fab_n``.
@@ -93,9 +96,10 @@ after every scan test, you must run this sequence:
    after the pulse ends, then release them.
 
 Every reset pulse, with or without ``div_sync``, must last at least 16 ``clk_core`` cycles, because a shorter
-pulse can fall between the edges of a divided clock and be missed by that domain. Never pulse ``div_sync``
-during traffic. The divided clocks can lose an edge, and the block must then be initialized again. A pulse
-that finds the count at 3 changes nothing.
+pulse can fall between the edges of a divided clock and be missed by that domain. Outside this sequence,
+``div_sync`` may be high only at the ``clk_core`` edge just before a rising edge of ``clk_fab``, where the
+registered pulse finds the count at 3 and changes nothing. A pulse that finds the count at 0, 1 or 2 is allowed
+only while all three resets are asserted.
 
 Each reset is asynchronous at its pin and passes a two-flop synchronizer in its own domain, so you can drive
 it from any clock or none. Memories keep their contents through every reset, and the configuration registers
@@ -248,9 +252,9 @@ Scan test
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain lies inside one clock
 domain, and the chains of a domain have nearly equal lengths. Within a chain the flops follow their placement, with
-any falling-edge flops first. The two divider flops, clocked at the root, stand at the start of chain 0.
-Every flop passes its ``QN`` output to the next scan input, so a bit is inverted at each flop, and a chain of
-odd length inverts its data. Each ``scan_out`` is gated with ``scan_mode``, so it is 0 in functional mode.
+any falling-edge flops first. Every flop passes its ``QN`` output to the next scan input, so a bit is inverted at
+each flop, and a chain of odd length inverts its data. Each ``scan_out`` is gated with ``scan_mode``, so it is 0
+in functional mode.
 
 ================== ========== ========== ===========
 Pin                Shift      Capture    Functional
@@ -262,15 +266,14 @@ Pin                Shift      Capture    Functional
 ================== ========== ========== ===========
 
 Hold ``scan_mode`` at 1 for the whole of a scan test, and change it only while ``scan_clk`` has been low for at
-least one period (10 ns). The three clock muxes select on ``scan_mode`` alone, so ``scan_clk`` (100 MHz) clocks
-every flop in capture as well as in shift. The divided clocks' muxes take ``scan_clk`` through a delay chain that
-matches the divider's clock to output, up to 122 ps after the pin. During shift, ``scan_en`` opens
-every clock gate, and every SRAM wrapper holds its enables low, so shifting writes no table. After every scan
-test, run the initialization sequence before traffic starts.
+least one period (10 ns). The root mux selects ``scan_clk`` on ``scan_mode`` alone, and ``scan_mode`` opens both
+division gates, so ``scan_clk`` (100 MHz) clocks every flop, the division counter's included, in capture as well
+as in shift. During shift, ``scan_en`` opens every functional clock gate, and every SRAM wrapper holds its
+enables low, so shifting writes no table. In capture, a register behind a functional clock gate, divided or
+not, is clocked only when its functional enable is high. After every scan test, run the initialization
+sequence before traffic starts.
 
-Take the chain definition from the hand-off view, which is traced from the final netlist. The tree step moves
-the divider flops and their lockup latches to the head of chain 0 and rewrites the scan step's report
-(``scan_chains.txt``) from the netlist, so the two agree.
+Take the chain definition from the hand-off view, which is traced from the final netlist.
 
 Estimates from the SRAM views
 -----------------------------
@@ -294,8 +297,10 @@ SIGNOFF FAIL with every miss listed in ``signoff/pending``. The views under ``vi
 ``route9``, whose final database the signoff command passes (SIGNOFF PASS), while the project's own insertion
 and skew report misses the insertion limit at SS and the macro clock lead (below). Route9 is the stages to
 detailed route of run ``route7`` (a clean checkout), then the ECO round and ``make signoff`` at a later commit
-that changes only the round (``runs/route9/route9.rst``); it is not one clean checkout. The signoff command's
-figures there, and what still matters on the chip, are these:
+that changes only the round (``runs/route9/route9.rst``); it is not one clean checkout. Both databases, and so
+the views, still have the divider flops and clock muxes that the clock gates of this guide replace, and their
+lockup latches on scan chain 0. The signoff command's figures there, and what still matters on the chip, are
+these:
 
 - Setup is met by 3.3 ps at SS in ``func`` mode, the worst from ``u_aligner.cand_s_lane[8]`` into the aligner's
   pick copies. TT and FF meet setup with room.

@@ -11,7 +11,7 @@ Ports
 Port                Dir   Width  Clock     Meaning
 =================== ===== ====== ========= ===============================================================
 clk_core            in    1                900 MHz root clock
-div_sync            in    1      clk_core  divider sync pulse
+div_sync            in    1      clk_core  divided clock sync pulse
 rst_core_n          in    1      async     core domain reset, active low
 rst_mac_n           in    1      async     mac domain reset, active low
 rst_fab_n           in    1      async     fab domain reset, active low
@@ -43,9 +43,12 @@ scan_in             in    16     scan_clk  chain inputs
 scan_out            out   16     scan_clk  chain outputs, 0 while scan_mode is 0
 =================== ===== ====== ========= ===============================================================
 
-``clk_mac`` and ``clk_fab`` are made on the block. At the boundary, the ingress and egress ports are timed
-against ``clk_mac`` and the AHB ports against ``clk_fab``, both of which rise with ``clk_core`` when the
-divider count returns to 0 after ``div_sync``.
+``clk_mac`` and ``clk_fab`` are made on the block by clock gates on ``clk_core``. At the boundary, the ingress
+and egress ports are timed against ``clk_mac`` and the AHB ports against ``clk_fab``. Every rising edge of
+either is a ``clk_core`` rising edge, and each high phase lasts half a core period (555 ps). After a
+``div_sync`` pulse, ``clk_mac`` rises at the third and fifth ``clk_core`` edges after the last edge that samples
+``div_sync`` high, ``clk_fab`` at the fifth, and then every two and four core cycles. The specification
+(Clocks) gives what a pulse does to the divided cycle in which it falls.
 
 Ingress and egress
 ------------------
@@ -78,11 +81,10 @@ writes and table accesses insert wait states until the core has done them.
 Scan mode
 ---------
 
-While ``scan_mode`` is 1, the three clock muxes run every domain on ``scan_clk``, so the block takes no
-traffic. You must change ``scan_mode`` only while all three resets are asserted and ``scan_clk`` has been low
-for at least one ``scan_clk`` period (10 ns), and run the initialization sequence of the specification after it
-returns to 0. The divided clocks' muxes see ``scan_clk`` up to 122 ps after the pin, so a change of
-``scan_mode`` soon after a falling edge could pass a short pulse on a divided clock.
+While ``scan_mode`` is 1, the root mux passes ``scan_clk`` and both division gates are open, so every domain
+runs on ``scan_clk`` and the block takes no traffic. You must change ``scan_mode`` only while all three resets
+are asserted and ``scan_clk`` has been low for at least one ``scan_clk`` period (10 ns), and run the
+initialization sequence of the specification after it returns to 0.
 
 ================================ =======================================================================
 Port                             While scan_mode is 1
@@ -179,9 +181,11 @@ Message that runs past its payload's end             The message and the rest of
                                                      followed by an error record.
 Field past the message's end                         The message is dropped and counted in ``FIELD_ERROR``,
                                                      as above.
-``div_sync`` during traffic                          Not allowed. The divided clocks can lose an edge; reset
-                                                     the block by the initialization sequence afterwards.
-                                                     A pulse that finds the count at 3 changes nothing.
+``div_sync`` during traffic                          Allowed only where the registered pulse finds the count
+                                                     at 3 (``div_sync`` high at the ``clk_core`` edge just
+                                                     before a ``clk_fab`` edge), which changes nothing. At
+                                                     0 to 2 it stretches a divided cycle, and is allowed only
+                                                     while all three resets are asserted.
 FIFO read and write of one row                       The read side reads only whole rows, or a half row
                                                      that the write side has closed.
 Start beat while a payload is open                   The open payload ends there; an incomplete message is

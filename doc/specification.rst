@@ -32,7 +32,7 @@ egress FIFO    both         Eight 64x64 two-clock macros, half-row writes, commi
 egress         clk_mac      Output register and valid/ready to the order-book builder
 host           clk_fab      AHB-Lite slave, CSRs, counters, request to the load engine
 load engine    clk_core     Reads and writes tables in pipeline bubbles
-clocking       clk_core     Root mux, divider, divided-clock muxes, reset synchronizers
+clocking       clk_core     Root mux, division counter and clock gates, reset synchronizers
 ============== ============ ===============================================================================
 
 ``SLOT_COUNT`` is a parameter of ``chapala_mdp`` (6 to 9). It sets the number of extract slots and slot
@@ -290,48 +290,74 @@ hold the sequencer for room with no record that the read side could take.
 Clocks
 ------
 
-========= ============================== ======== =============== ==================
-Clock     Source                         Period   Insertion limit Modes
-========= ============================== ======== =============== ==================
-clk_core  port ``clk_core``, root mux    1.111 ns 350 ps          func
-clk_mac   divide by 2, its mux output    2.222 ns 420 ps          func
-clk_fab   divide by 4, its mux output    4.444 ns 420 ps          func
-scan_clk  port ``scan_clk``              10.0 ns  not limited     shift
-========= ============================== ======== =============== ==================
+========= ================================= ======== =============== ==================
+Clock     Source                            Period   Insertion limit Modes
+========= ================================= ======== =============== ==================
+clk_core  port ``clk_core``, root mux       1.111 ns 350 ps          func
+clk_mac   root clock through its gates      2.222 ns 420 ps          func
+clk_fab   root clock through its gates      4.444 ns 420 ps          func
+scan_clk  port ``scan_clk``                 10.0 ns  not limited     shift
+========= ================================= ======== =============== ==================
 
-A two-bit counter on the root clock divides it. ``clk_mac`` is the inverse of bit 0 and ``clk_fab`` the inverse
-of bit 1, so both rise when the count returns to 0. ``div_sync`` is registered on the root clock, and the
-registered pulse loads the counter with 0 on the next edge. A pulse that finds the counter at 3 therefore
-changes nothing. The counter and the sync register are reset by nothing else, so a domain reset never stops
-or shifts a clock. The core keeps its own copy of the count to know where each ``clk_mac`` and ``clk_fab``
-edge falls, so the divider flops drive only the clock muxes.
+The divided clocks are made by clock gates on the root clock. A two-bit counter, which is ordinary ``clk_core``
+logic, counts core cycles, and each gate's enable is decoded from the counter and the registered ``div_sync``
+pulse, both of which are steady through the core cycle before the edge. The gates pass the root edge at which
+the count goes from 3 to 0 to both divided clocks, and the edge at which it goes from 1 to 2 to ``clk_mac``
+alone. Every rising edge of a divided clock is therefore a ``clk_core`` rising edge, and every high phase is
+one root pulse, half a core period (555 ps). No register, latch or macro uses a falling edge of a divided
+clock. Timing defines each divided clock on the outputs of its gates, with the root mux output as its source
+and edges 1, 2 and 5 (``clk_mac``) or 1, 2 and 9 (``clk_fab``) of ``clk_core``.
+
+``div_sync`` is registered on the root clock, and the registered pulse clears the counter at the next edge.
+Nothing else clears the counter or the sync register, so a domain reset never stops or shifts a clock. A pulse
+that finds the counter at 3 changes nothing. A pulse that finds it at 0, 1 or 2 only stretches the divided
+cycle in which it falls, and never shortens one:
+
+================ ============== ==============
+Count found      clk_mac cycle  clk_fab cycle
+================ ============== ==============
+0                3              5
+1                4              6
+2                3              7
+3                2              4
+================ ============== ==============
+
+The cycles are in core periods, for a pulse of one core cycle. Each further cycle of the pulse holds the count
+at 0 and adds one core period to both. After the last edge at which the pulse clears the counter, ``clk_mac``
+rises at every second edge and ``clk_fab`` at every fourth.
+
+The core registers each gate's enable as a phase flag, which is high in the core cycle that begins with a
+rising edge of that divided clock.
 
 All three functional clocks are synchronous. Every path between them is timed with its own edges: one core
 period between ``clk_core`` and either divided clock, and one ``clk_mac`` period between ``clk_mac`` and
-``clk_fab``. No crossing has a synchronizer, false path or multicycle path.
+``clk_fab``. No crossing has a synchronizer or false path, and the only multicycle paths are those into the
+merged clock gates of the flow (see `Clock trees`_).
 
 A ``clk_core`` register that ``clk_mac`` or ``clk_fab`` logic reads changes only at a core edge that is not
 a divided-clock edge, that is at the end of a core cycle in which the core's ``clk_mac`` phase flag is set.
 The path still has one core period, and zero-delay simulation, in which the divided clocks rise a few delta
 cycles after ``clk_core``, then sees what the silicon sees.
 
-In scan shift (``scan_mode`` and ``scan_en`` high) three clock muxes put ``scan_clk`` on the root and on both
-divided clocks. The muxes select on ``scan_mode`` alone. Every SRAM wrapper holds its enables low while
+In scan shift (``scan_mode`` and ``scan_en`` high) the root mux puts ``scan_clk`` on the root clock, and
+``scan_mode``, the test enable of both division gates, holds them open. Every flop, the counter's included,
+then shifts on ``scan_clk``. The mux and the division gates follow ``scan_mode`` alone, never ``scan_en``, so a
+capture never switches the trees. Every SRAM wrapper holds its enables low while
 ``scan_mode`` and ``scan_en`` are high, so shifting neither reads nor writes a macro, and every table keeps
 its contents. There are 16 scan chains, each inside one clock domain, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``. Each ``scan_out`` is 0 while ``scan_mode`` is 0.
 
-In scan capture (``scan_mode`` high, ``scan_en`` low) the muxes still select ``scan_clk``, so all three
-domains run at one rate. The ingress handoff assumes two core edges to each ``clk_mac`` edge, so the ingress
-skid buffer is held empty, with ``ingress_ready`` low, for as long as ``scan_mode`` is high. No record can then
-reach the egress port. The host port keeps working at the common rate, with a rule on idle cycles. The
-interface guide gives each port's behaviour in scan mode.
+In scan capture (``scan_mode`` high, ``scan_en`` low) the root mux still selects ``scan_clk`` and the division
+gates stay open, so all three domains run at one rate. The ingress handoff assumes two core edges to each
+``clk_mac`` edge, so the ingress skid buffer is held empty, with ``ingress_ready`` low, for as long as
+``scan_mode`` is high. No record can then reach the egress port. The host port keeps working at the common
+rate, with a rule on idle cycles. The interface guide gives each port's behaviour in scan mode.
 
 Initialization
 ~~~~~~~~~~~~~~
 
-The counter powers up at random and leaves scan shift with the shifted value. After power-up and after every
-scan test, you must:
+The division counter powers up at random and leaves scan shift with the shifted value. After power-up and
+after every scan test, you must:
 
 1. hold ``scan_mode`` and ``scan_en`` at 0 with ``clk_core`` running, since ``div_sync`` is registered on the
    root clock, which carries ``scan_clk`` while ``scan_mode`` is 1;
@@ -342,6 +368,10 @@ scan test, you must:
 
 Every reset pulse, with or without ``div_sync``, lasts at least 16 ``clk_core`` cycles. A shorter pulse may
 fall between the edges of a divided clock and be missed by that domain.
+
+A ``div_sync`` pulse that finds the counter at 0, 1 or 2 is allowed only while all three resets are asserted.
+At any other time the registered pulse must find the count at 3, so ``div_sync`` may be high only at the
+``clk_core`` edge just before a rising edge of ``clk_fab``, and then changes nothing.
 
 Resets
 ------
@@ -461,7 +491,7 @@ the south edge. The drawing is roughly to scale for the planned core of 210 x 16
                  | handoff              |         |                     |
                  |                      |         |                     |
                  |                      +---------+                     |
-                 | host, load engine, clock entry and divider, resets   |
+                 | host, load engine, clock entry, resets               |
               0  +------------------------------------------------------+
                           AHB pins    clock, sync, resets    scan pins
 
@@ -640,11 +670,9 @@ clk_mac to clk_fab  2,222     120         2,102
 clk_fab to clk_mac  2,222     60          2,162
 =================== ========= =========== ==============================
 
-The clock trees (below) bring the mean arrivals of all three clocks within 15 ps of each other at SS. The
-divider and its mux slow down more from FF to SS than buffers do, so at FF ``clk_core`` can arrive about 10 ps
-after the divided clocks. The 512-bit ingress handoff from ``clk_mac`` to ``clk_core`` then needs that skew
-plus the 8 ps hold uncertainty from its own data path at FF, which its register-to-register paths normally
-give. Hold repair at FF covers the paths that fall short.
+The clock trees (below) bring the mean arrivals of all three clocks within 15 ps of each other at SS. Every
+launch and capture pair between ``clk_core`` and a divided clock is checked at SS and FF, and hold repair at FF
+covers the paths that fall short.
 
 Clock trees
 ~~~~~~~~~~~
@@ -656,48 +684,39 @@ Part                           Placement and cells
 ============================== ================================================================================
 Trunk                          A BUFx16f at the ``clk_core`` pin drives one wire to the root mux. Trunk nets route
                                on M4 to M7 under a non-default rule of double width and spacing.
-Clock entry                    Root mux, divider flops and the two divided-clock muxes sit together at the centre
-                               of the box that holds the ``clk_core`` registers.
-``clk_core`` taps              The root mux drives a centre buffer, which drives four quarter buffers, each of which
+Root mux                       At the centre of the box that holds the registers.
+Taps                           The root mux drives a centre buffer, which drives four quarter buffers, each of which
                                drives four taps: 16 taps in an H pattern over the register box, all BUFx16f. Every
                                path from the root mux to a tap has the same cells and wire length. Each register
-                               and clock gate joins its nearest tap.
-Divided-clock branches         Each divided clock's registers go to the nearest of a west (ingress), east (egress
-                               and FIFO read side) and south (host) anchor. One branch buffer at the middle of each
-                               group is driven straight from that clock's mux.
-Scan leg                       In shift the two divided-clock muxes take ``scan_clk`` through a chain of BUFx2
-                               from the ``scan_clk`` port buffer. The flow sizes it at the tree step until the
-                               scan leg is within 7.5 ps of the divider's clock to output at SS, so that in both
-                               modes the divided clocks stand the same time behind the root mux output.
-Below the taps                 The tree builder works on the tap and branch nets alone, with leaf clusters of at
-                               most 24 sinks.
+                               and clock gate, of every clock, joins its nearest tap.
+Below the taps                 The tree builder works on the tap nets alone, with leaf clusters of at most 24
+                               sinks.
 Clock gates                    Each clock gate is split into copies that serve at most 24 flops within 20 um. Each
-                               copy sits in the middle of its flops and drives them without buffers.
-Macro clock pins               Each gets a BUFx8 beside it, fed from the tree net whose arrival puts the pin about
-                               40 ps ahead of the registers that drive the macro.
+                               copy sits in the middle of its flops and drives them without buffers. The division
+                               gates are split in the same way, so a divided register passes the trunk, a tap and
+                               one gate, as a gated ``clk_core`` register does. Each enable reaches its copies
+                               through an ordinary buffered net.
+Merged gates                   A divided register that also has a functional clock gate takes one gate, never two
+                               in series. Its enable is the functional enable and either the division enable or
+                               ``scan_mode``, and its test enable is ``scan_en``, as for every functional gate.
+Macro clock pins               Each gets a BUFx8 beside it, or a copy of the division gate for a ``clk_mac`` pin,
+                               fed from the tree net whose arrival puts the pin about 40 ps ahead of the registers
+                               that drive the macro.
 ============================== ================================================================================
 
-The divider flops are clocked straight from the root mux output. Ahead of each divided tree come the divider's
-clock to output (about 80 ps at SS) and its clock mux (about 40 ps), while ``clk_core`` passes three buffers
-to its taps. The flow then balances the 16 taps and the branches together: the heads whose registers arrive
-early on average get delay buffers at their inputs until the mean arrivals under all heads are within 15 ps.
-A delay at a head moves its registers together and adds no skew among them. The balance is made first at
-placement parasitics and made again after global route from its parasitics, since the routed clock wires
-moved the heads by about 90 ps in earlier runs.
+A merged gate captures its enable at every core edge, but the division enable holds it low at every edge
+other than the divided clock's own. A functional enable launched by the divided clock therefore keeps that
+clock's whole period, and the constraints give the paths into a merged gate's enable two (``clk_mac``) or four
+(``clk_fab``) core periods.
+
+Every register of the three clocks hangs below the same taps, so the three clocks are balanced together and no
+head of ``clk_core`` is padded. The plan is about 300 ps mean and 340 ps largest insertion for every clock at SS,
+with at most 60 ps of spread (estimate, before the tree is rebuilt).
 
 Skew within a domain is the largest minus the least clock arrival over its registers, at most 80 ps. At a
 crossing it is the arrival difference of each launch and capture pair between ``clk_core`` and a divided clock,
-also at most 80 ps, at SS and FF. Both are measured on the routed database and reported by clock pair. The
-divider flops are the clock generator, so they are listed apart in that report, with their arrival and the
-slack of every path that starts or ends at them, and are left out of the ``clk_core`` spread.
-
-The flow moves the divider flops to the head of scan chain 0. In shift, they are clocked at
-the root, one tree insertion ahead of the next flop on the chain, so their scan output would change before
-that flop's hold time had passed. A lockup latch (DLLx2) follows each divider flop on the chain, clocked from
-the root mux output and open while the clock is low. It passes the bit half a ``scan_clk`` period after the
-divider's edge, which gives the next flop a hold margin of half a period less the insertion, and a setup
-time of half a period plus the insertion. The chain keeps its length and polarity, since a latch has no
-inversion and holds one bit for half a cycle only.
+also at most 80 ps, at SS and FF. Both are measured on the routed database and reported by clock pair. Every
+register, the division counter's included, belongs to one domain and is counted in its spread.
 
 Early macro clocks
 ~~~~~~~~~~~~~~~~~~
@@ -782,18 +801,21 @@ open:
   unit bench saw 120 and 121. The reference model does not predict this, and no top-level case reaches it.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is timed in no mode. Shift's timing reads the same
   register-to-D paths, since the kit's scan flops check hold on D whatever the scan enable holds. With the scan
-  leg it finds none failing at SS and 137 at FF, 104 of them from ``clk_fab`` into ``clk_core`` (design review,
-  C5, L2), at global-route parasitics.
+  leg of the divider flops it found none failing at SS and 137 at FF, 104 of them from ``clk_fab`` into
+  ``clk_core`` (design review, C5, L2), at global-route parasitics. The gated divided clocks have not been timed
+  in shift yet.
 - Insertion is over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
   ``clk_core`` routed), the designed top (route4, 454.6 ps at global-route parasitics) and heads bounded at 250
   clock pins (heads2, 447.1 ps, not kept since the ``clk_core`` spread rose to 78 ps). The divided clocks pass
   the divider flop (66 ps at SS), their mux (34 ps) and a branch to registers on the east and west edges, and
   ``clk_core`` must follow them within the 80 ps crossing limit, so its insertion follows theirs
   (run record "Clock5"). The routed designed top of release 1.0 gives 464.6 ps on ``clk_core`` at SS, with
-  every crossing within 80 ps (run record "Release4").
-- The flow times both corners in one session, in which a divided clock's latency up to its mux is read at SS
-  for FF too. Its hold repair therefore leaves the paths from ``clk_core`` into the divided clocks to sign-off's
-  one-corner timing, and over-reads the input paths into ``clk_mac`` in shift (run record "Route5").
+  every crossing within 80 ps (run record "Release4"). The clock gates of `Clocks`_ replace the divider flops
+  and muxes for this reason, and the tree has not been rebuilt for them yet.
+- In the runs with the divider flops, the flow timed both corners in one session, in which a divided clock's
+  latency up to its mux was read at SS for FF too. Its hold repair therefore left the paths from ``clk_core``
+  into the divided clocks to sign-off's one-corner timing, and over-read the input paths into ``clk_mac`` in
+  shift (run record "Route5").
 - The RTL and the build use ``SLOT_COUNT`` = 6 (21 macros), while this document gives 8 as the default. The
   macro area, the power table and the IR figures of `Sizes and margins`_ are the plan's at 8 slots. The
   workload run has since been run, and the routed block draws 59.8 mW in it (run release4).
@@ -804,11 +826,11 @@ open:
   aligner write a beat while ``fifo_flush`` is high. ``fifo_flush`` is the mac reset registered on
   ``clk_core``, and the aligner writes only in a core cycle that begins with a ``clk_mac`` edge. The skid
   buffer is emptied at every ``clk_mac`` edge while the mac reset is high, so it holds no beat in any such
-  cycle in which ``fifo_flush`` is high. The sign-off proof cuts out the clock muxes, so it does not tie the
-  ``clk_mac`` edges to ``clk_core``, and it finds a difference after six cycles that the block's own clocking
-  cannot produce. Mutant 8 (a FIFO macro read in scan shift) is caught by the macro checks in the scan
-  run, and mutant 94 (a lone record closed in the cycle in which the next emitting word is issued) by the
-  pinned beats of the long case.
+  cycle in which ``fifo_flush`` is high. With the old clock muxes cut out, the sign-off proof found a
+  difference after six cycles that the block's own clocking cannot produce, and with the clock gates it still
+  leaves the mutant a survivor. Mutant 8 (a FIFO macro read in scan shift) is caught by the macro checks in
+  the scan run, and mutant 94 (a lone record closed in the cycle in which the next emitting word is issued) by
+  the pinned beats of the long case.
 - The floorplan check's signal-layer item reads only pins on a placed database, because the Python API of
   the installed OpenROAD gives no wire shapes. On the routed database, ``scripts/check_bypass_routed.py``
   reads the DEF for wires on the reserved M7 tracks and for signals above M7.

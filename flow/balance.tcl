@@ -1,64 +1,41 @@
 # Chapala-MDP clock queries and head balance
 
-# Divider flops: each drives a divided clock's mux through inverters and buffers alone
-proc clock_dividers {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach name {u_clocking.u_mac_mux.u_cell u_clocking.u_fab_mux.u_cell} {
-    set mux [$block findInst $name]
-    if {$mux eq "NULL"} {
-      error "Clock: no clock mux $name"
-    }
-    set nets {}
-    foreach term [$mux getITerms] {
-      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        lappend nets [$term getNet]
-      }
-    }
-    set flop NULL
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach term [$net getITerms] {
-        if {![$term isOutputSignal]} {
-          continue
-        }
-        set driver [$term getInst]
-        set master [[$driver getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
-          set flop $driver
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          lappend nets [[$driver findITerm A] getNet]
-        }
-      }
-    }
-    if {$flop eq "NULL"} {
-      error "Clock: no divider flop drives $name"
-    }
-    lappend found [$flop getName]
-  }
-  return $found
+# Division gates of the divided clocks, as the RTL names them
+proc division_gates {} {
+  return {clk_mac u_clocking.u_mac_gate.u_cell clk_fab u_clocking.u_fab_gate.u_cell}
 }
 
-# Clock of a net that flow/tree.tcl recorded: the root mux output or a divided clock's mux output
+# Clock of a net that flow/tree.tcl recorded: the root mux output or a division gate's output
 proc clock_of_net {net_name} {
   set block [ord::get_db_block]
-  foreach {clock mux} {clk_core u_root_mux clk_mac u_mac_mux clk_fab u_fab_mux} {
-    if {[[[$block findInst u_clocking.$mux.u_cell] findITerm Y] getNet] eq [$block findNet $net_name]} {
+  set net [$block findNet $net_name]
+  if {[[[$block findInst u_clocking.u_root_mux.u_cell] findITerm Y] getNet] eq $net} {
+    return clk_core
+  }
+  foreach {clock name} [division_gates] {
+    if {[[[$block findInst $name] findITerm GCLK] getNet] eq $net} {
       return $clock
     }
   }
-  error "Clock: net $net_name is no clock mux output"
+  error "Clock: net $net_name is neither the root clock nor a division gate output"
 }
 
-# Tap buffers of clk_core, branch buffers of the divided clocks
-proc clock_heads {clock} {
-  set pattern [expr {$clock eq "clk_core" ? "clock_core_tap_*" : "clock_${clock}_*"}]
+# Driver of a held macro clock pin: a buffer on a clk_core macro, a copy of the division gate on a divided one
+proc macro_driver_name {index clock} {
+  if {$clock eq "clk_core"} {
+    return clock_macro_buffer_$index
+  }
+  return [string map {clk_ clock_} $clock]_gate_macro_$index
+}
+
+# Tap buffers of the root clock, which every register and gate hangs below
+proc clock_heads {} {
   set heads [lsort [lmap inst [[ord::get_db_block] getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
+    if {![string match clock_core_tap_* [$inst getName]]} continue
     set inst
   }]]
   if {![llength $heads]} {
-    error "Clock: no heads of $clock"
+    error "Clock: no clock taps"
   }
   return $heads
 }
@@ -76,10 +53,10 @@ proc pin_arrival {inst pin} {
   return $value
 }
 
-# Nets of a clock's trees below its heads, through buffers only
-proc clock_tree_nets {clock} {
+# Nets of the tree below the taps, through buffers only
+proc clock_tree_nets {} {
   set nets {}
-  set pending [lmap head [clock_heads $clock] {[$head findITerm Y] getNet}]
+  set pending [lmap head [clock_heads] {[$head findITerm Y] getNet}]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     if {$net eq "NULL"} {
@@ -153,6 +130,10 @@ proc macro_driver_mean {inst_name clock} {
   }
   if {![llength $arrivals]} {
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      # The timer lists a register below a division gate under clk_core too, which stops at its clock pin
+      if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
+        continue
+      }
       lappend arrivals [get_property $pin arrival_max_rise]
     }
     puts "Clock: no $clock register drives $inst_name, so its lead counts from the mean of all $clock registers"
@@ -169,24 +150,23 @@ proc clock_input {inst} {
   return $term
 }
 
-# Drivers of register clock pins: the builder's leaf buffers and the clock gates
+# Drivers of register clock pins: the builder's leaf buffers and the clock gates, the macros' gates apart
 proc clock_leaves {} {
   set leaves {}
-  foreach clock {clk_core clk_mac clk_fab} {
-    foreach net [clock_tree_nets $clock] {
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {![$term isOutputSignal] && [regexp {^ICG} [[$inst getMaster] getName]]} {
-          lappend leaves $inst
-        }
+  foreach net [clock_tree_nets] {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] && [regexp {^ICG} [[$inst getMaster] getName]]
+          && ![string match *_gate_macro_* [$inst getName]]} {
+        lappend leaves $inst
       }
-      set driver [net_driver_term $net]
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {![$term isOutputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-          lappend leaves [$driver getInst]
-          break
-        }
+    }
+    set driver [net_driver_term $net]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isOutputSignal] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend leaves [$driver getInst]
+        break
       }
     }
   }
@@ -338,15 +318,14 @@ proc balance_drivers {label drivers scope parasitics routed} {
   puts "Balance: $label, $count delay buffers over [llength $drivers] drivers"
 }
 
-# Heads of all three clocks together, then the leaves
-# The crossings between clk_core and the divided clocks are held to the same skew limit as the registers of
-# one clock, so every clock is balanced to one target. After global route only the heads are set again: the
-# leaves' means spread there from 404 to 454 ps, and balancing them to the latest raised every register by
+# Taps, then the leaves
+# Every register of the three clocks hangs below the taps, the divided ones behind copies of their division gate,
+# so one target balances the clocks against each other as well. After global route only the taps are set again:
+# the leaves' means spread there from 404 to 454 ps, and balancing them to the latest raised every register by
 # 40 ps and left the spread where it was (77 ps, base run of the designed top).
 proc balance_clock_heads {parasitics {routed 0}} {
   functional_clocks_only
-  set heads [concat [clock_heads clk_core] [clock_heads clk_mac] [clock_heads clk_fab]]
-  balance_drivers heads $heads head_registers $parasitics $routed
+  balance_drivers heads [clock_heads] head_registers $parasitics $routed
   if {!$routed} {
     balance_drivers leaves [clock_leaves] leaf_registers $parasitics $routed
   }
@@ -360,14 +339,14 @@ proc functional_clocks_only {} {
   set_case_analysis 0 [get_ports scan_mode]
 }
 
-# Least, mean and largest arrival of each clock's registers, divider flops apart
+# Least, mean and largest arrival of each clock's registers
 proc report_clock_spread {} {
   functional_clocks_only
-  set dividers [lmap name [clock_dividers] {get_full_name [get_cells $name]}]
   foreach clock {clk_core clk_mac clk_fab} {
     set values {}
     foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
-      if {[get_full_name [get_cells -of_objects $pin]] in $dividers} {
+      # The timer lists a register below a division gate under clk_core too, which stops at its clock pin
+      if {$clock ni [lmap found [get_property $pin clocks] {get_name $found}]} {
         continue
       }
       lappend values [get_property $pin arrival_max_rise]
@@ -380,56 +359,71 @@ proc report_clock_spread {} {
   unset_case_analysis [get_ports scan_mode]
 }
 
-# Hang each macro clock pin on a buffer of its own, fed from the tree net that clocks it ahead of its registers
-# The buffer (CLOCK_MACRO_BUFFER, beside the pin) takes the net of the macro's clock whose driver arrives closest
-# to CLOCK_MACRO_LEAD ahead of the mean of the registers that drive the macro. Hung on a leaf net, a macro was
-# clocked after its address registers (route2, the directory 18 ps late) and needed hold buffers on every input.
-# Run again after a balance, a pin already on its buffer only takes a new net for that buffer.
+# Hang each macro clock pin on a driver of its own, fed from the tree net that clocks it ahead of its registers
+# The driver, beside the pin, is a CLOCK_MACRO_BUFFER on a clk_core macro and a copy of the division gate on a
+# divided one. It takes the tree net whose driver arrives closest to CLOCK_MACRO_LEAD ahead of the mean of the
+# registers that drive the macro, less its own delay. Hung on a leaf net, a macro was clocked after its address
+# registers (route2, the directory 18 ps late) and needed hold buffers on every input. Run again after a balance,
+# a pin already on its driver only takes a new net for that driver.
 proc join_macro_clocks {parasitics {routed 0}} {
   functional_clocks_only
   set block [ord::get_db_block]
   set handle [open $::env(RESULTS_DIR)/4_held_clock_pins.txt]
   set held [split [string trim [read $handle]] \n]
   close $handle
+  set divisions [division_gates]
 
-  # Give every held pin its buffer on the nearest tree net first, since a macro with no clock has no timed inputs
+  # Give every held pin its driver on the nearest tree net first, since a macro with no clock has no timed inputs
   set index 0
   foreach entry $held {
     lassign $entry inst_name pin net_name
     set term [[$block findInst $inst_name] findITerm $pin]
-    if {[$block findInst clock_macro_buffer_$index] eq "NULL"} {
+    set clock [clock_of_net $net_name]
+    set name [macro_driver_name $index $clock]
+    if {[$block findInst $name] eq "NULL"} {
       lassign [macro_pin_xy $term] x y
-      set nearest [lindex [lsort -real -index 1 [lmap net [clock_tree_nets [clock_of_net $net_name]] {
+      set nearest [lindex [lsort -real -index 1 [lmap net [clock_tree_nets] {
         lassign [[[net_driver_term $net] getInst] getLocation] dx dy
         list $net [expr {abs($dx - $x) + abs($dy - $y)}]
       }]] 0 0]
       set macro_net [odb::dbNet_create $block clock_macro_$index]
       $macro_net setSigType CLOCK
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] clock_macro_buffer_$index]
-      [$buffer findITerm A] connect $nearest
-      [$buffer findITerm Y] connect $macro_net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      if {$clock eq "clk_core"} {
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_MACRO_BUFFER)] $name]
+        [$driver findITerm Y] connect $macro_net
+      } else {
+        set division [$block findInst [dict get $divisions $clock]]
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)] $name]
+        foreach pin_name {ENA SE} {
+          [$driver findITerm $pin_name] connect [[$division findITerm $pin_name] getNet]
+        }
+        [$driver findITerm GCLK] connect $macro_net
+      }
+      [clock_input $driver] connect $nearest
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
       $term connect $macro_net
     }
     incr index
   }
   estimate_parasitics $parasitics
 
-  # Then move each buffer to the net whose arrival gives the lead
+  # Then move each driver to the net whose arrival gives the lead
   set report [open $::env(REPORTS_DIR)/macro_clocks[expr {$routed ? "_grt" : ""}].txt w]
   puts $report "# macro clock pin, clock, net joined, its driver's arrival, registers' mean arrival (ps, $parasitics)"
+  set tree_nets [clock_tree_nets]
   set index 0
   foreach entry $held {
     lassign $entry inst_name pin net_name
     set term [[$block findInst $inst_name] findITerm $pin]
     set clock [clock_of_net $net_name]
     set mean [macro_driver_mean $inst_name $clock]
-    set target [expr {$mean - $::env(CLOCK_MACRO_LEAD) - $::env(CLOCK_MACRO_BUFFER_DELAY)}]
+    set delay [expr {$clock eq "clk_core" ? $::env(CLOCK_MACRO_BUFFER_DELAY) : $::env(CLOCK_MACRO_GATE_DELAY)}]
+    set target [expr {$mean - $::env(CLOCK_MACRO_LEAD) - $delay}]
     lassign [macro_pin_xy $term] x y
     set best NULL
     set best_cost 0
-    foreach net [clock_tree_nets $clock] {
+    foreach net $tree_nets {
       set driver [net_driver_term $net]
       lassign [[$driver getInst] getLocation] dx dy
       set distance [microns [expr {abs($dx - $x) + abs($dy - $y)}]]
@@ -445,9 +439,9 @@ proc join_macro_clocks {parasitics {routed 0}} {
       }
     }
     if {$best eq "NULL"} {
-      error "Clock: no $clock tree net within reach of $inst_name/$pin"
+      error "Clock: no tree net within reach of $inst_name/$pin"
     }
-    [[$block findInst clock_macro_buffer_$index] findITerm A] connect $best
+    [clock_input [$block findInst [macro_driver_name $index $clock]]] connect $best
     puts $report [format "%s/%s %s %s %.1f %.1f" $inst_name $pin $clock [$best getName] $best_arrival $mean]
     incr index
   }

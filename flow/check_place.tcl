@@ -20,12 +20,10 @@ if {[catch {tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]} mess
     "[llength $unmatched] warnings while reading[expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"
 }
 
-# Hold scan enable on the scan flops' own pins in shift mode
-# OpenSTA passes no clock through a clock gate whose test enable is held at 1, which would leave the registers
-# behind it unclocked here although sign-off times them. The clock gates therefore see scan_en as switching.
+# Hold the scan controls off the clock gates' test enables in shift mode
 if {$::env(CHECK_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+  source $::env(FLOW_DIR)/shift_mode.tcl
+  hold_shift_controls
 }
 
 # Unconstrained endpoints, unclocked registers, loops and clock faults

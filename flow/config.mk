@@ -85,11 +85,12 @@ export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_MACRO_LEAD = 40
 export CLOCK_MACRO_BUFFER_DELAY = 20
+# Delay of a division gate copy that drives one macro clock pin, at SS (ps)
+export CLOCK_MACRO_GATE_DELAY = 40
 export CLOCK_MACRO_REACH = 60
-export CLOCK_DIVIDER_CELL = SDFHx4_ASAP7_75t_SL
-# Lockup latches behind the divider flops on scan chain 0 (flow/clock.tcl), listed under [[allow]]
-export CLOCK_LOCKUP_CELL = DLLx2_ASAP7_75t_SL
 export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
+# Merged enable of a functional gate of a divided clock: (division enable or scan_mode) and its own enable
+export CLOCK_ENABLE_CELL = OA21x2_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
@@ -148,9 +149,11 @@ export ECO_CLOCK_SLEW = 75
 export ECO_CLOCK_SLEW_TT = 57
 export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
 # Macro clock pins whose lead on their registers at SS lies outside this window get their buffer moved to the tree
-# net that gives ECO_MACRO_LEAD (ps); the specification's window is 0 to 80 ps
-export ECO_MACRO_LEAD = 15
-export ECO_MACRO_LEAD_MIN = 5
+# net that gives ECO_MACRO_LEAD (ps); the specification's window is 0 to 80 ps. The move reckons without its new
+# wire, which took up to 25 ps of lead in route9, where an aim of 15 ps left eight pins behind their registers, so
+# it aims at the planned 40 ps.
+export ECO_MACRO_LEAD = 40
+export ECO_MACRO_LEAD_MIN = 10
 export ECO_MACRO_LEAD_MAX = 75
 # Threshold-voltage passes after the round's route (flow/eco_vt.tcl), in ps. The signoff command read route8's
 # final database exactly as the round's child sessions did, and these passes change no wire, so the margins

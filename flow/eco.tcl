@@ -1,20 +1,11 @@
 # Chapala-MDP ECO round on the routed database
-# Sourced ahead of filler placement (PRE_FILLCELL_TCL, set by ECO_ROUND=1), on 5_2_route.odb. It extracts the
-# parasitics with the platform's extraction rules in a child session (flow/extract.tcl) and reads them for both
-# corners; times every corner and mode as the signoff command does, one a child session (flow/eco_timing.tcl);
-# splits the clock gates whose flops see too slow a clock edge; delays the clocks of port registers that stand too
-# far ahead of their clock's mean; repairs slew and capacitance, then setup, against the flow's constraints; puts
-# a chain of buffers ahead of each endpoint that the child sessions find short of hold; legalises only the new,
-# resized and moved cells, with ECO_PAD_SITES of padding each side; destroys the wires of every net whose pins
-# changed or moved; routes them again, destroying as well the wires of any cell whose pin the router finds without an
-# access point; and repairs antennas. With no edit, it says so and leaves the database as routed.
-# Once routed, it swaps the threshold-voltage flavour of cells on the paths that the child sessions still find
-# short (flow/eco_vt.tcl), which changes no wire. reports/5_3_eco.rpt gives timing before and after, in this
-# session and in the child sessions, the edits and the router's violations, and 5_3_eco_{setup,hold}_{before,
-# after}.rpt the worst paths in this session. The database before filler placement is 5_3_eco.odb.
 source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
+
+# Open the round's report
+# reports/5_3_eco.rpt takes the timing before and after, in this session and in the child sessions, the edits
+# and the router's violations; 5_3_eco_{setup,hold}_{before,after}.rpt take the worst paths of this session.
 set ::report [open $::env(REPORTS_DIR)/5_3_eco.rpt w]
 proc note {text} {
   puts "ECO: $text"
@@ -22,6 +13,7 @@ proc note {text} {
   flush $::report
 }
 
+# Take the flow's excluded cells and extraction rules
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -166,7 +158,7 @@ proc buffer_delays {buffer} {
 # budgets count from reference pins, so they follow the extracted arrivals. Reading an SDC again redefines the
 # clocks, and the timer then crashed on input delays whose reference pins it had freed (signal 11 in
 # enqueueRefPinInputDelays, run eco1).
-if {[llength [get_clocks -quiet {scan_clk scan_clk_mac scan_clk_fab}]] != 3} {
+if {[llength [get_clocks -quiet scan_clk]] != 1} {
   error "ECO: the loaded constraints lack the hold-repair clocks of flow/setup.tcl"
 }
 if {[info commands ::clock_arrival::measure] eq ""} {
@@ -442,26 +434,26 @@ proc macro_leads {} {
   set index 0
   foreach entry $held {
     lassign $entry inst_name pin net_name
-    set buffer [$block findInst clock_macro_buffer_$index]
-    incr index
-    if {$buffer eq "NULL"} {
-      error "ECO: no clock_macro_buffer_[expr {$index - 1}] for $inst_name/$pin"
-    }
     set clock [clock_of_net $net_name]
+    set buffer [$block findInst [macro_driver_name $index $clock]]
+    if {$buffer eq "NULL"} {
+      error "ECO: no [macro_driver_name $index $clock] for $inst_name/$pin"
+    }
+    incr index
     set arrival [pin_arrival [$block findInst $inst_name] $pin]
     set mean [macro_driver_mean $inst_name $clock]
     set lead [expr {$mean - $arrival}]
     if {$lead >= $::env(ECO_MACRO_LEAD_MIN) && $lead <= $::env(ECO_MACRO_LEAD_MAX)} {
       continue
     }
-    set current [[$buffer findITerm A] getNet]
+    set current [[clock_input $buffer] getNet]
     set offset [expr {$arrival - [pin_arrival [[net_driver $current] getInst] [[[net_driver $current] getMTerm] getName]]}]
     set target [expr {$mean - $::env(ECO_MACRO_LEAD) - $offset}]
     lassign [$buffer getLocation] x y
     set best $current
     set best_arrival [expr {$arrival - $offset}]
     set best_cost [expr {abs($best_arrival - $target)}]
-    foreach net [clock_tree_nets $clock] {
+    foreach net [clock_tree_nets] {
       if {$net eq $current} {
         continue
       }
@@ -488,7 +480,7 @@ proc macro_leads {} {
         $inst_name $pin $lead]
       continue
     }
-    [$buffer findITerm A] connect $best
+    [clock_input $buffer] connect $best
     note [format "macro clocks: %s/%s led by %.1f ps at the slow corner; its buffer moves from %s to %s, for a\
       lead of %.1f ps less the new wire's delay" $inst_name $pin $lead [$current getName] [$best getName] \
       [expr {$mean - $best_arrival - $offset}]]
@@ -738,6 +730,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 note "edits: [llength $changed_insts] new, resized or moved cells"
+
+# Leave the routed database as it is when nothing changed
 if {![llength $changed_insts]} {
   global_route -end_incremental
   note "nothing to do: no cell was added, resized or moved, so the routed database stands as it is"
@@ -821,6 +815,7 @@ for {set try 1} {1} {incr try} {
   }
   note "routing, try $try: $pin_name had no access point; [destroy_wires $inst] wires of [$inst getName] destroyed"
 }
+# Repair antennas on the routed nets
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

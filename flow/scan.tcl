@@ -138,10 +138,19 @@ proc scan_stitch_chains {chain_count report_path} {
   # Group flops by clock, and keep each synchronizer's two stages together
   # A first stage that fed any other flop would no longer be a synchronizer, so its second stage always follows
   # it. Synthesis names the second stage after the wire it drives, so it is found by its connection.
+  # The timer lists a register on a division gate's output under clk_core as well, though clk_core stops at its
+  # clock pin, so such a register goes to its divided clock alone.
+  set divided [dict create]
+  foreach cell [all_registers -clock [get_clocks {clk_mac clk_fab}] -edge_triggered -cells] {
+    dict set divided [get_full_name $cell] 1
+  }
   set total 0
   foreach clock $domains {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+      if {$clock eq "clk_core" && [dict exists $divided [get_full_name $cell]]} {
+        continue
+      }
       set inst [sta::sta_to_db_inst $cell]
       if {[string match SDF* [[$inst getMaster] getName]]} {
         lappend flops $inst

@@ -90,36 +90,27 @@ proc read_bumps {path} {
   return $sites
 }
 
-# Constraints for hold repair: scan shift timed as well, and no crossing read at the wrong corner
-# Sign-off's shift mode clocks every flop from scan_clk through the three clock muxes. The functional constraints
-# hold scan_clk at 0, so the flow never timed a shift path: route4 missed hold in shift by 73.6 ps at SS on
-# 593 endpoints with none of it in the flow's reports. Here scan_clk becomes a clock of the flow, the divided
-# clocks' muxes pass it as generated copies, and the three stand exclusive of the functional clocks.
-# With both corners loaded, the timer takes a divided clock's latency up to its mux output at the slow corner for
-# the fast corner too (the divider flop and the mux at SS, the tree below at FF), so at FF a path from clk_core
-# into a divided clock reads some 75 ps short of what the fast corner alone gives: u_clocking.core_reset_in_mac
-# read -62.6 ps here and +14.0 ps with the fast corner alone, as sign-off times it, and hold repair kept adding
-# buffers on it until its bound. Those register paths, and their scan_clk copies, are therefore left out of the
-# flow's hold repair; sign-off times them at each corner alone. Input ports into the divided clocks' registers
-# stay in, and get some 40 ps more than they need at FF.
-# It is called just ahead of hold repair, after setup repair and after the tree's arrivals have been read: the generated copies stay on
-# the mux outputs whatever scan_mode holds, so they would count in every arrival read later. A second clock on a
-# mux output also stops the tree builder (CTS-0114).
+# Constraints for hold repair: scan shift timed as well, and no divided clock read at the wrong corner
+# Sign-off's shift mode clocks every flop from scan_clk through the root mux and the open division gates. The
+# functional constraints hold scan_clk at 0, so the flow never timed a shift path: route4 missed hold in shift by
+# 73.6 ps at SS on 593 endpoints with none of it in the flow's reports. Here scan_clk becomes a clock of the flow,
+# which reaches every register through the gates, exclusive of the functional clocks.
+# With both corners loaded, the timer takes a generated clock's early latency up to its definition pins from the
+# fast corner and its late latency from the slow one, whichever corner it times, and clock reconvergence removes
+# the difference only between registers below one pin. Route5 read u_clocking.core_reset_in_mac at -62.6 ps here
+# and +14.0 ps with the fast corner alone, as sign-off times it, when a divided clock had one pin; below the
+# division gates' copies the error is the whole tree's difference between the corners, about 100 ps. Hold on every
+# path launched or captured by a divided clock is therefore left out of the flow's hold repair; sign-off and the
+# ECO round's child sessions time it at each corner alone.
+# It is called just ahead of hold repair, after setup repair and after the tree's arrivals have been read, since
+# scan_clk would count in every arrival read later.
 proc hold_repair_constraints {} {
-  set outputs [lmap mux {u_mac_mux u_fab_mux} {
-    get_pins -of_objects [get_cells u_clocking.$mux.u_cell] -filter "direction == output"
-  }]
   unset_case_analysis [get_ports scan_clk]
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-  create_generated_clock -name scan_clk_mac -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -add \
-    [lindex $outputs 0]
-  create_generated_clock -name scan_clk_fab -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 -add \
-    [lindex $outputs 1]
-  set scan_clocks [get_clocks {scan_clk scan_clk_mac scan_clk_fab}]
-  set_propagated_clock $scan_clocks
-  set_clock_uncertainty -setup 120 $scan_clocks
-  set_clock_uncertainty -hold 8 $scan_clocks
-  set_clock_groups -physically_exclusive -group {scan_clk scan_clk_mac scan_clk_fab} -group {clk_core clk_mac clk_fab}
+  set_propagated_clock [get_clocks scan_clk]
+  set_clock_uncertainty -setup 120 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+  set_clock_groups -physically_exclusive -group {scan_clk} -group {clk_core clk_mac clk_fab}
   # Add the shift mode's hold budgets to the functional ones
   # The tester drives and reads every pin from scan_clk during shift, as the shift constraints say. With the
   # divided clocks' registers no longer early in shift, 498 input paths into clk_mac registers missed hold
@@ -141,8 +132,8 @@ proc hold_repair_constraints {} {
     unset_path_exceptions -hold -from [get_ports rst_${domain}_n] \
       -to [get_pins u_clocking.u_${domain}_reset_sync.stage1_q*/D]
   }
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_mac clk_fab}] \
-    -comment "flow only: both corners loaded read these at FF with the divided clocks' SS latency"
-  set_false_path -hold -from [all_registers -clock scan_clk] -to [get_clocks {scan_clk_mac scan_clk_fab}] \
-    -comment "flow only: both corners loaded read these at FF with the divided clocks' SS latency"
+  set_false_path -hold -from [get_clocks {clk_mac clk_fab}] \
+    -comment "flow only: both corners loaded mix the divided clocks' latency between the corners"
+  set_false_path -hold -to [get_clocks {clk_mac clk_fab}] \
+    -comment "flow only: both corners loaded mix the divided clocks' latency between the corners"
 }

@@ -81,10 +81,66 @@ proc buffer_loads {loads master_name name x y} {
   return $buffer
 }
 
-# 1. Split every clock gate by placement clusters of bounded diameter
-# Synthesis gives each enable one gate, up to 524 flops behind it. Gates of leaf size, each in the middle of a
-# compact cluster of its flops, take the place of leaf buffers. Split in row order (route2), they drove flops along
-# whole rows and broke the clock-pin slew limit.
+# 1. Hold the macro clock pins for the register trees
+# The builder would put the macros on a tree of their own; flow/clock.tcl hangs each on the register tree at the
+# level that clocks it ahead of its registers. They leave first, so that the division gates' copies take registers
+# only.
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {clk wclk rclk} {
+    set term [$inst findITerm $pin]
+    if {$term ne "NULL"} {
+      lappend held [list [$inst getName] $pin [[$term getNet] getName]]
+      $term disconnect
+    }
+  }
+}
+set handle [open $::env(RESULTS_DIR)/4_held_clock_pins.txt w]
+puts $handle [join $held \n]
+close $handle
+puts "Tree: [llength $held] macro clock pins held"
+
+# 2. Merge each functional gate of a divided clock into its division gate
+# Synthesis gates the enabled registers of clk_mac and clk_fab behind the division gate. Each such gate moves to
+# the root clock and takes the division enable into its own, so that a divided register passes one gate, as a
+# gated clk_core register does. The division gate's test enable (scan_mode) stays in the merged enable, so that
+# in scan capture the gate follows its functional enable alone.
+set merged 0
+foreach {clock name} [division_gates] {
+  set division [$block findInst $name]
+  if {$division eq "NULL"} {
+    error "Tree: no division gate $name"
+  }
+  set index 0
+  foreach term [net_loads [[$division findITerm GCLK] getNet]] {
+    set gate [$term getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gate_name [string map {clk_ clock_} $clock]_gate_$index
+    set combiner [odb::dbInst_create $block [master $::env(CLOCK_ENABLE_CELL)] ${gate_name}_enable]
+    set enable_net [odb::dbNet_create $block ${gate_name}_enable]
+    [$combiner findITerm A1] connect [[$division findITerm ENA] getNet]
+    [$combiner findITerm A2] connect [[$division findITerm SE] getNet]
+    [$combiner findITerm B] connect [[$gate findITerm ENA] getNet]
+    [$combiner findITerm Y] connect $enable_net
+    [$gate findITerm ENA] connect $enable_net
+    $term connect [[$division findITerm CLK] getNet]
+    $gate rename $gate_name
+    place_cell $combiner {*}[$gate getLocation]
+    incr index
+    incr merged
+  }
+}
+puts "Tree: $merged functional gates of the divided clocks merged into their division gates"
+
+# 3. Split every clock gate by placement clusters of bounded diameter
+# Synthesis gives each enable one gate, up to 524 flops behind it, and each divided clock one division gate for
+# thousands. Gates of leaf size, each in the middle of a compact cluster of its flops, take the place of leaf
+# buffers. Split in row order (route2), they drove flops along whole rows and broke the clock-pin slew limit.
 set gate_size $::env(CLOCK_GATE_GROUP)
 set gate_diameter [dbu $::env(CLOCK_GATE_DIAMETER)]
 set gates 0
@@ -116,26 +172,23 @@ foreach inst [$block getInsts] {
 }
 puts "Tree: $gates clock gates made $::env(CLOCK_GATE_CELL), $made more added for clusters of at most $gate_size flops and $::env(CLOCK_GATE_DIAMETER) um"
 
-# 2. Buffer the gates' scan enables by clusters
-# Every gate's test enable hangs on the scan-enable net. Two levels of buffers, each in the middle of a compact
-# group of its loads, keep that net's slew in bounds without leaving it to repair.
-set enable_items {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set term [$inst findITerm SE]
-    lappend enable_items [concat [term_xy $term] [list $term]]
-  }
-}
-
-# The scan-enable port's own buffer drives the new tree
+# 4. Buffer the functional gates' scan enables by clusters
+# Every functional gate's test enable hangs on the scan-enable net. Two levels of buffers, each in the middle of a
+# compact group of its loads, keep that net's slew in bounds without leaving it to repair. The division gates
+# keep scan_mode.
 set enable_net [[$block findBTerm scan_en] getNet]
 set port_loads [net_loads $enable_net]
 if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   error "Tree: scan_en does not drive one port buffer"
 }
 set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
-foreach term [lmap item $enable_items {lindex $item 2}] {
-  $term connect $enable_net
+set division_enables [lmap {clock name} [division_gates] {[[$block findInst $name] findITerm SE] getNet}]
+set enable_items {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ni $division_enables} {
+    set term [$inst findITerm SE]
+    lappend enable_items [concat [term_xy $term] [list $term]]
+  }
 }
 set level 0
 foreach {group diameter master_name} [list 16 [dbu 30] BUFx4_ASAP7_75t_SL 8 [dbu 80] BUFx8_ASAP7_75t_SL] {
@@ -151,48 +204,12 @@ foreach {group diameter master_name} [list 16 [dbu 30] BUFx4_ASAP7_75t_SL 8 [dbu
   incr level
 }
 
-# 3. Find the clock entry: root mux, divider flops, divided-clock muxes
-set root_mux [$block findInst u_clocking.u_root_mux.u_cell]
-set mac_mux [$block findInst u_clocking.u_mac_mux.u_cell]
-set fab_mux [$block findInst u_clocking.u_fab_mux.u_cell]
-set dividers [lmap name [clock_dividers] {$block findInst $name}]
-foreach flop $dividers {
-  $flop swapMaster [master $::env(CLOCK_DIVIDER_CELL)]
-}
-foreach mux [list $root_mux $mac_mux $fab_mux] {
-  $mux swapMaster [master $::env(CLOCK_MUX_CELL)]
-}
-set root_net [[$root_mux findITerm Y] getNet]
-set mac_net [[$mac_mux findITerm Y] getNet]
-set fab_net [[$fab_mux findITerm Y] getNet]
-
-# 4. Hold the macro clock pins for the register trees
-# The builder would put the macros on a tree of their own; flow/clock.tcl hangs each on the register tree at the
-# level that clocks it ahead of its registers.
-set held {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin {clk wclk rclk} {
-    set term [$inst findITerm $pin]
-    if {$term ne "NULL"} {
-      lappend held [list [$inst getName] $pin [[$term getNet] getName]]
-      $term disconnect
-    }
-  }
-}
-set handle [open $::env(RESULTS_DIR)/4_held_clock_pins.txt w]
-puts $handle [join $held \n]
-close $handle
-puts "Tree: [llength $held] macro clock pins held"
-
-# 5. Put the clock entry at the centre of the registers
+# 5. Put the root mux at the centre of the registers
 # The registers' bounding box, trimmed of the outer hundredth on each side, gives the centre and the tap grid.
-set sinks [lmap term [net_loads $root_net] {
-  if {[$term getInst] in $dividers} continue
-  set term
-}]
+set root_mux [$block findInst u_clocking.u_root_mux.u_cell]
+$root_mux swapMaster [master $::env(CLOCK_MUX_CELL)]
+set root_net [[$root_mux findITerm Y] getNet]
+set sinks [net_loads $root_net]
 set xs [lsort -integer [lmap term $sinks {lindex [term_xy $term] 0}]]
 set ys [lsort -integer [lmap term $sinks {lindex [term_xy $term] 1}]]
 set trim [expr {[llength $xs] / 100}]
@@ -202,13 +219,8 @@ set low_y [lindex $ys $trim]
 set high_y [lindex $ys end-$trim]
 set centre_x [expr {($low_x + $high_x) / 2}]
 set centre_y [expr {($low_y + $high_y) / 2}]
-set step [dbu 1.5]
-set offset 0
-foreach inst [concat [list $root_mux] $dividers [list $mac_mux $fab_mux]] {
-  place_cell $inst [expr {$centre_x + $offset}] $centre_y
-  incr offset $step
-}
-puts [format "Tree: clock entry at (%.1f, %.1f) um, registers over (%.1f, %.1f) to (%.1f, %.1f) um" \
+place_cell $root_mux $centre_x $centre_y
+puts [format "Tree: root mux at (%.1f, %.1f) um, registers over (%.1f, %.1f) to (%.1f, %.1f) um" \
   [microns $centre_x] [microns $centre_y] [microns $low_x] [microns $low_y] [microns $high_x] [microns $high_y]]
 
 # 6. Trunk from the clk_core pin to the root mux
@@ -221,10 +233,10 @@ set trunk_buffer [buffer_loads [net_loads $port_net] $::env(CLOCK_TRUNK_BUFFER) 
   [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 1]}]]
 lappend trunk_nets [[$trunk_buffer findITerm Y] getNet]
 
-# 7. clk_core taps in an H pattern
+# 7. Taps in an H pattern
 # The root mux drives a centre buffer, which drives one buffer in the middle of each quarter of the register box,
-# each of which drives four taps, one for each sixteenth of the box. Each register and clock gate joins the tap
-# of its sixteenth, and the tap sits in the middle of those registers, so that no tap lands on a macro.
+# each of which drives four taps, one for each sixteenth of the box. Each register and clock gate, the division
+# gates' copies included, joins the tap of its sixteenth, and the tap sits in the middle of those registers, so that no tap lands on a macro.
 set centre [buffer_loads $sinks $::env(CLOCK_TRUNK_BUFFER) clock_core_centre $centre_x $centre_y]
 set centre_net [[$centre findITerm Y] getNet]
 lappend trunk_nets [[$centre findITerm A] getNet] $centre_net
@@ -263,47 +275,9 @@ foreach {quarter_column quarter_row} {0 0 1 0 0 1 1 1} {
   }
 }
 
-# 8. Divided clocks in west, east and south branches
-# Each divided clock's registers go to the nearest of three anchors (ingress on the west, egress and the FIFO
-# read side on the east, host on the south), and a branch buffer in the middle of each group drives them.
-lassign [core_box] core_lx core_ly core_ux core_uy
-set anchors [dict create \
-  west [list [dbu [expr {$core_lx + 0.15 * ($core_ux - $core_lx)}]] $centre_y] \
-  east [list [dbu [expr {$core_lx + 0.85 * ($core_ux - $core_lx)}]] $centre_y] \
-  south [list $centre_x [dbu [expr {$core_ly + 0.15 * ($core_uy - $core_ly)}]]]]
-foreach {clock net mux} [list clk_mac $mac_net $mac_mux clk_fab $fab_net $fab_mux] {
-  set groups [dict create]
-  foreach term [net_loads $net] {
-    lassign [term_xy $term] x y
-    set best ""
-    set best_distance 0
-    dict for {side anchor} $anchors {
-      lassign $anchor ax ay
-      set distance [expr {abs($ax - $x) + abs($ay - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $side
-        set best_distance $distance
-      }
-    }
-    dict lappend groups $best [concat [list $x $y] [list $term]]
-  }
-  set drive [buffer_loads [net_loads $net] $::env(CLOCK_TRUNK_BUFFER) ${clock}_mux_buffer {*}[$mux getLocation]]
-  lappend trunk_nets $net [[$drive findITerm Y] getNet]
-  dict for {side items} $groups {
-    set branch [buffer_loads [lmap item $items {lindex $item 2}] $::env(CLOCK_TAP_BUFFER) \
-      clock_${clock}_$side {*}[centroid $items]]
-    lappend tree_nets [[[$branch findITerm Y] getNet] getName]
-    puts [format "Tree: %s %s branch at (%.1f, %.1f) um, %d clock pins" $clock $side \
-      {*}[lmap value [$branch getLocation] {microns $value}] [llength $items]]
-  }
-}
-
-# 9. Trunk nets under the wide rule, builder below the taps and branches only
+# 8. Trunk nets under the wide rule, builder below the taps only
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
-}
-foreach inst [concat $dividers [list $root_mux $mac_mux $fab_mux]] {
-  $inst setPlacementStatus PLACED
 }
 global_connect
 detailed_placement

@@ -1,4 +1,4 @@
-// Clock divider and reset synchronizers
+// Clock division and reset synchronizers
 
 module mdp_clocking (
   input  logic clk_core,
@@ -22,10 +22,8 @@ module mdp_clocking (
 
   logic       sync_q;
   logic [1:0] divide_count;
-  logic       mac_divided;
-  logic       fab_divided;
-  logic [1:0] phase_count;
-  logic [1:0] phase_next;
+  logic       mac_enable;
+  logic       fab_enable;
   logic       core_reset_n_synced;
   logic       mac_reset_n_synced;
   logic       fab_reset_n_synced;
@@ -43,7 +41,7 @@ module mdp_clocking (
     sync_q <= div_sync;
   end
 
-  // Divide by 2 and 4
+  // Count core cycles
   // Only sync_q clears the counter, so that a domain reset never stops or shifts a clock.
   always_ff @(posedge clk_core_root) begin
     if (sync_q)
@@ -52,33 +50,32 @@ module mdp_clocking (
       divide_count <= divide_count + 2'd1;
   end
 
-  assign mac_divided = ~divide_count[0];
-  assign fab_divided = ~divide_count[1];
+  // Decode the division enables
+  // A gate passes the core edge at which the count goes from 3 to 0 (both clocks) or from 1 to 2 (clk_mac). A
+  // sync pulse that clears the count anywhere else only stretches a divided cycle, and never shortens one.
+  assign fab_enable = divide_count == 2'd3;
+  assign mac_enable = fab_enable || (divide_count == 2'd1 && !sync_q);
 
-  // Select the divided clocks
-  mdp_clock_mux u_mac_mux (
-    .select    (scan_mode),
-    .clock_a   (mac_divided),
-    .clock_b   (scan_clk),
-    .clock_out (clk_mac_out)
+  // Gate the divided clocks
+  // scan_mode opens both gates, so in scan shift and capture every flop runs on the root clock.
+  mdp_clock_gate u_mac_gate (
+    .clock       (clk_core_root),
+    .enable      (mac_enable),
+    .test_enable (scan_mode),
+    .gated_clock (clk_mac_out)
   );
 
-  mdp_clock_mux u_fab_mux (
-    .select    (scan_mode),
-    .clock_a   (fab_divided),
-    .clock_b   (scan_clk),
-    .clock_out (clk_fab_out)
+  mdp_clock_gate u_fab_gate (
+    .clock       (clk_core_root),
+    .enable      (fab_enable),
+    .test_enable (scan_mode),
+    .gated_clock (clk_fab_out)
   );
 
-  // Track the divider phase in the core
-  // The phase flags decode the count that the divider takes at the same edge, so each is high in the
-  // core cycle that begins with a rising edge of its divided clock.
-  assign phase_next = sync_q ? 2'd0 : phase_count + 2'd1;
-
+  // Flag the core cycles that begin with a divided edge
   always_ff @(posedge clk_core_root) begin
-    phase_count <= phase_next;
-    core_mac_phase <= ~phase_next[0];
-    core_fab_phase <= phase_next == 2'd0;
+    core_mac_phase <= mac_enable;
+    core_fab_phase <= fab_enable;
   end
 
   // Synchronize the resets

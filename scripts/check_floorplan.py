@@ -8,6 +8,7 @@ import pathlib
 import re
 import subprocess
 import sys
+import time
 import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -26,11 +27,13 @@ ORIENTATION = {
     "const0": "east", "const1": "west", "remap0": "east", "remap1": "west",
 }
 
-CLOCK_ROOTS = {
-    "u_clocking.u_root_mux.u_cell": "clk_core",
-    "u_clocking.u_mac_mux.u_cell": "clk_mac",
-    "u_clocking.u_fab_mux.u_cell": "clk_fab",
-}
+# Clock roots by instance name: the root mux, then each division gate with its copies and the functional gates
+# merged into it
+CLOCK_ROOTS = [
+    (re.compile(r"u_clocking\.u_root_mux\.u_cell$"), "clk_core"),
+    (re.compile(r"u_clocking\.u_mac_gate\.u_cell|clock_mac_gate_"), "clk_mac"),
+    (re.compile(r"u_clocking\.u_fab_gate\.u_cell|clock_fab_gate_"), "clk_fab"),
+]
 
 
 def read_settings(paths):
@@ -339,8 +342,9 @@ def clock_domain(design, term):
             return None
         inst = driver.getInst()
         name = plain(inst.getName())
-        if name in CLOCK_ROOTS:
-            return CLOCK_ROOTS[name]
+        for pattern, clock in CLOCK_ROOTS:
+            if pattern.match(name):
+                return clock
         master = inst.getMaster().getName()
         source = "CLK" if master.startswith("ICG") else "A"
         net = inst.findITerm(source).getNet() if inst.findITerm(source) else None
@@ -484,9 +488,16 @@ def self_test(arguments):
     scratch = ROOT / "build" / "flow" / "floorplan_cases"
     scratch.mkdir(parents=True, exist_ok=True)
     placed = pathlib.Path(arguments.results) / "3_place.odb"
-    for case in sorted(pathlib.Path(arguments.self_test).iterdir()):
-        if not case.name.startswith("floorplan_"):
-            continue
+
+    # Take a folder of cases, or one case so that a caller can run them side by side
+    source = pathlib.Path(arguments.self_test)
+    cases = [case for case in (sorted(source.iterdir()) if source.is_dir() else [source])
+             if case.name.startswith("floorplan_")]
+    if not cases:
+        print(f"SELF-TEST FAIL: no floorplan_ case in {source}", flush=True)
+        return 1
+    for case in cases:
+        started = time.monotonic()
         expected = re.match(r"#\s*expect:\s*(.*)", case.read_text().splitlines()[0]).group(1).strip()
         command = [sys.executable, __file__, "--results", arguments.results]
         for config in arguments.config:
@@ -505,7 +516,8 @@ def self_test(arguments):
             command += ["--placed", str(bad)]
         result = subprocess.run(command, capture_output=True, text=True)
         caught = result.returncode != 0 and f"FAIL {expected}:" in result.stdout
-        print(f"{'caught' if caught else 'MISSED'} {case.name}: expected FAIL {expected}", flush=True)
+        print(f"{'caught' if caught else 'MISSED'} {case.name}: expected FAIL {expected} "
+              f"({time.monotonic() - started:.0f} s)", flush=True)
         failures += not caught
     print(f"SELF-TEST {'FAIL' if failures else 'PASS'}", flush=True)
     return 1 if failures else 0
@@ -516,7 +528,7 @@ def main():
     parser.add_argument("--results", required=True, help="flow results folder")
     parser.add_argument("--config", action="append", help="flow settings, later files overriding earlier ones")
     parser.add_argument("--placed", help="placed database, if not the flow's 3_place.odb")
-    parser.add_argument("--self-test", help="folder of bad inputs that the check must fail on")
+    parser.add_argument("--self-test", help="bad input, or folder of them, that the check must fail on")
     arguments = parser.parse_args()
     arguments.config = arguments.config or [str(ROOT / "flow" / "config.mk")]
 

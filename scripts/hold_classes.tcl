@@ -10,11 +10,10 @@ foreach lib $::env(HOLD_LIBS) {
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
-# As in the placement checks: OpenSTA passes no clock through a clock gate whose test enable is held at 1, so
-# shift mode holds the scan flops' own enables instead of the port.
+# Hold the scan controls off the clock gates' test enables in shift mode
 if {$::env(HOLD_MODE) eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
+  source $::env(FLOW_DIR)/shift_mode.tcl
+  hold_shift_controls
 }
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

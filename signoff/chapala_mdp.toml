@@ -50,11 +50,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE; the host port treats each pair alike and starts a transfer on ahb_htrans[1] (Chapala-MDP interface guide, AHB-Lite slave)"
 
-[[allow]]
-what = "latch"
-names = ["u_clocking.divide_count*_lockup"]
-reason = "lockup latch on scan chain 0 behind each divider flop: the divider flops are clocked at the root, ahead of the core tree, and the latch, open while the root clock is low, passes their scan bit half a period later so that the next flop on the chain keeps its hold time in shift (Chapala-MDP specification, Clocks)"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_mac_n", "rst_fab_n"]

@@ -149,7 +149,10 @@ module chapala_mdp_tb;
   longint unsigned core_cycle = 0;
 
   always @(scan_mode, scan_en)
-    macro_shift_check_pkg::shift_active = scan_mode === 1'b1 && scan_en === 1'b1;
+    macro_check_pkg::shift_active = scan_mode === 1'b1 && scan_en === 1'b1;
+
+  always @(scan_mode)
+    macro_check_pkg::clock_checks_on = scan_mode === 1'b0;
 
   // Bench copy of the divider
   logic [1:0] divide_count;
@@ -160,6 +163,10 @@ module chapala_mdp_tb;
   int mac_edge_count = 0;
   int fab_edge_count = 0;
   realtime mac_edge_time = 0;
+  int pin_rises_at_edge = 0;
+  bit pin_check_due = 0;
+  int pin_edges_checked = 0;
+  int clock_faults_seen = 0;
   event core_edge;
   event mac_edge;
   event fab_edge;
@@ -304,6 +311,11 @@ module chapala_mdp_tb;
   // Reporting
 
   task automatic finish_run();
+    if (macro_check_pkg::clock_faults != clock_faults_seen) begin
+      error_count++;
+      $display("%0.3f ns ERROR: %0d clk_mac faults at the FIFO read clock pins, the last: %s", $realtime,
+               macro_check_pkg::clock_faults - clock_faults_seen, macro_check_pkg::last_clock_fault);
+    end
     $display("FIGURE cycles %0d", core_cycle);
     if (window_measured)
       $display("FIGURE throughput_gbps %0.2f", 512.0 * window_beats / (window_stop_time - window_start_time));
@@ -333,14 +345,20 @@ module chapala_mdp_tb;
   // Clocks
 
   // Step the agents on scan_clk in scan mode
-  // The muxes put scan_clk on all three domains there, so each of its rising edges is a clk_core,
-  // clk_mac and clk_fab edge. clk_core is held low meanwhile.
+  // scan_mode puts scan_clk on the root and opens both division gates, so each of its rising edges is a
+  // clk_core, clk_mac and clk_fab edge. clk_core is held low meanwhile.
   initial begin : scan_clock
     scan_clk = 1'b0;
     forever begin
       #5.0;
-      if (scan_clocking && !scan_clk)
+      if (scan_clocking && !scan_clk) begin
         sample_outputs();
+        pin_rises_at_edge = macro_check_pkg::read_clock_rises;
+      end
+      if (scan_clocking && scan_clk) begin
+        pin_check_due = 1'b1;
+        check_mac_pins(1'b1);
+      end
       scan_clk = ~scan_clk;
       if (scan_clocking && scan_clk) begin
         mac_rising = 1'b1;
@@ -398,29 +416,59 @@ module chapala_mdp_tb;
   endtask
 
   // Step the divider copy as the block does
-  // div_sync is registered, and the registered pulse loads the count with 0 on the next edge.
+  // div_sync is registered, and the registered pulse clears the count at the next edge. The gates pass an
+  // edge to both divided clocks where the count leaves 3, and to clk_mac where it leaves 1 with no
+  // registered pulse, so a pulse that finds the count at 0 to 2 delays the next divided edges.
   task automatic step_divider();
     logic [1:0] previous;
 
     previous = divide_count;
+    mac_rising = divide_count_known && (previous == 2'd3 || (previous == 2'd1 && !sync_registered));
+    fab_rising = divide_count_known && previous == 2'd3;
+    timing_checks_on = divide_count_known;
     if (sync_registered) begin
+      check_sync_rule(previous);
       divide_count = 2'd0;
-      mac_rising = divide_count_known && previous[0];
-      fab_rising = divide_count_known && previous[1];
-      if (!divide_count_known) begin
-        divide_count_known = 1'b1;
-        timing_checks_on = 1'b0;
-      end
-      else
-        timing_checks_on = 1'b1;
+      divide_count_known = 1'b1;
     end
-    else begin
-      divide_count = divide_count + 2'd1;
-      mac_rising = divide_count_known && divide_count[0] == 1'b0;
-      fab_rising = divide_count_known && divide_count == 2'd0;
-      timing_checks_on = divide_count_known;
-    end
+    else
+      divide_count = previous + 2'd1;
     sync_registered = div_sync;
+  endtask
+
+  // Flag a div_sync pulse that breaks the chip's rule
+  // A pulse may find the count at 0 to 2, or at an unknown count, only while all three resets are asserted.
+  task automatic check_sync_rule(logic [1:0] count);
+    if (divide_count_known && count == 2'd3)
+      return;
+    if (rst_core_n !== 1'b0 || rst_mac_n !== 1'b0 || rst_fab_n !== 1'b0)
+      fail($sformatf("chip rule broken: div_sync found the divider at %s with resets %b%b%b",
+                     divide_count_known ? $sformatf("count %0d", count) : "an unknown count",
+                     rst_core_n, rst_mac_n, rst_fab_n));
+  endtask
+
+  // Match the rises at the FIFO read clock pins with the bench copy of the divider
+  // Every pin carries clk_mac, and in scan mode scan_clk. The register file model also checks each
+  // cycle there against the core period, and its faults are reported here.
+  task automatic check_mac_pins(bit expected);
+    int rises;
+    int pins;
+    string edge_name;
+
+    rises = macro_check_pkg::read_clock_rises - pin_rises_at_edge;
+    pins = macro_check_pkg::read_clock_pins;
+    edge_name = expected ? "a clk_mac edge" : "no clk_mac edge";
+    if (pin_check_due) begin
+      if (rises != (expected ? pins : 0))
+        fail($sformatf("%0d of %0d FIFO read clock pins rose where the bench expects %s", rises, pins, edge_name));
+      else if (expected)
+        pin_edges_checked++;
+    end
+    if (macro_check_pkg::clock_faults != clock_faults_seen) begin
+      fail($sformatf("%0d clk_mac faults at the FIFO read clock pins, the last: %s",
+                     macro_check_pkg::clock_faults - clock_faults_seen, macro_check_pkg::last_clock_fault));
+      clock_faults_seen = macro_check_pkg::clock_faults;
+    end
   endtask
 
   initial begin : core_clock
@@ -428,6 +476,7 @@ module chapala_mdp_tb;
 
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.1111;
+    macro_check_pkg::core_period = period_ns;
     clk_core = 1'b0;
     edge_number = 0;
     forever begin
@@ -436,8 +485,10 @@ module chapala_mdp_tb;
       if (scan_clocking)
         continue;
       sample_outputs();
+      pin_rises_at_edge = macro_check_pkg::read_clock_rises;
       clk_core = 1'b1;
       step_divider();
+      pin_check_due = timing_checks_on;
       core_cycle++;
       if (mac_rising) begin
         mac_edge_count++;
@@ -451,6 +502,7 @@ module chapala_mdp_tb;
       if (fab_rising)
         -> fab_edge;
       #(period_ns / 2.0);
+      check_mac_pins(mac_rising);
       clk_core = 1'b0;
     end
   end
@@ -523,6 +575,20 @@ module chapala_mdp_tb;
     end
   endtask
 
+  // Pulse div_sync so that the registered pulse first finds the divider at count_state
+  // Any state will do when count_state is negative. Called just after a clk_core edge.
+  task automatic pulse_div_sync(int count_state, int pulse_cycles);
+    if (count_state >= 0) begin
+      while (divide_count != 2'(count_state - 1))
+        @(core_edge);
+    end
+    #(RESET_DELAY);
+    div_sync = 1'b1;
+    repeat (pulse_cycles) @(core_edge);
+    #(RESET_DELAY);
+    div_sync = 1'b0;
+  endtask
+
   // Run the initialization sequence
   // All three resets are asserted, div_sync is pulsed so that the pulse finds the divider at
   // count_state (any state when negative), and the resets are released exactly 16 clk_core cycles
@@ -536,15 +602,7 @@ module chapala_mdp_tb;
     fab_reset_pulses++;
     stability_exempt_until = 32'h7fffffff;
     repeat (lead_cycles) @(core_edge);
-    if (count_state >= 0) begin
-      while (divide_count != 2'(count_state - 1))
-        @(core_edge);
-    end
-    #(RESET_DELAY);
-    div_sync = 1'b1;
-    repeat (pulse_cycles) @(core_edge);
-    #(RESET_DELAY);
-    div_sync = 1'b0;
+    pulse_div_sync(count_state, pulse_cycles);
     mac_quiet_first = mac_edge_count + 1;
     mac_quiet_last = 32'h7fffffff;
     fab_quiet_first = fab_edge_count + 1;
@@ -1862,6 +1920,9 @@ module chapala_mdp_tb;
   endtask
 
   // Divider sync run
+  // Pulses of one and of three cycles find the divider at each count, in the initialization sequence as the
+  // chip's rules require. clk_mac is checked at every FIFO read clock pin throughout, and clk_fab by the
+  // AHB outputs, which may change only after its edges.
 
   task automatic run_divsync();
     int unsigned low [COUNTER_TOTAL];
@@ -1870,32 +1931,47 @@ module chapala_mdp_tb;
     built_in_traffic = 1'b1;
     traffic_setup();
     for (int state = 0; state < 4; state++) begin
-      int pulse_cycles;
+      for (int pulse_cycles = 1; pulse_cycles <= 3; pulse_cycles += 2) begin
+        host_write(ADDRESS_VENUE + 16'(4 * 5), 32'h0022_0904);
+        $display("%0.3f ns: div_sync pulse of %0d cycles at divider count %0d", $realtime, pulse_cycles, state);
+        initialize(state, pulse_cycles, 16);
+        tally_clear();
+        repeat (8) @(fab_edge);
 
-      pulse_cycles = state == 2 ? 2 : 1;
-      host_write(ADDRESS_VENUE + 16'(4 * 5), 32'h0022_0904);
-      $display("%0.3f ns: div_sync pulse of %0d cycles at divider count %0d", $realtime, pulse_cycles, state);
-      initialize(state, pulse_cycles, 16);
-      tally_clear();
-      repeat (8) @(fab_edge);
+        // Check the reset values
+        host_read(ADDRESS_ID, {ID_PREFIX, 4'(slot_count)});
+        host_read(ADDRESS_STATUS, 32'h0);
+        host_read(ADDRESS_VENUE + 16'(4 * 5), 32'h0);
+        low = '{default: 0};
+        check_counters(low, low);
 
-      // Check the reset values
-      host_read(ADDRESS_ID, {ID_PREFIX, 4'(slot_count)});
-      host_read(ADDRESS_STATUS, 32'h0);
-      host_read(ADDRESS_VENUE + 16'(4 * 5), 32'h0);
-      low = '{default: 0};
-      check_counters(low, low);
-
-      // Run traffic and check every record
-      traffic_start(state + 1, 3);
-      while (traffic_payloads_left != 0)
-        @(mac_edge);
-      traffic_stop();
-      counters_exact(tally_payloads, tally_beats, low, high);
-      check_counters(low, high);
-      if (mac_output_changes == 0 || fab_output_changes == 0)
-        fail("no output change was seen to check the divided clock phase");
+        // Run traffic and check every record
+        traffic_start(state + pulse_cycles, 3);
+        while (traffic_payloads_left != 0)
+          @(mac_edge);
+        traffic_stop();
+        counters_exact(tally_payloads, tally_beats, low, high);
+        check_counters(low, high);
+        if (mac_output_changes == 0 || fab_output_changes == 0)
+          fail("no output change was seen to check the divided clock phase");
+      end
     end
+
+    // Pulse div_sync in traffic where it finds the count at 3
+    // The chip's rules allow this pulse, and it must change nothing: every record arrives, and the pins
+    // and outputs see each divided edge where the bench expects it.
+    counters_clear();
+    traffic_start(8, 3);
+    repeat (12) @(mac_edge);
+    $display("%0.3f ns: div_sync pulse of 1 cycle at divider count 3 in traffic", $realtime);
+    pulse_div_sync(3, 1);
+    while (traffic_payloads_left != 0)
+      @(mac_edge);
+    traffic_stop();
+    counters_exact(tally_payloads, tally_beats, low, high);
+    check_counters(low, high);
+    $display("%0.3f ns: %0d clk_mac edges matched at each of %0d FIFO read clock pins", $realtime,
+             pin_edges_checked, macro_check_pkg::read_clock_pins);
   endtask
 
   // Scan run
@@ -2138,12 +2214,12 @@ module chapala_mdp_tb;
 
   // Fail on any macro enable seen in scan shift
   task automatic check_shift_enables();
-    if (macro_shift_check_pkg::enabled_edges != 0)
+    if (macro_check_pkg::enabled_edges != 0)
       fail($sformatf("%0d macro clock edges with an enable high in scan shift, the first in %s",
-                     macro_shift_check_pkg::enabled_edges, macro_shift_check_pkg::first_edge));
+                     macro_check_pkg::enabled_edges, macro_check_pkg::first_edge));
     else
       $display("%0.3f ns: no macro enabled in the shift", $realtime);
-    macro_shift_check_pkg::enabled_edges = 0;
+    macro_check_pkg::enabled_edges = 0;
   endtask
 
   // Shift with table writes on the host port
@@ -2385,7 +2461,10 @@ module chapala_mdp_tb;
     abandon_pending = 1'b0;
     repeat (8) @(fab_edge);
     agents_on = 1'b1;
-    $display("%0.3f ns: initialized", $realtime);
+    $display("%0.3f ns: initialized, clk_mac checked at %0d FIFO read clock pins", $realtime,
+             macro_check_pkg::read_clock_pins);
+    if (macro_check_pkg::read_clock_pins == 0)
+      fail("no FIFO read clock pin to check clk_mac at");
 
     if (test_name == "resets")
       run_resets();

@@ -1,17 +1,31 @@
 // fakeram7_256x32 simulation model
 
 // Shared by every model, declared by whichever is read first
-`ifndef MACRO_SHIFT_CHECK_PKG
-`define MACRO_SHIFT_CHECK_PKG
-package macro_shift_check_pkg;
+`ifndef MACRO_CHECK_PKG
+`define MACRO_CHECK_PKG
+package macro_check_pkg;
   bit shift_active = 1'b0;
   int enabled_edges = 0;
   string first_edge = "";
+
+  // Register file read clocks, which carry clk_mac
+  bit clock_checks_on = 1'b0;
+  realtime core_period = 0.0;
+  int read_clock_pins = 0;
+  int read_clock_rises = 0;
+  realtime read_clock_unknown_at = -1.0;
+  int clock_faults = 0;
+  string last_clock_fault = "";
 
   task automatic count_enabled_edge(string where);
     if (enabled_edges == 0)
       first_edge = where;
     enabled_edges++;
+  endtask
+
+  task automatic count_clock_fault(string what);
+    last_clock_fault = what;
+    clock_faults++;
   endtask
 endpackage
 `endif
@@ -25,7 +39,7 @@ module fakeram7_256x32 (
   output logic [31:0] rd_out
 );
 
-  import macro_shift_check_pkg::*;
+  import macro_check_pkg::*;
 
   logic [31:0] memory [256];
 

@@ -1,17 +1,31 @@
 // fakeregfile_64x64 simulation model
 
 // Shared by every model, declared by whichever is read first
-`ifndef MACRO_SHIFT_CHECK_PKG
-`define MACRO_SHIFT_CHECK_PKG
-package macro_shift_check_pkg;
+`ifndef MACRO_CHECK_PKG
+`define MACRO_CHECK_PKG
+package macro_check_pkg;
   bit shift_active = 1'b0;
   int enabled_edges = 0;
   string first_edge = "";
+
+  // Register file read clocks, which carry clk_mac
+  bit clock_checks_on = 1'b0;
+  realtime core_period = 0.0;
+  int read_clock_pins = 0;
+  int read_clock_rises = 0;
+  realtime read_clock_unknown_at = -1.0;
+  int clock_faults = 0;
+  string last_clock_fault = "";
 
   task automatic count_enabled_edge(string where);
     if (enabled_edges == 0)
       first_edge = where;
     enabled_edges++;
+  endtask
+
+  task automatic count_clock_fault(string what);
+    last_clock_fault = what;
+    clock_faults++;
   endtask
 endpackage
 `endif
@@ -28,7 +42,7 @@ module fakeregfile_64x64 (
   output logic [63:0] rdata_out
 );
 
-  import macro_shift_check_pkg::*;
+  import macro_check_pkg::*;
 
   logic [63:0] memory [64];
   logic [63:0] previous [64];
@@ -74,5 +88,34 @@ module fakeregfile_64x64 (
   always @(posedge rclk)
     if (shift_active && ren_in !== 1'b0)
       count_enabled_edge($sformatf("%m at %0.3f ns", $realtime));
+
+  // Check every cycle of the read clock
+  // The testbench sets core_period and turns the checks on in functional mode, where rclk is clk_mac: no
+  // cycle may be shorter than two core periods, and every high phase lasts half a core period. Each rise
+  // is counted, so that the bench can match the rises against its copy of the divider.
+  realtime read_rise = -1.0;
+  bit read_rise_checked = 1'b0;
+
+  initial
+    read_clock_pins++;
+
+  always @(posedge rclk) begin
+    read_clock_rises++;
+    if (clock_checks_on && read_rise_checked && $realtime - read_rise < 2.0 * core_period - 0.002)
+      count_clock_fault($sformatf("%m: rclk rose %0.3f ns after its last rise, at %0.3f ns", $realtime - read_rise,
+                                  $realtime));
+    read_rise = $realtime;
+    read_rise_checked = clock_checks_on;
+  end
+
+  always @(negedge rclk)
+    if (clock_checks_on && read_rise_checked && ($realtime - read_rise < core_period / 2.0 - 0.001
+                                                 || $realtime - read_rise > core_period / 2.0 + 0.001))
+      count_clock_fault($sformatf("%m: rclk high for %0.3f ns from %0.3f ns", $realtime - read_rise, read_rise));
+
+  // Note when the read clock was last unknown, for the four-state run
+  always @(rclk)
+    if ($isunknown(rclk))
+      read_clock_unknown_at = $realtime;
 
 endmodule

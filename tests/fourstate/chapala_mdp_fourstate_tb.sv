@@ -2,6 +2,36 @@
 
 `timescale 1ns/1ps
 
+// Shared with the macro models, declared by whichever is read first
+`ifndef MACRO_CHECK_PKG
+`define MACRO_CHECK_PKG
+package macro_check_pkg;
+  bit shift_active = 1'b0;
+  int enabled_edges = 0;
+  string first_edge = "";
+
+  // Register file read clocks, which carry clk_mac
+  bit clock_checks_on = 1'b0;
+  realtime core_period = 0.0;
+  int read_clock_pins = 0;
+  int read_clock_rises = 0;
+  realtime read_clock_unknown_at = -1.0;
+  int clock_faults = 0;
+  string last_clock_fault = "";
+
+  task automatic count_enabled_edge(string where);
+    if (enabled_edges == 0)
+      first_edge = where;
+    enabled_edges++;
+  endtask
+
+  task automatic count_clock_fault(string what);
+    last_clock_fault = what;
+    clock_faults++;
+  endtask
+endpackage
+`endif
+
 module chapala_mdp_fourstate_tb;
 
   localparam real PERIOD_NS = 1.1111;
@@ -77,7 +107,9 @@ module chapala_mdp_fourstate_tb;
   );
 
   int errors = 0;
+  int clock_errors = 0;
   int cycle = 0;
+  realtime clock_known_from;
 
   // Free-running root clock
   initial begin
@@ -151,14 +183,17 @@ module chapala_mdp_fourstate_tb;
     scan_in = 16'h0;
     $display("fourstate: resets asserted, inputs at rest");
 
-    // Let the unknown divider run before the pulse
+    // Let the unknown counter run before the pulse
     core_cycles(LEAD_CYCLES);
     $display("fourstate: core cycle %0d, before div_sync: %s", cycle, outputs());
 
     // Pulse div_sync for one core cycle
+    // The registered pulse clears the counter at the second edge after div_sync falls, and the division
+    // gates take known enables from then on, so clk_mac must be known from the third edge.
     div_sync = 1'b1;
     core_cycles(1);
     div_sync = 1'b0;
+    clock_known_from = $realtime - INPUT_DELAY_NS + 1.75 * PERIOD_NS;
     $display("fourstate: core cycle %0d, div_sync pulsed", cycle);
 
     // Hold the resets, then release them
@@ -177,12 +212,29 @@ module chapala_mdp_fourstate_tb;
     check_outputs("at the end");
     $display("fourstate: core cycle %0d, at the end: %s", cycle, outputs());
 
-    if (errors == 0) begin
+    // Check clk_mac at the FIFO read clock pins
+    if (macro_check_pkg::read_clock_pins == 0) begin
+      $display("fourstate: no FIFO read clock pin to check clk_mac at");
+      clock_errors++;
+    end
+    else if (macro_check_pkg::read_clock_unknown_at >= clock_known_from) begin
+      $display("fourstate: clk_mac unknown at a FIFO read clock pin at %0.3f ns, after the div_sync pulse",
+               macro_check_pkg::read_clock_unknown_at);
+      clock_errors++;
+    end
+    else if (macro_check_pkg::read_clock_unknown_at < 0.0)
+      $display("fourstate: clk_mac known at the %0d FIFO read clock pins throughout", macro_check_pkg::read_clock_pins);
+    else
+      $display("fourstate: clk_mac last unknown at the %0d FIFO read clock pins at %0.3f ns, known from %0.3f ns",
+               macro_check_pkg::read_clock_pins, macro_check_pkg::read_clock_unknown_at, clock_known_from);
+
+    if (errors == 0 && clock_errors == 0) begin
       $display("fourstate: no control output is X or Z in %0d core cycles after release", WATCH_CYCLES);
       $display("FOURSTATE BENCH PASS");
     end
     else begin
-      $display("fourstate: %0d unknown control output samples", errors);
+      if (errors != 0)
+        $display("fourstate: %0d unknown control output samples", errors);
       $display("FOURSTATE BENCH FAIL");
     end
     $finish;

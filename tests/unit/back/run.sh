@@ -17,10 +17,10 @@ for model in "${cell_models[@]}"; do
   [[ -f $model ]] || { echo "FAIL: missing $model"; exit 1; }
 done
 
-sources=("$root"/rtl/mdp_pkg.sv "$root"/rtl/mdp_clock_mux.sv "$root"/rtl/mdp_sync.sv "$root"/rtl/mdp_clocking.sv
-         "$root"/rtl/mdp_ram_128x64.sv "$root"/rtl/mdp_ram_256x128.sv "$root"/rtl/mdp_regfile_64x64.sv
-         "$root"/rtl/mdp_multiplier.sv "$root"/rtl/mdp_slot.sv "$root"/rtl/mdp_remap.sv
-         "$root"/rtl/mdp_assembler.sv "$root"/rtl/mdp_egress_fifo.sv "$root"/rtl/mdp_egress.sv
+sources=("$root"/rtl/mdp_pkg.sv "$root"/rtl/mdp_clock_mux.sv "$root"/rtl/mdp_clock_gate.sv "$root"/rtl/mdp_sync.sv
+         "$root"/rtl/mdp_clocking.sv "$root"/rtl/mdp_ram_128x64.sv "$root"/rtl/mdp_ram_256x128.sv
+         "$root"/rtl/mdp_regfile_64x64.sv "$root"/rtl/mdp_multiplier.sv "$root"/rtl/mdp_slot.sv
+         "$root"/rtl/mdp_remap.sv "$root"/rtl/mdp_assembler.sv "$root"/rtl/mdp_egress_fifo.sv "$root"/rtl/mdp_egress.sv
          "$root"/tb/models/fakeram7_128x64.sv "$root"/tb/models/fakeram_256x128.sv
          "$root"/tb/models/fakeregfile_64x64.sv)
 mkdir -p "$build"

@@ -28,14 +28,27 @@ module clocking_tb;
   logic gated_clock;
 
   int errors = 0;
-  bit aligned = 1'b0;
-  int cycles_since_sync = 0;
   int gated_pulses = 0;
-  realtime core_rise = -1.0;
+
+  // Bench copy of the counter
+  logic [1:0] model_count;
+  bit model_known = 1'b0;
+  bit model_sync = 1'b0;
+  bit decode_mac = 1'b0;
+  bit decode_fab = 1'b0;
+  bit expect_mac = 1'b0;
+  bit expect_fab = 1'b0;
+  int root_edges = 0;
+  int checked_from = 32'h7fffffff;
+  int clear_edges [$];
+  logic [1:0] clear_counts [$];
+
+  // Divided clock edges, as root edge numbers
+  realtime root_rise = -1.0;
   realtime mac_rise = -1.0;
   realtime fab_rise = -1.0;
-  realtime mac_change = 0.0;
-  realtime fab_change = 0.0;
+  int mac_rises [$];
+  int fab_rises [$];
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   always #5.0 scan_clk = ~scan_clk;
@@ -70,72 +83,143 @@ module clocking_tb;
   task automatic check(input bit condition, input string message);
     if (!condition) begin
       errors++;
-      $display("ERROR at %0t ps: %s", $time, message);
+      if (errors <= 20)
+        $display("ERROR at %0.3f ns: %s", $realtime, message);
     end
   endtask
 
-  // Record clock edges
+  // Step the counter copy at every root edge
+  // The gates pass a root edge to both divided clocks where the count leaves 3, and to clk_mac where it
+  // leaves 1 with no registered pulse. scan_mode opens both gates, and the counter runs on scan_clk.
   always @(posedge clk_core_root) begin
-    core_rise = $realtime;
-    if (div_sync === 1'b1)
-      cycles_since_sync = -1;
+    root_edges++;
+    root_rise = $realtime;
+    decode_mac = model_known && (model_count == 2'd3 || (model_count == 2'd1 && !model_sync));
+    decode_fab = model_known && model_count == 2'd3;
+    expect_mac = scan_mode || decode_mac;
+    expect_fab = scan_mode || decode_fab;
+    if (model_sync) begin
+      clear_edges.push_back(root_edges);
+      clear_counts.push_back(model_known ? model_count : 2'bxx);
+      model_count = 2'd0;
+      model_known = 1'b1;
+    end
     else
-      cycles_since_sync++;
+      model_count = model_count + 2'd1;
+    model_sync = div_sync;
   end
 
   always @(posedge clk_mac_out) mac_rise = $realtime;
   always @(posedge clk_fab_out) fab_rise = $realtime;
   always @(posedge gated_clock) gated_pulses++;
 
-  // Check that no divided clock level is shorter than a core period
-  always @(clk_mac_out) begin
-    if (aligned && !scan_mode)
-      check($realtime - mac_change > CORE_PERIOD - 0.01, "clk_mac level shorter than a core period");
-    mac_change = $realtime;
-  end
+  // Check each divided high phase
+  // A gated pulse is a root pulse, so it lasts half a core period.
+  always @(negedge clk_mac_out)
+    if (!scan_mode && root_edges > checked_from)
+      check($realtime - mac_rise > CORE_PERIOD / 2 - 0.001 && $realtime - mac_rise < CORE_PERIOD / 2 + 0.001,
+            $sformatf("clk_mac high for %0.3f ns", $realtime - mac_rise));
 
-  always @(clk_fab_out) begin
-    if (aligned && !scan_mode)
-      check($realtime - fab_change > CORE_PERIOD - 0.01, "clk_fab level shorter than a core period");
-    fab_change = $realtime;
-  end
+  always @(negedge clk_fab_out)
+    if (!scan_mode && root_edges > checked_from)
+      check($realtime - fab_rise > CORE_PERIOD / 2 - 0.001 && $realtime - fab_rise < CORE_PERIOD / 2 + 0.001,
+            $sformatf("clk_fab high for %0.3f ns", $realtime - fab_rise));
 
-  // Check edges and phases in the middle of every core cycle
-  // Cycle k counts core cycles from the edge at which the registered pulse clears the counter.
-  always @(negedge clk_core) begin
-    if (aligned && !scan_mode && cycles_since_sync >= 1) begin
-      check((mac_rise == core_rise) == (cycles_since_sync % 2 == 0), "clk_mac edge out of place");
-      check((fab_rise == core_rise) == (cycles_since_sync % 4 == 0), "clk_fab edge out of place");
-      check(core_mac_phase === (cycles_since_sync % 2 == 0), "core_mac_phase wrong");
-      check(core_fab_phase === (cycles_since_sync % 4 == 0), "core_fab_phase wrong");
-    end
-  end
+  // Check edges, periods and phase flags in the middle of every root cycle
+  // checked_from skips the edges after power-up, a mode change or a reset of the copy.
+  always @(negedge clk_core_root) begin
+    bit mac_now;
+    bit fab_now;
+    string mac_seen;
+    string fab_seen;
 
-  // Pulse div_sync so that the counter holds `count` at the edge where the pulse acts
-  task automatic sync_from(input int count);
-    int edges;
-    bit mac_before;
-    bit fab_before;
-    edges = 0;
-    while ({~clk_fab_out, ~clk_mac_out} != 2'((count + 3) % 4)) begin
-      @(negedge clk_core);
-      edges++;
-      if (edges > 8) begin
-        check(1'b0, "divider does not count");
-        return;
+    mac_now = mac_rise == root_rise;
+    fab_now = fab_rise == root_rise;
+    mac_seen = mac_now ? "rose" : "did not rise";
+    fab_seen = fab_now ? "rose" : "did not rise";
+    if (model_known && root_edges > checked_from) begin
+      check(mac_now == expect_mac, $sformatf("clk_mac %s at root edge %0d", mac_seen, root_edges));
+      check(fab_now == expect_fab, $sformatf("clk_fab %s at root edge %0d", fab_seen, root_edges));
+      check(core_mac_phase === decode_mac, $sformatf("core_mac_phase %b at root edge %0d", core_mac_phase,
+                                                     root_edges));
+      check(core_fab_phase === decode_fab, $sformatf("core_fab_phase %b at root edge %0d", core_fab_phase,
+                                                     root_edges));
+      if (!scan_mode && mac_now) begin
+        if (mac_rises.size() > 0)
+          check(root_edges - mac_rises[$] >= 2, $sformatf("clk_mac cycle of %0d core periods at root edge %0d",
+                                                          root_edges - mac_rises[$], root_edges));
+        mac_rises.push_back(root_edges);
+      end
+      if (!scan_mode && fab_now) begin
+        if (fab_rises.size() > 0)
+          check(root_edges - fab_rises[$] >= 4, $sformatf("clk_fab cycle of %0d core periods at root edge %0d",
+                                                          root_edges - fab_rises[$], root_edges));
+        fab_rises.push_back(root_edges);
       end
     end
+  end
+
+  // Give the cycle of clk_mac, or of clk_fab, that holds root edge `at`, in core periods
+  function automatic int cycle_over(bit fab, int at);
+    int count;
+    int rise;
+    int previous;
+
+    count = fab ? fab_rises.size() : mac_rises.size();
+    for (int index = 1; index < count; index++) begin
+      rise = fab ? fab_rises[index] : mac_rises[index];
+      previous = fab ? fab_rises[index - 1] : mac_rises[index - 1];
+      if (rise > at)
+        return rise - previous;
+    end
+    return -1;
+  endfunction
+
+  // Give the clk_mac and clk_fab cycles that hold a pulse of `cycles` finding `count`
+  // Each further cycle of a pulse holds the count at 0 for one more core period.
+  function automatic int mac_stretch(int count, int cycles);
+    int base [4] = '{3, 4, 3, 2};
+    return base[count] + cycles - 1;
+  endfunction
+
+  function automatic int fab_stretch(int count, int cycles);
+    int base [4] = '{5, 6, 7, 4};
+    return base[count] + cycles - 1;
+  endfunction
+
+  // Pulse div_sync so that the registered pulse first finds the counter at `count`
+  // Then check the divided cycles that hold the pulse against the table.
+  task automatic sync_from(input int count, input int cycles);
+    int first_clear;
+    int last_clear;
+    int mac_cycle;
+    int fab_cycle;
+
+    while (model_count != 2'((count + 3) % 4))
+      @(negedge clk_core);
+    clear_edges.delete();
+    clear_counts.delete();
     div_sync = 1'b1;
-    @(negedge clk_core);
+    repeat (cycles) @(negedge clk_core);
     div_sync = 1'b0;
-    check({~clk_fab_out, ~clk_mac_out} == 2'(count), "counter not at the expected state");
-    mac_before = clk_mac_out;
-    fab_before = clk_fab_out;
-    @(negedge clk_core);
-    check({~clk_fab_out, ~clk_mac_out} == 2'd0, "pulse did not clear the counter");
-    check((mac_rise == core_rise) == (mac_before == 1'b0), "clk_mac edge at the clearing edge");
-    check((fab_rise == core_rise) == (fab_before == 1'b0), "clk_fab edge at the clearing edge");
-    check(core_mac_phase === 1'b1 && core_fab_phase === 1'b1, "phases not set after the clearing edge");
+    repeat (12) @(negedge clk_core);
+
+    check(clear_edges.size() == cycles, $sformatf("the pulse cleared the counter at %0d edges", clear_edges.size()));
+    check(clear_counts[0] == 2'(count), $sformatf("the pulse found the counter at %0d", clear_counts[0]));
+    first_clear = clear_edges[0];
+    last_clear = clear_edges[$];
+    mac_cycle = cycle_over(1'b0, count == 3 ? first_clear : first_clear - 1);
+    fab_cycle = cycle_over(1'b1, count == 3 ? first_clear : first_clear - 1);
+    $display("div_sync of %0d cycles at count %0d: clk_mac cycle %0d, clk_fab cycle %0d core periods", cycles, count,
+             mac_cycle, fab_cycle);
+    check(mac_cycle == mac_stretch(count, cycles), $sformatf("clk_mac cycle of %0d core periods, expected %0d",
+                                                             mac_cycle, mac_stretch(count, cycles)));
+    check(fab_cycle == fab_stretch(count, cycles), $sformatf("clk_fab cycle of %0d core periods, expected %0d",
+                                                             fab_cycle, fab_stretch(count, cycles)));
+
+    // Check that the first edges after the pulse fall where they fall without one
+    check(mac_rises[$] > last_clear && (mac_rises[$] - last_clear) % 2 == 0, "clk_mac out of phase after the pulse");
+    check(fab_rises[$] > last_clear && (fab_rises[$] - last_clear) % 4 == 0, "clk_fab out of phase after the pulse");
   endtask
 
   // Count rising edges of a clock until a reset output falls
@@ -187,6 +271,17 @@ module clocking_tb;
     expect_release(which);
   endtask
 
+  // Change scan_mode while clk_core and scan_clk are both low, as the chip's rules require
+  task automatic set_scan_mode(input bit value);
+    @(negedge scan_clk);
+    if (clk_core)
+      @(negedge clk_core);
+    scan_mode = value;
+    checked_from = root_edges + 1;
+    mac_rises.delete();
+    fab_rises.delete();
+  endtask
+
   initial begin
     // Initialize as the chip does after power-up
     $display("initialization sequence");
@@ -194,7 +289,7 @@ module clocking_tb;
     div_sync = 1'b1;
     @(negedge clk_core);
     div_sync = 1'b0;
-    aligned = 1'b1;
+    checked_from = root_edges + 2;
     repeat (16) @(negedge clk_core);
     check(core_reset === 1'b1 && mac_reset === 1'b1 && fab_reset === 1'b1, "resets not asserted");
 
@@ -210,26 +305,24 @@ module clocking_tb;
     join
     repeat (8) @(negedge clk_core);
 
-    // Pulse div_sync from every counter state
-    for (int count = 0; count < 4; count++) begin
-      $display("div_sync with the counter at %0d", count);
-      sync_from(count);
-      repeat (8) @(negedge clk_core);
-    end
-
-    // Pulse div_sync in two cycles running
-    $display("div_sync for two cycles");
-    @(negedge clk_core);
-    div_sync = 1'b1;
-    repeat (2) @(negedge clk_core);
-    div_sync = 1'b0;
-    repeat (8) @(negedge clk_core);
-
     // Reset each domain alone
     for (int which = 0; which < 3; which++) begin
       reset_alone(which);
       repeat (8) @(negedge clk_core);
     end
+
+    // Pulse div_sync for one to four cycles from every counter state, with the resets asserted
+    rst_core_n = 1'b0;
+    rst_mac_n = 1'b0;
+    rst_fab_n = 1'b0;
+    for (int count = 0; count < 4; count++)
+      for (int cycles = 1; cycles <= 4; cycles++)
+        sync_from(count, cycles);
+    check(core_reset === 1'b1 && mac_reset === 1'b1 && fab_reset === 1'b1, "resets not held through the pulses");
+    rst_core_n = 1'b1;
+    rst_mac_n = 1'b1;
+    rst_fab_n = 1'b1;
+    repeat (8) @(negedge clk_core);
 
     // Gate the root clock
     $display("clock gate");
@@ -247,17 +340,32 @@ module clocking_tb;
     check(gated_pulses == 8, "test enable did not open the gate");
 
     // Put scan_clk on every tree
+    // scan_mode opens both gates, and the counter and phase flags go on running on scan_clk, as the
+    // edge checks above see. A div_sync pulse in scan mode clears the counter and leaves the clocks alone.
     $display("scan mode");
-    @(negedge clk_core);
-    aligned = 1'b0;
-    scan_mode = 1'b1;
+    set_scan_mode(1'b1);
     repeat (20) begin
       @(scan_clk);
       #1.0;
       check(clk_core_root === scan_clk && clk_mac_out === scan_clk && clk_fab_out === scan_clk,
             "tree does not follow scan_clk");
     end
-    scan_mode = 1'b0;
+    @(negedge scan_clk);
+    div_sync = 1'b1;
+    @(negedge scan_clk);
+    div_sync = 1'b0;
+    repeat (8) begin
+      @(scan_clk);
+      #1.0;
+      check(clk_mac_out === scan_clk && clk_fab_out === scan_clk, "div_sync moved a divided clock in scan mode");
+    end
+    check(root_edges > checked_from + 12, "too few scan_clk edges checked");
+
+    // Leave scan mode with the counter where scan_clk left it
+    $display("functional mode after scan");
+    set_scan_mode(1'b0);
+    repeat (16) @(negedge clk_core);
+    check(mac_rises.size() >= 7 && fab_rises.size() >= 3, "divided clocks not running after scan mode");
 
     // Initialize again after scan
     $display("initialization after scan");
@@ -268,13 +376,14 @@ module clocking_tb;
     div_sync = 1'b1;
     @(negedge clk_core);
     div_sync = 1'b0;
-    aligned = 1'b1;
     repeat (16) @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_mac_n = 1'b1;
     rst_fab_n = 1'b1;
     repeat (16) @(negedge clk_core);
     check(core_reset === 1'b0 && mac_reset === 1'b0 && fab_reset === 1'b0, "resets not released");
+    $display("%0d root edges, %0d clk_mac and %0d clk_fab edges in the last stretch", root_edges, mac_rises.size(),
+             fab_rises.size());
 
     if (errors == 0)
       $display("PASS clocking_tb");

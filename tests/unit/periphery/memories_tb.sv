@@ -59,6 +59,16 @@ module memories_tb;
 
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
 
+  // Note each clk_mac edge
+  // clk_mac is a gated root pulse, so it is always low at the falling core edge where the stimulus changes.
+  bit mac_rose = 1'b0;
+  int mac_edges = 0;
+
+  always @(posedge clk_mac_out) begin
+    mac_rose = 1'b1;
+    mac_edges++;
+  end
+
   mdp_clocking u_clocking (
     .clk_core          (clk_core),
     .scan_clk          (1'b0),
@@ -186,8 +196,6 @@ module memories_tb;
   endtask
 
   initial begin
-    bit mac_before;
-
     // Align the divider
     $display("divider sync");
     repeat (2) @(negedge clk_core);
@@ -195,7 +203,7 @@ module memories_tb;
     @(negedge clk_core);
     div_sync = 1'b0;
     repeat (4) @(negedge clk_core);
-    mac_before = clk_mac_out;
+    mac_rose = 1'b0;
 
     // Fill every table with known words
     $display("fill");
@@ -208,8 +216,8 @@ module memories_tb;
       row_write_address = 6'(row);
       row_mask = '1;
       @(negedge clk_core);
-      settle_edge(clk_mac_out && !mac_before);
-      mac_before = clk_mac_out;
+      settle_edge(mac_rose);
+      mac_rose = 1'b0;
     end
     row_write = 1'b0;
 
@@ -227,13 +235,13 @@ module memories_tb;
       row_read = random_word() % 3 != 0;
       row_read_address = 6'(random_word() % 4);
       @(negedge clk_core);
-      settle_edge(clk_mac_out && !mac_before);
-      mac_before = clk_mac_out;
+      settle_edge(mac_rose);
+      mac_rose = 1'b0;
       compare();
     end
 
-    $display("%0d reads checked, %0d writes blocked in shift, %0d same-row reads and writes",
-             reads_checked, shift_blocked, row_collisions);
+    $display("%0d reads checked, %0d writes blocked in shift, %0d same-row reads and writes, %0d clk_mac edges",
+             reads_checked, shift_blocked, row_collisions, mac_edges);
     check(shift_blocked > 0 && row_collisions > 0, "random run missed a case");
     if (errors == 0)
       $display("PASS memories_tb");
