@@ -20,8 +20,9 @@ ORFS := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 , := ,
 .PHONY: ci-function ci-flow synth floorplan place cts grt route finish check-place check-floorplan test-checks bumps bench signoff \
-	clean-flow cases check-cases unit fourstate vt-share test-own-checks ci macro-views clocks final-checks bypass-routed drop-map \
-	test-final-checks fourstate-final scan-shift vt-share-final hold-classes handoff handoff-views-commit handoff-standin test-handoff
+	clean-flow cases check-cases unit fourstate vt-share test-own-checks ci ci-placed macro-views clocks final-checks bypass-routed drop-map \
+	test-final-checks fourstate-final scan-shift vt-share-final hold-classes handoff handoff-views-commit handoff-standin test-handoff \
+	check-place-func check-place-shift fourstate-rtl fourstate-place ci-early
 
 # Flow stages
 synth:
@@ -47,36 +48,47 @@ finish: route
 	$(ORFS) finish
 
 # Checks on the placed design
-check-place: check-floorplan
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
-		CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_DB=$(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
-		CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_DB=$(RESULTS)/3_place.odb
+check-place: check-floorplan check-place-func check-place-shift
+
+check-place-func check-place-shift: check-place-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_$* \
+		CHECK_MODE=$* CHECK_SDC=$(CURDIR)/constraints/$*.sdc CHECK_DB=$(RESULTS)/3_place.odb
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --results $(RESULTS) --config flow/config.mk
 
 # Show the project's own checks failing on bad inputs
-test-checks:
-	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan --results $(RESULTS) --config flow/config.mk
+# Every case is a target of its own, so 'make -jN test-checks' runs them side by side.
+FLOORPLAN_CASES := $(notdir $(wildcard tests/cases/floorplan/floorplan_*))
+PLACE_CASES := $(notdir $(wildcard tests/cases/floorplan/place_*))
+CASES := $(addprefix case-,$(PLACE_CASES) $(FLOORPLAN_CASES))
+.PHONY: $(CASES)
+
+test-checks: $(CASES)
+	@[ -n "$(FLOORPLAN_CASES)" ] && [ -n "$(PLACE_CASES)" ] || { echo "MISSED: no bad inputs in tests/cases/floorplan"; exit 1; }
+	@echo "test-checks: $(words $(CASES)) bad inputs caught"
+
+$(addprefix case-,$(FLOORPLAN_CASES)): case-%:
+	python3 scripts/check_floorplan.py --self-test tests/cases/floorplan/$* --results $(RESULTS) --config flow/config.mk
+
+$(addprefix case-,$(PLACE_CASES)): case-%:
 	@mkdir -p $(BUILD)/place_cases
-	@for case in tests/cases/floorplan/place_*; do \
-	  name=$$(basename $$case); expected=$$(sed -n '1s/^# expect: //p' $$case); \
-	  sdc=$(CURDIR)/constraints/func.sdc; db=$(RESULTS)/3_place.odb; \
-	  case $$case in \
-	    *.sdc) sdc=$(CURDIR)/$$case ;; \
-	    *.tcl) db=$(BUILD)/place_cases/$${name%.tcl}.odb; \
-	           PLACED=$(RESULTS)/3_place.odb BAD=$$db openroad -no_init -exit $$case > /dev/null 2>&1 || exit 1 ;; \
-	  esac; \
-	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=case_$$name \
-	       CHECK_MODE=func CHECK_SDC=$$sdc CHECK_DB=$$db > $(BUILD)/place_cases/$$name.log 2>&1; then \
-	    echo "MISSED $$name: the check passed"; exit 1; \
-	  elif grep -q "^FAIL func $$expected:" $(BUILD)/place_cases/$$name.log; then \
-	    echo "caught $$name: expected FAIL $$expected"; \
-	  else \
-	    echo "MISSED $$name: no FAIL $$expected"; exit 1; \
-	  fi; \
-	done
+	@start=$$SECONDS; case=tests/cases/floorplan/$*; expected=$$(sed -n '1s/^# expect: //p' $$case); \
+	sdc=$(CURDIR)/constraints/func.sdc; db=$(RESULTS)/3_place.odb; \
+	case $$case in \
+	  *.sdc) sdc=$(CURDIR)/$$case ;; \
+	  *.tcl) db=$(BUILD)/place_cases/$(basename $*).odb; \
+	         PLACED=$(RESULTS)/3_place.odb BAD=$$db openroad -no_init -exit $$case > /dev/null 2>&1 || \
+	           { echo "MISSED $*: the bad database was not made"; exit 1; } ;; \
+	esac; \
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=case_$* \
+	     CHECK_MODE=func CHECK_SDC=$$sdc CHECK_DB=$$db > $(BUILD)/place_cases/$*.log 2>&1; then \
+	  echo "MISSED $*: the check passed"; exit 1; \
+	elif grep -q "^FAIL func $$expected:" $(BUILD)/place_cases/$*.log; then \
+	  echo "caught $*: expected FAIL $$expected ($$((SECONDS - start)) s)"; \
+	else \
+	  echo "MISSED $*: no FAIL $$expected"; exit 1; \
+	fi
 
 # Copy the bump list of the current outline into the repository
 bumps:
@@ -98,8 +110,12 @@ unit:
 	BACK_BUILD=build/unit/back bash tests/unit/back/run.sh
 	PERIPHERY_BUILD=build/unit/periphery bash tests/unit/periphery/run.sh
 
-fourstate:
+fourstate: fourstate-rtl fourstate-place
+
+fourstate-rtl:
 	scripts/run_fourstate.sh --build build/checks/fourstate_rtl
+
+fourstate-place:
 	scripts/run_fourstate.sh --odb $(RESULTS)/3_place.odb --build build/checks/fourstate_place
 
 vt-share:
@@ -124,24 +140,45 @@ test-own-checks:
 	grep -q 'unknown control output samples' build/checks/fourstate_bad.log
 	! python3 scripts/check_vt_share.py tests/cases/checks/vt_share_slvt_heavy.def
 
-# What CI runs: the function checks and the flow through global placement side by side
-# The flow takes NUM_CORES threads and the signoff command CI_FUNCTION_CORES, so the two halves share the machine.
+# What CI runs: the function checks and the flow through global placement side by side, then every check of
+# the placed database at once
+# The flow and the placed checks take NUM_CORES threads, the signoff command CI_FUNCTION_CORES.
 CI_FUNCTION_CORES := 6
 TIMED = start=$$SECONDS; $(1) || exit 1; echo "ci step time: $(2) $$((SECONDS - start)) s"
 
 ci:
-	@start=$$SECONDS; $(MAKE) --no-print-directory -j2 ci-function ci-flow || exit 1; \
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow || exit 1; \
+	$(MAKE) --no-print-directory -j2 ci-early ci-placed || exit 1; \
 	echo "ci step time: total $$((SECONDS - start)) s"
 
 ci-function:
 	@$(call TIMED,$(MAKE) --no-print-directory check-cases unit,cases and unit benches)
 	@$(call TIMED,signoff run signoff/chapala_mdp.toml --only lock$(,)design$(,)bench$(,)coverage$(,)mutants \
 	  -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function,signoff lock design bench coverage mutants)
+	@$(call TIMED,$(MAKE) --no-print-directory fourstate-rtl test-own-checks,RTL own checks and their bad inputs)
 
 ci-flow:
-	@$(call TIMED,$(MAKE) --no-print-directory place macro-views,flow through placement with its checks)
-	@$(call TIMED,signoff run signoff/chapala_mdp.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci_early,signoff early)
-	@$(call TIMED,$(MAKE) --no-print-directory test-checks fourstate vt-share test-own-checks,own checks and their bad inputs)
+	@$(call TIMED,$(ORFS) place,flow through placement)
+
+ci-early:
+	@$(call TIMED,$(MAKE) --no-print-directory macro-views && signoff run signoff/chapala_mdp.toml \
+	  --early $(RESULTS)/3_place.odb -j $(CI_FUNCTION_CORES) --out build/signoff/ci_early,signoff early)
+
+# Checks of the placed database, longest first
+# Each check's output goes to its own log, which is printed when the check ends, and -k lets the other checks
+# finish after a failure.
+CI_PLACED := check-place-func check-place-shift test-checks check-floorplan fourstate-place vt-share
+CI_TIMED := $(addprefix ci-timed-,$(CI_PLACED))
+.PHONY: $(CI_TIMED)
+
+ci-placed:
+	@mkdir -p build/ci
+	@$(call TIMED,$(MAKE) --no-print-directory -k -j$(NUM_CORES) $(CI_TIMED),placement checks and own checks with their bad inputs)
+
+$(CI_TIMED): ci-timed-%:
+	@start=$$SECONDS; $(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1; status=$$?; \
+	cat build/ci/$*.log; echo "ci check time: $* $$((SECONDS - start)) s"; exit $$status
 
 # Sign-off: the design to GDS, the signoff command's every check, then the project's own checks
 SIGNOFF_OUT := build/signoff/chapala_mdp
