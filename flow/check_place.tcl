@@ -12,6 +12,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)
 puts "Checking $::env(CHECK_DB) with $::env(CHECK_SDC)"
+# Hold the clock gates' test enables at 0 in shift mode, ahead of the constraints
+if {$::env(CHECK_MODE) eq "shift"} {
+  source $::env(FLOW_DIR)/shift_mode.tcl
+  hold_gate_test_enables
+}
 if {[catch {tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]} message]} {
   verdict constraints 0 "read_sdc stopped: [lindex [split $::errorInfo "\n"] 0]"
 } else {
@@ -20,11 +25,6 @@ if {[catch {tee -variable sdc_log -quiet [list read_sdc $::env(CHECK_SDC)]} mess
     "[llength $unmatched] warnings while reading[expr {[llength $unmatched] ? ": [lindex $unmatched 0]" : ""}]"
 }
 
-# Hold the scan controls off the clock gates' test enables in shift mode
-if {$::env(CHECK_MODE) eq "shift"} {
-  source $::env(FLOW_DIR)/shift_mode.tcl
-  hold_shift_controls
-}
 
 # Unconstrained endpoints, unclocked registers, loops and clock faults
 # The reset synchronizers' first stages count as unconstrained for hold, which their false path removes, so each

@@ -29,12 +29,12 @@ if {[catch {
   read_db $::env(ECO_TIMING_DB)
   read_spef $::env(ECO_TIMING_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(ECO_TIMING_SDC)
-  # Hold the scan controls off the clock gates' test enables in shift mode
+  # Hold the clock gates' test enables at 0 in shift mode, ahead of the constraints
   if {$::env(ECO_TIMING_MODE) eq "shift"} {
     source $::env(FLOW_DIR)/shift_mode.tcl
-    hold_shift_controls
+    hold_gate_test_enables
   }
+  read_sdc $::env(ECO_TIMING_SDC)
   set_propagated_clock [all_clocks]
 
   set out [open $::env(ECO_TIMING_OUT) w]

@@ -9,12 +9,12 @@ foreach lib $::env(HOLD_LIBS) {
 }
 read_db $::env(HOLD_DB)
 set ::clock_tree_built 1
-read_sdc $::env(HOLD_SDC)
-# Hold the scan controls off the clock gates' test enables in shift mode
+# Hold the clock gates' test enables at 0 in shift mode, ahead of the constraints
 if {$::env(HOLD_MODE) eq "shift"} {
   source $::env(FLOW_DIR)/shift_mode.tcl
-  hold_shift_controls
+  hold_gate_test_enables
 }
+read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
