@@ -134,6 +134,9 @@ export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_HOLD_CHAIN = 8
 export ECO_HOLD_SETUP_MARGIN = 20
+# The child sessions give the setup slack of every input pin under this (ps), for the chains' setup room; a pin
+# over it has room for a whole chain (ECO_HOLD_CHAIN buffers of some 30 ps at SS) and the margin
+export ECO_HOLD_PIN_SETUP = 300
 # A second pass reads the chains of the first and lengthens them, or chains endpoints whose worst hold path missed
 # the first pass's chain
 export ECO_HOLD_PASSES = 2

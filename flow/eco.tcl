@@ -56,9 +56,10 @@ proc corner_libs {corner} {
   return [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
 }
 # With a margin and settings given, the children time against that hold margin and take those settings
-# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_CELL_SLACKS); their setup lines go to ::setup_ends (each failing endpoint's
-# least slack and the cells of that path) and their cell lines to ::cell_slacks (each cell's least hold and setup
-# slack over every mode and corner).
+# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_CELL_SLACKS, ECO_TIMING_PIN_SETUP); their setup lines go to ::setup_ends
+# (each failing endpoint's least slack and the cells of that path), their cell lines to ::cell_slacks (each cell's
+# least hold and setup slack over every mode and corner) and their pin_setup lines to ::pin_setups (each input
+# pin's least setup slack over every mode and corner).
 proc time_corners {db spef tag {margin ""} {settings {}}} {
   if {$margin eq ""} {
     set margin $::env(ECO_HOLD_MARGIN)
@@ -90,6 +91,7 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
   set ::clock_slews [dict create]
   set ::setup_ends [dict create]
   set ::cell_slacks [dict create]
+  set ::pin_setups [dict create]
   foreach {mode corner out log} $outputs {
     if {![file exists $out]} {
       error "ECO: no timing of $mode at $corner, see $log"
@@ -120,6 +122,12 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
           set setup [expr {min($setup, $old_setup)}]
         }
         dict set ::cell_slacks $pin [list $hold $setup]
+        continue
+      }
+      if {$kind eq "pin_setup" && [string is double -strict $slack]} {
+        if {![dict exists $::pin_setups $pin] || [dict get $::pin_setups $pin] > $slack} {
+          dict set ::pin_setups $pin $slack
+        }
         continue
       }
       if {$kind eq "clock_slew" && [string is double -strict $slack]} {
@@ -509,6 +517,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 # u_clocking.mac_reset_in_core joins the hold path from u_assembler only at the last gate. The chain stops short
 # where its pin's setup room would not hold it. Endpoints go largest need first, and a chain counts for every
 # later endpoint whose worst hold path passes its pin.
+# A pin's setup slack is the child sessions' least over every mode and corner (ECO_HOLD_PIN_SETUP for a pin that
+# none reads under it), less what this session reads the pass's earlier chains to have taken from that pin. Run
+# clock6 took it from this session alone, which with both corners loaded misreads the divided clocks' latency,
+# and its first pass left egress FIFO 1's write mask 83.4 ps short of setup at SS.
 proc path_candidates {name need_fast need_slow} {
   set key [expr {$need_fast >= $need_slow ? "fast" : "slow"}]
   set path [expr {[dict exists $::hold_paths $name $key] ? [dict get $::hold_paths $name $key] : [list $name]}]
@@ -533,12 +545,16 @@ proc term_location {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc setup_room {pin} {
-  set slack [get_property $pin slack_max]
-  if {$slack eq "INF" || $slack eq ""} {
-    set slack 1e6
+proc setup_room {pin_name} {
+  set now [get_property [get_pins $pin_name] slack_max]
+  if {$now eq "INF" || $now eq ""} {
+    set now 1e6
   }
-  return [expr {$slack - $::env(ECO_HOLD_SETUP_MARGIN)}]
+  set start [expr {[dict exists $::own_setups $pin_name] ? [dict get $::own_setups $pin_name] : $now}]
+  set drop [expr {$start < 1e6 ? max(0.0, $start - $now) : 0.0}]
+  set child [expr {[dict exists $::pin_setups $pin_name] ? [dict get $::pin_setups $pin_name] : \
+    $::env(ECO_HOLD_PIN_SETUP)}]
+  return [expr {$child - $drop - $::env(ECO_HOLD_SETUP_MARGIN)}]
 }
 set hold_buffers 0
 set hold_short {}
@@ -547,8 +563,19 @@ set slow_step 30.0
 for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
   set mid $::env(RESULTS_DIR)/5_3_eco_pass$pass.odb
   orfs_write_db $mid
-  set needs [time_corners $mid $spef pass$pass]
+  set needs [time_corners $mid $spef pass$pass "" [list ECO_TIMING_PIN_SETUP=$::env(ECO_HOLD_PIN_SETUP)]]
   file delete $mid
+  # This session's setup slack at each candidate pin before the pass's chains, to count what they take
+  set ::own_setups [dict create]
+  dict for {name need} $needs {
+    foreach pin_name [path_candidates $name [expr {[dict exists $need fast] ? [dict get $need fast] : 0.0}] \
+        [expr {[dict exists $need slow] ? [dict get $need slow] : 0.0}]] {
+      if {![dict exists $::own_setups $pin_name]} {
+        set slack [get_property [get_pins $pin_name] slack_max]
+        dict set ::own_setups $pin_name [expr {$slack eq "INF" || $slack eq "" ? 1e6 : $slack}]
+      }
+    }
+  }
   set fixed 0
   set added 0
   set branches 0
@@ -583,7 +610,7 @@ for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
       set load_name ""
       set best -1e9
       foreach pin_name $candidates {
-        set candidate_room [setup_room [get_pins $pin_name]]
+        set candidate_room [setup_room $pin_name]
         if {$candidate_room >= $want} {
           set load_name $pin_name
           set room $candidate_room

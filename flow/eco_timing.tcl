@@ -11,6 +11,7 @@
 #   clock_slew <pin> <slew>
 #   setup <pin> <setup slack> <start> <cells>
 #   cell <instance> <hold slack> <setup slack>
+#   pin_setup <pin> <setup slack>
 # where <start> is the pin that the worst hold path leaves its launching register by, or its input port, <path> the
 # cell input pins of that path from <start> to the endpoint, comma-separated, and <delays> the delay of each of
 # those pins' cells on the path, in ps, in the same order, and <start delay> the launching register's delay from
@@ -19,7 +20,8 @@
 # under ECO_TIMING_SETUP_MARGIN (ps, 0 when unset), up to 1000, with <cells> the cells of the worst setup path
 # after its launching register, each as instance:delay in ps, comma-separated; and, when ECO_TIMING_CELL_SLACKS is
 # 1, the cell lines the worst hold slack at the outputs of every standard cell but the clock gates, and the worst
-# setup slack at its outputs or, for a register or latch, at any of its pins.
+# setup slack at its outputs or, for a register or latch, at any of its pins; and, when ECO_TIMING_PIN_SETUP is set
+# (ps), the pin_setup lines the setup slack of every input pin of a cell or macro whose slack is under it.
 # It exits 1 when it cannot time the design.
 if {[catch {
   suppress_message STA 1212
@@ -165,6 +167,17 @@ if {[catch {
       incr cell_count
     }
     puts "eco timing: slack at the outputs of $cell_count cells"
+  }
+  if {[info exists ::env(ECO_TIMING_PIN_SETUP)]} {
+    set pin_count 0
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+      set value [get_property $pin slack_max]
+      if {$value ne "INF" && $value ne "" && $value < $::env(ECO_TIMING_PIN_SETUP)} {
+        puts $out [format "pin_setup %s %.1f" [get_full_name $pin] $value]
+        incr pin_count
+      }
+    }
+    puts "eco timing: $pin_count input pins under $::env(ECO_TIMING_PIN_SETUP) ps of setup slack"
   }
   close $out
   puts "eco timing: $::env(ECO_TIMING_MODE) $::env(ECO_TIMING_CORNER): $count endpoints under\
