@@ -33,13 +33,15 @@ eco2      ffb56d3    ECO route   -15.1     not read    not read   not run   not 
 route7    21b330e    sign-off    -20.2     -80.0       -9.3       0         0       21,351
 route8    ccb1023    sign-off    -17.1     -135.6      -3.1       0         0       21,592
 route9    7e18987    sign-off    +3.3      0           +0.8       0         0       21,367
+clock6    fb5b599    global rt.  0.0       0           +9.4       not read  not run not read
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
 Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``, ``cts1/cts1.rst``,
 ``route1/route1.rst``, ``release1/release1.rst``, ``cts2/cts2.rst``, ``route2/route2.rst``,
 ``release2/release2.rst``, ``route3/route3.rst``, ``cts3/cts3.rst``, ``route4/route4.rst``,
 ``clock5/clock5.rst`` (runs ``leg``, ``heads2`` and ``legsc``), ``release3/release3.rst``, ``route5/route5.rst``, ``route6/route6.rst``,
-``release4/release4.rst``, ``eco1/eco1.rst``, ``eco2/eco2.rst``, ``route7/route7.rst``, ``route8/route8.rst``, ``route9/route9.rst``. The ``cts1`` and ``cts2`` rows are the tree step's own report
+``release4/release4.rst``, ``eco1/eco1.rst``, ``eco2/eco2.rst``, ``route7/route7.rst``, ``route8/route8.rst``, ``route9/route9.rst``,
+``clock6/clock6.rst``. The ``cts1`` and ``cts2`` rows are the tree step's own report
 with placement parasitics, after its bounded repair, and their overflow is that of the global route that
 followed. The sign-off rows are the signoff command's figures on the final database at SS in func mode; their DRC
 column is the detailed router's count. ``release1`` and ``release2`` are ``make signoff`` from a clean checkout;
@@ -71,6 +73,10 @@ The ``route9`` row is the signoff command's: route7's stages to detailed route, 
 threshold-voltage passes and the rest at ``7e18987`` (``route9/route9.rst``). Its hold column is the worst over
 both modes and all corners (FF); its DRC column is the signoff command's routing check, and the round's router
 ended on 690, the markers that its second route carried in from the first.
+The ``clock6`` row is the global-route stage's own report after its repairs, the first run of the divided clocks
+by clock gating, from a clone of ``fb5b599`` with the flow inputs of ``b252b53``; its hold column leaves out the
+divided clocks' paths, which that stage no longer repairs, and the run was lost in its ECO round
+(``clock6/clock6.rst``).
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
 ``signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_ARGS=--record``, or ``signoff run
