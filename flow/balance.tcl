@@ -28,9 +28,21 @@ proc macro_driver_name {index clock} {
   return [string map {clk_ clock_} $clock]_gate_macro_$index
 }
 
+# Instances in the order of their names, each once
+# An instance's Tcl handle is its address in memory, which changes from one session to the next, so a list
+# sorted by handle came out in another order in each build. The delay buffers were then connected in that order,
+# and two builds of 9d3012c differed after the tree step in the order of the pins on 60 clock nets.
+proc sort_by_name {insts} {
+  set named [dict create]
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Tap buffers of the root clock, which every register and gate hangs below
 proc clock_heads {} {
-  set heads [lsort [lmap inst [[ord::get_db_block] getInsts] {
+  set heads [sort_by_name [lmap inst [[ord::get_db_block] getInsts] {
     if {![string match clock_core_tap_* [$inst getName]]} continue
     set inst
   }]]
@@ -170,7 +182,7 @@ proc clock_leaves {} {
       }
     }
   }
-  return [lsort -unique $leaves]
+  return [sort_by_name $leaves]
 }
 
 proc net_driver_term {net} {
