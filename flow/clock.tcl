@@ -74,8 +74,16 @@ detailed_placement
 
 # 3. Balance heads and leaves at placement parasitics, then hang the macros
 # Both are set again after global route, from its parasitics (flow/route_repair.tcl).
+# A merged gate keeps the clock pin of the functional gate that it was made from, which hung below a division gate
+# until the tree step, and the constraints that this stage started from (3_place.sdc) stop clk_core there.
+# Reading the constraints again takes no stop away, so clk_core reached no merged gate (STA-1062), the balance
+# read their registers at 0.3 ps and gave each gate twelve delay buffers (two builds of 9d3012c). Every clock
+# gate hangs on the root clock's tree, so clk_core passes every clock gate's clock pin.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+set gate_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]
+set_sense -type clock -positive -clocks [get_clocks clk_core] $gate_clocks
+puts "Clock: clk_core passes the clock pins of [llength $gate_clocks] clock gates"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_clock_heads -placement
