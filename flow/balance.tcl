@@ -476,7 +476,12 @@ proc macro_pin_xy {term} {
 # Legalize and route the whole block again after edits made through the database
 # Such edits inside an incremental global route left the estimates inconsistent for the repairs that followed
 # (EST-0104); a full global route takes about a minute here.
+# The estimator keeps a record of the nets that edits through the database touched, and repair_design stopped
+# on that record with EST-0104 after delay buffers had been added at global route, however the route was run
+# again (two builds of 9d3012c, and three variants tried on one of their tree databases). A placement estimate
+# clears it; the caller then estimates from the new routes.
 proc route_again {} {
   detailed_placement
   global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -placement
 }
