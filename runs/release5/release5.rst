@@ -1,0 +1,95 @@
+Release5: release 1.1 run, the divided clocks by clock gating from one clean checkout
+==================================================================================
+
+``make signoff SIGNOFF_ARGS=--record``, then ``make handoff``, ``make handoff-views-commit`` and ``signoff run
+signoff/chapala_mdp.toml --release`` ran on a fresh clone of commit ``64362c5`` with an empty ``build/``, at 8
+threads. It is the first run of the divided clocks by clock gating through detailed route, the ECO round and
+sign-off (run ``clock6`` was lost in its ECO round).
+
+Before this run
+---------------
+
+Three builds started earlier in the same session were stopped, each on a fault that it showed:
+
+- ``9d3012c`` twice, in two checkouts (``.ci/run`` and a release attempt): the synthesized netlists, the floorplan
+  and every placement database were byte for byte equal (``md5sum`` of ``1_synth.odb`` to ``3_place.odb``; the
+  netlists differ only in the checkout path in their ``src`` attributes). After the tree step the two
+  ``4_1_cts.odb`` differed: written as DEF, components and placement were equal, and 60 clock nets listed the
+  same pins in another order. The clock balance sorted its drivers by their Tcl handles, which are addresses in
+  memory, and connected the delay buffers in that order. ``921a463`` sorts them by name.
+- Both builds warned STA-1062 on all eight merged gates in the tree step, and the balance read their registers'
+  clock at 0.3 ps: a merged gate keeps the clock pin of the functional gate that it was made from, which hung
+  below a division gate at placement, so the constraints that the stage started from (``3_place.sdc``) stop
+  ``clk_core`` there, and reading them again takes no stop away. Each merged gate got twelve delay buffers, and
+  the leaves' balance did not converge (1,494 delay buffers against clock6's 910). ``b12b4f1`` sets a positive
+  clock sense for ``clk_core`` on every clock gate's clock pin. Clock6's tree step read every divided register
+  at 280 ps or more; its build is lost, and the likely reason is that its placement was made before the
+  constraints stopped ``clk_core`` at the gates' loads.
+- The ``.ci/run`` build, taken on to global route, stopped there with EST-0104 in ``repair_design``, after the
+  head balance had added 26 delay buffers and routed again. On its tree database the same edits followed by a
+  full route, an incremental route around them, or an empty incremental route all stopped the same way; a route
+  again with no edit, or a placement estimate after the edits and route, let ``repair_design`` run.
+  ``64362c5`` ends each such route with a placement estimate.
+
+Repeatability
+-------------
+
+A second clean clone of ``64362c5`` ran synthesis to global route at 8 threads beside this run. Against this
+run's files:
+
+.. code-block:: text
+
+   1_synth.odb, 2_floorplan.odb, 3_place.odb   equal (md5sum)
+   4_1_pre_repair_hold_setup.odb, 4_1_cts.odb  equal (md5sum)
+   4_cts.sdc                                   same lines; two set_timing_derate lines in another order
+   5_1_grt.odb                                 not equal as a file; written as DEF, equal
+   route.guide                                 equal (md5sum)
+   5_1_grt.log                                 equal but for times, memory and the database's hash line;
+                                               1,779 hold buffers in each
+
+So the stages to global route now repeat at a fixed thread count: the design, its placement, its wires and the
+repairs' readings are equal. The two global-route databases still differ as binary files in something that DEF
+does not carry; that was not traced further. ``3ee2fc5``, whose two builds found 5,200 and 5,129 failing hold
+endpoints at global route, sorted its clock drivers by handle in the same way; that is the likely cause there
+too, but those builds are gone and it was not shown on them.
+
+Stages
+------
+
+From each stage's log (ORFS's elapsed time), in seconds at 8 threads. A second build ran beside this one through
+global route, so the stages to global route shared the machine's 15 cores with it.
+
+.. code-block:: text
+
+   synthesis (1_1 to 1_synth)                    154
+   floorplan (2_1 to 2_4)                         84
+   placement (3_1 to 3_5)                        637   the placement checks after it not counted
+   tree step (4_1_cts)                           452
+   global route and its repairs (5_1_grt)       1630   pin access 248, hold repair 760
+   detailed route (5_2_route)                   running when this record was written
+
+Tree
+----
+
+From the tree step's and the global-route stage's reports (``Clock:`` lines), least / mean / largest arrival and
+spread in ps at SS in func mode:
+
+.. code-block:: text
+
+   (tree step, placement parasitics; 16 head and 1,169 leaf delay buffers, converged in 7 rounds)
+   Clock: clk_core over 9501 registers: least 295.4, mean 305.6, largest 339.8, spread 44.4 ps
+   Clock: clk_mac over 1586 registers: least 280.4, mean 305.4, largest 319.4, spread 39.0 ps
+   Clock: clk_fab over 310 registers: least 295.4, mean 303.2, largest 319.2, spread 23.8 ps
+   (after global route and the head balance there, one more delay buffer)
+   Clock: clk_core over 9501 registers: least 301.7, mean 321.2, largest 351.8, spread 50.1 ps
+   Clock: clk_mac over 1586 registers: least 297.5, mean 324.2, largest 347.7, spread 50.2 ps
+   Clock: clk_fab over 310 registers: least 305.3, mean 322.4, largest 339.3, spread 34.0 ps
+
+The three means stand within 3 ps of each other at both stages. At global-route parasitics ``clk_core``'s
+largest arrival is 1.8 ps over the specification's 350 ps. The head balance there read the taps' means from
+307.8 to 342.9 ps and delays every tap to the latest one that has no delay buffer (324.2 ps); clock6's taps
+needed no such delay there. Within a leaf, registers stand 30 to 45 ps above their leaf's mean. The routed figure
+needs ``make clocks`` on the final database.
+
+Global route: no overflow in its two full routes; 1,779 hold buffers at a 10 ps margin, with the divided clocks' paths left to the ECO
+round (clock6: 1,395); setup after the repair 0.0 ps, the flow's hold reading +8.0 ps.

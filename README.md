@@ -12,55 +12,66 @@ macros (21 at the chosen `SLOT_COUNT` of 6).
 The picture is the final layout of run `route9`: the north row of directory and VLIW memories, the constant
 pair, the remap pair in the middle, and the egress FIFO as four columns of two on the east side.
 
+## Release 1.1
+
+**Release 1.1 is not yet made.** Its run, `release5`, builds commit `64362c5` from one clean checkout with an
+empty `build/`: `make signoff SIGNOFF_ARGS=--record`, then `make handoff`, `make handoff-views-commit` and
+`signoff run signoff/chapala_mdp.toml --release`. When this commit landed it was in detailed route
+(`runs/release5/release5.rst` gives each stage's time and figures so far). A release run that outlasts a session
+goes on from its saved stages in the same checkout and build. Until it ends, the last design that signs off is
+route9's (below), which misses insertion; release 1.0 (`ecd6f2a`) is the last release.
+
 ## Release 1.0
 
-**Release 1.0 is commit `ecd6f2a`, and it is not signed off.** Run `release4` built it from a clean checkout
-with `make signoff SIGNOFF_ARGS=--record`, `make handoff` and `signoff run signoff/chapala_mdp.toml --release`
-(`runs/release4/release4.rst`). The release run ends `SIGNOFF FAIL: 25 passed; failed: slack, clocks,
-electrical, rebuilt`. Routing, DRC, LVS, IR drop, power, the bench on RTL and gates, coverage, mutants and
-equivalence pass. The misses, each with its cause in `signoff/pending`, are these:
-
-| Miss at release4 | Figure | Cause |
-|---|---|---|
-| Setup, SS, func | -29.4 ps, 34 endpoints | lane-select flops into the directory macro's address, with no repair on the routed database |
-| Hold, func, SS / TT / FF | -9.4 / -19.7 / -25.4 ps, 1 / 14 / 122 endpoints | `div_sync` into its register; at FF mostly `clk_fab` into `clk_core` (`u_load_engine.table_request`); the repair after global route stops at its 2.5% bound |
-| Hold, shift, SS / TT / FF | -62.4 / -55.8 / -51.3 ps, 13 / 54 / 150 endpoints | reset ports into their synchronizers, hidden from the flow's repair by the functional exceptions; at FF the same `clk_fab` class as in func |
-| Data slew, SS / TT / FF | 21 / 19 / 57 pins, worst 355.8 ps against 320 | nets routed longer than their estimate |
-| Clock-pin slew, TT | 61.4 ps against 60, 4 pins | leaf nets of the tree builder |
-| Insertion, SS | 464.6 ps on `clk_core` (350), 434.5 and 422.5 ps divided (420) | the divided clocks' divider and mux, which `clk_core` follows within 80 ps |
-| Macro clock lead | 7 pins up to 19.4 ps behind, against 0 to 80 ps ahead | macro clock pins on the general leaves |
-
-The release run's `make handoff` stopped on the SDC, Liberty and skew steps. With those scripts mended
-(commit `7ab2eca`), `make handoff` at commit `8cd072d` built all 14 views from release4's database, and the
-abstract LEF, the Liberty models, the pin order, the scan chains and the skew reports were committed in `views/`,
-and `signoff run --only rebuilt` found every committed view equal to the rebuilt one. `views/` now holds route9's.
+Release 1.0 is commit `ecd6f2a`, and it is not signed off: run `release4` built it from a clean checkout and
+ended `SIGNOFF FAIL: 25 passed; failed: slack, clocks, electrical, rebuilt` (`runs/release4/release4.rst`).
 
 ## Since release 1.0
 
-Run `route9` is the latest run of the ECO round and of `make signoff` (`runs/route9/route9.rst`): route7's
-stages to detailed route, from a clean checkout of `fc68d7b`, then, in the same build, the ECO round, the final
-stages, `make signoff` and `make handoff` at `7e18987`, which differs from `fc68d7b` only in the ECO round's
-scripts and settings and the run records. It is not one clean checkout. With this commit's pending list and
-route9's views, the signoff command's whole run on route9's final database ends `SIGNOFF PASS chapala_mdp: 28
-passed` (`runs/route9/signoff.txt`). The project's own insertion and skew report still fails on insertion at SS
-and on the macro clock lead (below), so `make signoff` ends in an error there.
+Run `route9` took release 1.0's misses to a `SIGNOFF PASS` (28 passed) on its final database, but not from one
+clean checkout, and the project's own insertion and skew report still failed there: 440.9 ps on `clk_core` at
+SS against 350, 431.8 ps on `clk_mac` against 420, and eight macro clock pins up to 8.7 ps behind their
+registers (`runs/route9/route9.rst`). The divider flops and muxes at the centre made the divided heads late, and
+`clk_core` carried some 140 ps of head padding to follow them within 80 ps.
 
-The ECO round on the routed database times each corner and mode in a session of its own, as the signoff command
-does, and its readings equal sign-off's. It puts each hold chain on the worst hold path's own branch, beside the
-pin on a macro (1,663 buffers), buffers inputs that stay over the slew limit, moves macro clock buffers that
-trail their registers to an earlier tree net, and routes the changes again, destroying the wires of any cell
-whose pin the router finds without access (DRT-1231 came once, and the retry passed it). After the route it
-swaps the threshold-voltage flavour of cells on the paths still short, which changes no wire: 8 cells to SL
-for setup and 40 to R for hold met setup at SS (+3.3 ps) and hold at FF (+0.8 ps) in both modes. The round's
-router ends on a count (690) that equals the markers carried in from its previous try, while the signoff
-command's routing and DRC checks pass.
+Commit `fb5b599` makes the divided clocks by clock gating instead. Two division gates on the root clock
+(`u_mac_gate`, `u_fab_gate`) open where the core count goes from 3 to 0 (both) or 1 to 2 (`clk_mac`), so a
+`div_sync` pulse can only stretch a divided cycle, never shorten it; `scan_mode` opens them in test. The flow
+splits every clock gate, the division gates included, into copies of at most 24 registers within 20 um on the
+16 taps at leaf level, and a divided register that also has a functional gate passes one merged gate. `clk_mac`
+and `clk_fab` are generated clocks on every gate copy, found by name, with the root mux as their source. The
+design review's rows R16 to R18 and an independent review's D1 to D4 are in `doc/design_review.rst`.
+
+Run `clock6` (`runs/clock6/clock6.rst`) built the new tree. Before the build, an estimate from route9's
+sessions gave `clk_core` 282.0 / 300.9 / 338.1 ps (least, mean, largest) at SS. The tree step read 276.6 /
+302.6 / 338.2 ps on `clk_core` at placement parasitics and 278.3 / 309.1 / 343.6 ps after global route, with
+the divided clocks' means within 6 ps; the global-route stage took 958 s (route7: 3,035 s) and 1,395 hold
+buffers. The machine was replaced while that run's ECO round routed, so it has no routed figures. Its ECO round
+had read setup at SS 83.4 ps short on egress FIFO 1's write mask after its first hold pass, whose chains took
+their setup room from the main session's two-corner reading; commit `9d3012c` takes it from the one-corner child
+sessions.
+
+Three more faults showed in builds of `9d3012c` and are mended (`runs/release5/release5.rst`):
+
+- Two builds of one commit differed after the tree step, in the order of the pins on 60 clock nets: the clock
+  balance sorted its drivers by their Tcl handles, which are memory addresses. Commit `921a463` sorts them by
+  name. Two clean builds of `64362c5` at 8 threads are now equal through global route: every database to the
+  tree step byte for byte, and the global-route database as DEF, with the same route guides and 1,779 hold
+  buffers each. The global-route databases still differ as binary files in something that DEF does not carry,
+  which was not traced.
+- The merged gates kept a stop of `clk_core` on their clock pins from the placement's constraints, so the tree
+  step read their registers at 0.3 ps and padded each gate with twelve delay buffers (STA-1062). Commit
+  `b12b4f1` lets `clk_core` through every clock gate's clock pin.
+- The head balance at global route left the estimator with a record of edited nets, and `repair_design` then
+  stopped on EST-0104. Commit `64362c5` clears it with a placement estimate after each such route.
 
 ## Targets and results
 
 The RTL is frozen at commit `a53c932`, and after the freeze an RTL change needs a reason from a report, a
-review or a failing test, written in its commit. Figures are the signoff command's on `release4` (commit
-`ecd6f2a`) unless the row names another run; `route9` is the run above (`fc68d7b` to detailed route, then
-`7e18987`).
+review or a failing test, written in its commit (the clock gating of `fb5b599` gives route9's insertion report as
+its reason). The table gives the signoff command's figures on route9's final database, the last design that
+signs off, which has the old divided clocks (`fc68d7b` to detailed route, then `7e18987`), unless the row names
+another run. The clock gating's figures stand below it.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -85,37 +96,56 @@ review or a failing test, written in its commit. Figures are the signoff command
 | Static IR drop | at most 3% per rail | 2.49% | route9 |
 | Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass; the ECO round's router ends on the 690 markers carried in from its previous try | route9 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release4, 7ab2eca's check |
-| CI time | 20 minutes | 25 minutes (function half 7, flow half 25, of which placement 16 and the own checks 8) | `.ci/run` on a clean clone of 5b58e1a |
+| CI time | 20 minutes | 1,178 s (19.6 minutes: function half 8, flow through placement 16, placed checks 4), with a flow run of 8 threads beside it | `.ci/run` on a clean clone of 9d3012c |
+
+The clock gating, as far as it has been built (`runs/clock6/clock6.rst`, `runs/release5/release5.rst`), from the
+tree step's own report, least / mean / largest arrival and spread in ps at SS:
+
+| Stage | `clk_core` | `clk_mac` | `clk_fab` | Run, commit |
+|---|---|---|---|---|
+| Limit | largest 350, spread 80 | largest 420, spread 80 | largest 420, spread 80 | the specification's |
+| Estimate from route9's sessions | 282.0 / 300.9 / 338.1 | 296.4 / 302.9 / 307.3 | 296.6 / 301.1 / 307.2 | clock6, `runs/clock6/estimate.tcl` |
+| Tree, placement parasitics | 276.6 / 302.6 / 338.2, 61.6 | 288.0 / 302.5 / 322.0, 34.0 | 293.2 / 301.4 / 327.8, 34.6 | clock6, fb5b599 |
+| After global route | 278.3 / 309.1 / 343.6, 65.3 | 291.6 / 314.7 / 334.7, 43.1 | 297.9 / 310.3 / 335.7, 37.9 | clock6, fb5b599 |
+| Tree, placement parasitics | 295.4 / 305.6 / 339.8, 44.4 | 280.4 / 305.4 / 319.4, 39.0 | 295.4 / 303.2 / 319.2, 23.8 | release5, 64362c5 |
+| After global route | 301.7 / 321.2 / 351.8, 50.1 | 297.5 / 324.2 / 347.7, 50.2 | 305.3 / 322.4 / 339.3, 34.0 | release5, 64362c5 |
+
+No run of the clock gating has yet reached `make clocks` on a routed database, so insertion, skew at the
+crossings, the macro lead and the clock-pin slew of the new tree are not yet measured there. Release5 reads
+`clk_core` 1.8 ps over its limit at global-route parasitics: its head balance there delayed the taps to the
+latest tap without a delay buffer (324.2 ps), 16 ps above the leaves' target at placement, and the spread within
+the leaves is some 30 to 45 ps above each mean.
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, interface guide, review tables and integration notes (`doc/`); the reference model and
-  its cases; the RTL of every unit at full size; the testbench, with the sign-off checks `lock`, `design`,
-  `bench`, `coverage` and `mutants`, which CI runs.
+  its cases; the RTL of every unit at full size, with the divided clocks by clock gating; the testbench, with
+  the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, which CI runs.
 - Constraints for `func` and `shift`, the flow from synthesis to GDS with 16 scan chains, the project's own
   checks, each seen to fail on its bad input, and `make handoff` for every view.
-- Setup and hold in both modes at SS, TT and FF; skew within each clock and at every crossing, at both corners;
-  clock-pin slew at TT; data slew and capacitance in both modes at every corner (route9).
+- On route9's final database (the old divided clocks): `SIGNOFF PASS`; setup and hold in both modes at SS, TT
+  and FF; skew within each clock and at every crossing, at both corners; clock-pin slew at TT; data slew and
+  capacitance in both modes at every corner.
+- The stages to global route repeat at a fixed thread count (two clean builds of `64362c5`).
 
-Open (details in `signoff/pending`, the run records and the specification's Known limitations). Each miss
-below is in the project's own insertion and skew report (`make clocks`), not a signoff command check, has three
-attempts in the run records and stands in `signoff/pending` with its best figure and cause:
+Open (details in `signoff/pending`, the run records and the specification's Known limitations):
 
-- Insertion at SS: 440.9 ps on `clk_core` against 350 and 431.8 ps on `clk_mac` against 420 (route9).
-- Macro clock lead: 8 pins behind at SS, by up to 8.7 ps, and 10 at FF, by up to 15.8 ps (route9).
-
-Also open:
-
-- The repair after global route still times both corners in one session, and stops at its bound with
-  thousands of endpoints left; the ECO round then mends them on the routed database.
+- Release 1.1: its run from one clean checkout had not finished when this commit landed (above).
+- Insertion at SS on route9, the last design that signs off: 440.9 ps on `clk_core` against 350 and 431.8 ps on
+  `clk_mac` against 420. The clock gating reads `clk_core` at 351.8 ps at global-route parasitics (release5);
+  its routed figure is not yet measured.
+- Macro clock lead on route9: 8 pins behind at SS, by up to 8.7 ps, and 10 at FF, by up to 15.8 ps. Not yet
+  measured on the clock gating.
+- The ECO round's hold chains now take their setup room from the one-corner child sessions (`9d3012c`); this has
+  not yet run on a routed database. With the divided clocks' paths left out of the flow's hold repair, the ECO
+  round has them all to repair: clock6's first pass took 3,426 buffers.
+- The merged gates' multicycle paths have no netlist bench assertion (design review, D4).
+- Route9's hold at FF is met by 0.8 ps, read in the block's own sessions only.
 - Each DRT-1231 retry in the ECO round costs a whole detailed route, and the router's own count after a retry
   includes the markers of the try before.
-- Hold at FF is met by 0.8 ps, read in the block's own sessions only.
-- Route9 is not one clean checkout, and `make signoff` from a clean checkout of `7e18987` was not run.
 - Scan capture is timed in no mode (design review, C5).
-- CI takes 25 minutes against a 20-minute aim.
 
 ## Using the repository
 
@@ -147,5 +177,5 @@ by class at one corner and mode) run parts of the checks.
 | `flow/` | the flow's Tcl library and settings, and the bump sites |
 | `scripts/` | the project's own checks and report scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `views/` | abstract LEF, Liberty models, pin order, scan chains and skew reports of run route9, generated by `make handoff` |
+| `views/` | abstract LEF, Liberty models, pin order, scan chains and skew reports of run route9 (the old divided clocks), generated by `make handoff` |
 | `runs/` | run table, run records and layout pictures |
