@@ -51,6 +51,16 @@ had read setup at SS 83.4 ps short on egress FIFO 1's write mask after its first
 their setup room from the main session's two-corner reading; commit `9d3012c` takes it from the one-corner child
 sessions.
 
+Two earlier readings are explained in the run records. The clean build of `3ee2fc5` spent 7,779 s in the
+global-route stage's hold repair, its worst endpoint `u_clocking.u_fab_reset_sync.stage1_q` unchanged for
+2,650 visits: with both corners in one session, the `scan_clk` copy on the `clk_fab` mux output took its
+latency at SS (-82.9 ps two-corner against -9.8 ps with the fast corner alone, on route7's database), and the
+repair's bound counts only the buffers since its last undo (`runs/clock6/clock6.rst`). The mux is gone, and the
+flow's hold repair leaves the divided clocks' paths to the ECO round. The ECO round's child session read shift
+hold at SS 2.4 ps above the signoff command on route9 because it chose its port reference register while
+`scan_en` held every gate's test enable at 1; since `b252b53` the own shift sessions hold each gate's test enable
+at 0 ahead of the constraints, and the child then read every hold endpoint of route9 as the signoff command did.
+
 Three more faults showed in builds of `9d3012c` and are mended (`runs/release5/release5.rst`):
 
 - Two builds of one commit differed after the tree step, in the order of the pins on 60 clock nets: the clock
