@@ -93,3 +93,35 @@ needs ``make clocks`` on the final database.
 
 Global route: no overflow in its two full routes; 1,779 hold buffers at a 10 ps margin, with the divided clocks' paths left to the ECO
 round (clock6: 1,395); setup after the repair 0.0 ps, the flow's hold reading +8.0 ps.
+
+ECO round
+---------
+
+From ``reports/5_3_eco.rpt`` up to the round's own route (shortened). The child sessions time one corner and
+mode a session, as the signoff command does:
+
+.. code-block:: text
+
+   before, func at SS: worst hold -42.4 ps, 589 failing; worst setup -25.8 ps, 37 failing
+   before, func at FF: worst hold -40.8 ps, 876 failing
+   before, shift at SS / TT / FF: worst hold -58.3 / -52.9 / -52.1 ps, 769 / 933 / 1078 failing
+   macro clocks: 12 buffers moved to other tree nets (leads before the move -10.7 to +8.5 ps at SS)
+   pass1, func at SS: worst setup -53.5 ps, 20 failing
+   hold, pass 1: 1268 endpoints under 5 ps, 1268 met their need, 3308 buffers, 1264 chains
+   pass2, func at SS / TT / FF: worst hold 15.5 / 9.8 / 4.7 ps, 0 failing; worst setup at SS -53.5 ps, 20 failing
+   pass2, shift at SS / TT / FF: worst hold -1.1 / -7.2 / -17.4 ps, 1 / 4 / 12 failing
+   hold, pass 2: 129 endpoints under 5 ps, 129 met their need, 129 buffers
+   hold: 3437 buffers in all, 0 endpoints short of their need
+
+Hold buffers by stage: 0 in the tree step, 1,779 at global route, 3,437 in the ECO round (clock6: 0, 1,395 and
+3,621). With the divided clocks' paths left out of the flow's repair, the ECO round repairs them all, so the
+crossings balanced by structure did not leave it little to do.
+
+The hold chains no longer cost setup: the child sessions read the same worst setup, -53.5 ps on 20 endpoints,
+before pass 1's 3,308 buffers and after them (clock6, whose chains took their room from the main session, went
+from -23.3 to -83.4 ps). The setup loss came before the chains. All 20 failing endpoints are the two directory
+ways' address, chip-enable and write-enable pins from ``u_aligner.cand_s_lane[22]``: before the round they read
+-22.8 ps with the ways' clocks 7.8 ps behind their registers, and the round moved both ways' clock buffers to
+an earlier tree net for a lead of 47 ps. Every picosecond of lead comes off the setup of a macro's inputs, and
+the directory's address path has no room for the planned 40 ps: the lead that this path allows lies between 0
+and about 15 ps. The threshold-voltage passes after the round's route read these paths again.
