@@ -122,6 +122,7 @@ before pass 1's 3,308 buffers and after them (clock6, whose chains took their ro
 from -23.3 to -83.4 ps). The setup loss came before the chains. All 20 failing endpoints are the two directory
 ways' address, chip-enable and write-enable pins from ``u_aligner.cand_s_lane[22]``: before the round they read
 -22.8 ps with the ways' clocks 7.8 ps behind their registers, and the round moved both ways' clock buffers to
-an earlier tree net for a lead of 47 ps. Every picosecond of lead comes off the setup of a macro's inputs, and
-the directory's address path has no room for the planned 40 ps: the lead that this path allows lies between 0
-and about 15 ps. The threshold-voltage passes after the round's route read these paths again.
+an earlier tree net for a lead of 47 ps. Every picosecond of lead comes off the setup of a macro's inputs, so
+this path meets setup at no lead inside the window without other repair: 7.8 ps behind, it already missed by
+22.8 ps, and at the planned 40 ps lead the threshold-voltage passes after the round's route have to recover some
+55 ps on it (route9's passes recovered 20 ps).
