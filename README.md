@@ -148,8 +148,12 @@ Open (details in `signoff/pending`, the run records and the specification's Know
   its routed figure is not yet measured.
 - Macro clock lead on route9: 8 pins behind at SS, by up to 8.7 ps, and 10 at FF, by up to 15.8 ps. Not yet
   measured on the clock gating.
-- The ECO round's hold chains now take their setup room from the one-corner child sessions (`9d3012c`); this has
-  not yet run on a routed database. With the divided clocks' paths left out of the flow's hold repair, the ECO
+- Setup at SS into the directory ways' address in release5's ECO round: -53.5 ps on 20 endpoints from
+  `u_aligner.cand_s_lane[22]` after the round moved the ways' clocks to a lead of 47 ps (-22.8 ps before, 7.8 ps
+  behind). The path misses at every lead inside the 0 to 80 ps window without other repair; the round's
+  threshold-voltage passes read it after its route.
+- The ECO round's hold chains take their setup room from the one-corner child sessions (`9d3012c`); in release5
+  they cost no setup (the worst setup read the same before and after its 3,308 buffers). With the divided clocks' paths left out of the flow's hold repair, the ECO
   round has them all to repair: clock6's first pass took 3,426 buffers.
 - The merged gates' multicycle paths have no netlist bench assertion (design review, D4).
 - Route9's hold at FF is met by 0.8 ps, read in the block's own sessions only.
