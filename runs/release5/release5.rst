@@ -6,6 +6,11 @@ signoff/chapala_mdp.toml --release`` ran on a fresh clone of commit ``64362c5`` 
 threads. It is the first run of the divided clocks by clock gating through detailed route, the ECO round and
 sign-off (run ``clock6`` was lost in its ECO round).
 
+.. image:: layout_route.png
+
+The picture is drawn by ``scripts/layout_image.tcl`` from this run's detailed-routed database before the ECO
+round (``5_2_route.odb``) and scaled to 640 pixels wide by ImageMagick; cells, macros and pins only.
+
 Before this run
 ---------------
 
@@ -66,7 +71,7 @@ global route, so the stages to global route shared the machine's 15 cores with i
    placement (3_1 to 3_5)                        637   the placement checks after it not counted
    tree step (4_1_cts)                           452
    global route and its repairs (5_1_grt)       1630   pin access 248, hold repair 760
-   detailed route (5_2_route)                   running when this record was written
+   detailed route (5_2_route)                   4182   peak 32.3 GB
 
 Tree
 ----
