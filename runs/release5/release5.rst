@@ -6,10 +6,10 @@ signoff/chapala_mdp.toml --release`` ran on a fresh clone of commit ``64362c5`` 
 threads. It is the first run of the divided clocks by clock gating through detailed route, the ECO round and
 sign-off (run ``clock6`` was lost in its ECO round).
 
-.. image:: layout_route.png
+.. image:: layout.png
 
-The picture is drawn by ``scripts/layout_image.tcl`` from this run's detailed-routed database before the ECO
-round (``5_2_route.odb``) and scaled to 640 pixels wide by ImageMagick; cells, macros and pins only.
+The picture is drawn by ``scripts/layout_image.tcl`` from this run's final database (``6_final.odb``) and scaled
+to 640 pixels wide by ImageMagick; cells, macros and pins only.
 
 Before this run
 ---------------
@@ -72,6 +72,8 @@ global route, so the stages to global route shared the machine's 15 cores with i
    tree step (4_1_cts)                           452
    global route and its repairs (5_1_grt)       1630   pin access 248, hold repair 760
    detailed route (5_2_route)                   4182   peak 32.3 GB
+   ECO round and its routes (5_3_fillcell)      6536   peak 34.9 GB, one DRT-1231 retry
+   fill, final report, GDS (6_1 to 6_report)     336
 
 Tree
 ----
@@ -131,3 +133,21 @@ an earlier tree net for a lead of 47 ps. Every picosecond of lead comes off the 
 this path meets setup at no lead inside the window without other repair: 7.8 ps behind, it already missed by
 22.8 ps, and at the planned 40 ps lead the threshold-voltage passes after the round's route have to recover some
 55 ps on it (route9's passes recovered 20 ps).
+
+The round's route stopped once on DRT-1231 (``u_ingress.head_data[420]``'s scan enable without an access point),
+destroyed that flop's wires and ran again; it ended on 798 violations by its own count, and its antenna check
+passed. Then, in the child sessions:
+
+.. code-block:: text
+
+   after the route (vt0), func at SS: worst setup -27.0 ps, 25 failing; hold 15.6 ps
+   vt0, func at FF: worst hold -0.5 ps, 1 failing; shift at SS / FF: -0.9 / -0.5 ps, 1 failing each
+   threshold voltage, pass 0: 29 cells swapped, 15 endpoints short of their estimated need
+   vt1 to vt4, func at SS: worst setup -15.4 (9 failing), -5.5, -3.2, -2.1 ps (2 failing)
+   threshold voltage: 43 cells swapped to SL for setup, 5 to R for hold
+   after, func at SS / TT / FF: worst hold 15.6 / 9.8 / 2.1 ps, 0 failing; worst setup at SS -2.1 ps, 2 failing
+   after, shift at SS / TT / FF: worst hold 13.4 / 8.3 / 2.1 ps, 0 failing
+
+The two endpoints left are the directory ways' ``addr_in[7]`` (-2.1 and -1.6 ps), launched by
+``u_aligner.g_track[1].g_template_part[0].lane[1]``. The round took 6,536 s (peak 34.9 GB), two detailed routes
+included; the fill, final report and GDS 336 s.

@@ -7,9 +7,9 @@ order-book builder. It is one flat ASAP7 block, `chapala_mdp`, clocked at 900 MH
 (`clk_mac`) and divide-by-4 (`clk_fab`) clocks made on the block, and it holds 15 + `SLOT_COUNT` SRAM
 macros (21 at the chosen `SLOT_COUNT` of 6).
 
-![Routed layout](runs/route9/layout.png)
+![Routed layout](runs/release5/layout.png)
 
-The picture is the final layout of run `route9`: the north row of directory and VLIW memories, the constant
+The picture is the final layout of run `release5` (commit `64362c5`, the divided clocks by clock gating): the north row of directory and VLIW memories, the constant
 pair, the remap pair in the middle, and the egress FIFO as four columns of two on the east side.
 
 ## Release 1.1
