@@ -122,7 +122,9 @@ foreach {clock name} [division_gates] {
     }
     set gate_name [string map {clk_ clock_} $clock]_gate_$index
     set combiner [odb::dbInst_create $block [master $::env(CLOCK_ENABLE_CELL)] ${gate_name}_enable]
-    set enable_net [odb::dbNet_create $block ${gate_name}_enable]
+    # The net takes a name of its own: with the cell's name, release5's SPEF left the eight merged enables
+    # without parasitics and the final netlist did not read into Yosys (a cell and a wire of one name)
+    set enable_net [odb::dbNet_create $block ${gate_name}_enable_net]
     [$combiner findITerm A1] connect [[$division findITerm ENA] getNet]
     [$combiner findITerm A2] connect [[$division findITerm SE] getNet]
     [$combiner findITerm B] connect [[$gate findITerm ENA] getNet]
