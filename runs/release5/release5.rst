@@ -151,3 +151,34 @@ passed. Then, in the child sessions:
 The two endpoints left are the directory ways' ``addr_in[7]`` (-2.1 and -1.6 ps), launched by
 ``u_aligner.g_track[1].g_template_part[0].lane[1]``. The round took 6,536 s (peak 34.9 GB), two detailed routes
 included; the fill, final report and GDS 336 s.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` started its signoff run after the final stages. When the record was
+written these checks had ended (the rest, the own checks after it, ``make handoff``, ``make
+handoff-views-commit`` and ``signoff run --release`` had not):
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 8 of 92327 loaded nets have no or partial parasitics (unrouted or open?): clock_fab_gate_4_enable,
+         clock_fab_gate_3_enable, clock_fab_gate_2_enable, clock_fab_gate_1_enable, clock_fab_gate_0_enable and 3 more
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 67 pins over; worst _108350_/A2 0.3447 ns (at most 0.32)
+         fail slew/func/TT: 72 pins over; fail slew/func/FF: 81 pins over (the same in shift)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.002099 ns, u_aligner.g_track[1].g_template_part[0].lane[1]$_DFFE_PP_/QN to
+         u_dispatcher.u_dir_way0.u_macro/addr_in[7]; 2 of 25156 endpoints miss
+   ERROR gatesim      12 of 13 items passed
+         error final/build: yosys exited with 1: ... Cannot add cell `\clock_fab_gate_0_enable' because a signal
+         with the same name was already created
+   PASS  size, placement, design, grid, bench, coverage, corners, lvs, macros, drc, mutants, routing
+   N/A   lock (the release checkout stood outside the project's usual place, so the lock was not compared)
+
+The signoff command read setup exactly as the ECO round's child sessions did (-2.1 ps). The merged gates' OA21
+cells and the nets that they drive had one name (``clock_<c>_gate_N_enable``), which cost the eight nets their
+parasitics and the final netlist its reading into Yosys; ``cbf08cc`` names the nets ``..._enable_net``. The
+data slew misses were not traced in this session: the ECO round buffered slew before its route, and read 81
+violations after it in its own session, with no slew repair after the route. Release 1.1 therefore needs a new
+clean run with ``cbf08cc`` and a remedy for the slew and the directory address setup.

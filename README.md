@@ -14,12 +14,22 @@ pair, the remap pair in the middle, and the egress FIFO as four columns of two o
 
 ## Release 1.1
 
-**Release 1.1 is not yet made.** Its run, `release5`, builds commit `64362c5` from one clean checkout with an
-empty `build/`: `make signoff SIGNOFF_ARGS=--record`, then `make handoff`, `make handoff-views-commit` and
-`signoff run signoff/chapala_mdp.toml --release`. When this commit landed it was in detailed route
-(`runs/release5/release5.rst` gives each stage's time and figures so far). A release run that outlasts a session
-goes on from its saved stages in the same checkout and build. Until it ends, the last design that signs off is
-route9's (below), which misses insertion; release 1.0 (`ecd6f2a`) is the last release.
+**Release 1.1 is not yet made.** Its run, `release5`, built commit `64362c5` from one clean checkout with an
+empty `build/` through detailed route, the ECO round and the final stages, and the signoff command's run of
+`make signoff SIGNOFF_ARGS=--record` was still going when this commit landed; `make handoff`,
+`make handoff-views-commit` and `signoff run --release` did not start. The checks that had ended fail the
+release (`runs/release5/release5.rst`):
+
+| Check at release5 | Figure | Cause |
+|---|---|---|
+| `slack` | setup at SS -2.1 ps, 2 endpoints (the directory ways' `addr_in[7]`); hold met in both modes at every corner | the ECO round moved the ways' clocks to a 47 ps lead, and its threshold-voltage passes recovered 51 of the 53 ps lost |
+| `parasitics` | 8 nets without parasitics at SS, TT and FF | the merged gates' enable cells and nets shared one name; mended in `cbf08cc` |
+| `gatesim` | the final netlist did not read into Yosys | the same name; mended in `cbf08cc` |
+| `electrical` | data slew: 67 / 72 / 81 pins over 320 ps at SS / TT / FF, worst 344.7 ps at SS | not yet traced; the ECO round's last slew reading was before its route |
+
+Passing there: `routing`, `drc`, `lvs`, `macros`, `corners`, `bench`, `coverage`, `mutants`, `design`, `grid`,
+`placement`, `size`. So release 1.1 needs a new clean run of a commit with these mended. Until then the last
+design that signs off is route9's (below), which misses insertion; release 1.0 (`ecd6f2a`) is the last release.
 
 ## Release 1.0
 
@@ -142,7 +152,8 @@ Closed:
 
 Open (details in `signoff/pending`, the run records and the specification's Known limitations):
 
-- Release 1.1: its run from one clean checkout had not finished when this commit landed (above).
+- Release 1.1: release5's misses above (setup by 2.1 ps, data slew, and the enable nets' names, mended in
+  `cbf08cc` but not yet built); a new clean run is needed.
 - Insertion at SS on route9, the last design that signs off: 440.9 ps on `clk_core` against 350 and 431.8 ps on
   `clk_mac` against 420. The clock gating reads `clk_core` at 351.8 ps at global-route parasitics (release5);
   its routed figure is not yet measured.
