@@ -101,6 +101,10 @@ export CLOCK_BALANCE_ROUNDS = 12
 export HOLD_SLACK_MARGIN = 20
 # Hold margin of the repair at global-route parasitics, for the step to extracted parasitics (ps)
 export ROUTE_HOLD_MARGIN = 10
+# Slew margin of the repair at global-route parasitics (percent of the Liberty limit). Routed, those estimates ran
+# short on long nets of many loads: in release5 a select net of 112 loads behind a BUFx24 (place7564), repaired
+# at global route with no margin, read 345 ps at SS and 371 ps at FF after detailed route, against 320.
+export ROUTE_SLEW_MARGIN = 20
 # Bound of that repair as a share of the cells. At 2.5% it stopped with 1,583 endpoints failing at FF (leg); at 6%
 # it stalled after 2,000 iterations near -47 ps, on paths that two corners in one session misread (route5).
 export ROUTE_HOLD_BUFFER_PERCENT = 2.5
@@ -121,7 +125,10 @@ export MAX_ROUTING_LAYER = M7
 # corner a session. It runs by default; ECO_ROUND=0 leaves the routed database as it is.
 ECO_ROUND ?= 1
 export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
-export ECO_SLEW_MARGIN = 5
+# Slew margin of the round's repairs (percent). The nets that the round makes are timed on placement estimates
+# until its route: in release5 its repair read the select net above as mended with a margin of 5 (a BUFx24
+# repeater, wire13420), and after the round's route its 111 loads read up to 345 ps at SS again.
+export ECO_SLEW_MARGIN = 20
 export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_CAP_MARGIN = 5
 # The child sessions read the setup repair of release4 at -15.1 ps at SS where this session read +5 (eco2), so
@@ -161,7 +168,9 @@ export ECO_MACRO_LEAD_MAX = 75
 # Threshold-voltage passes after the round's route (flow/eco_vt.tcl), in ps. The signoff command read route8's
 # final database exactly as the round's child sessions did, and these passes change no wire, so the margins
 # over zero are small; each pass's child sessions read the last pass's swaps.
-export ECO_VT_PASSES = 4
+# release5's passes read -27.0, -15.4, -5.5, -3.2 and -2.1 ps at SS and stopped at a bound of 4 while each pass
+# still found cells to swap; the passes end by themselves once a pass swaps nothing.
+export ECO_VT_PASSES = 8
 export ECO_VT_SETUP_MARGIN = 3
 export ECO_VT_HOLD_MARGIN = 2
 export ECO_VT_SETUP_KEEP = 5

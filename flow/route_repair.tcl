@@ -11,7 +11,9 @@ report_clock_spread
 
 # Repair slew and capacitance on the routed estimates, then route what moved
 # The repairs run outside the incremental route, as the stock flow does: inside it the estimates go stale
-# (EST-0104).
+# (EST-0104). The slew limit counts with ROUTE_SLEW_MARGIN, since detailed routing lengthens the slews of long
+# nets beyond these estimates.
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
 repair_design_helper
 global_route -start_incremental
 detailed_placement
