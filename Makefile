@@ -22,7 +22,8 @@ ORFS := $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 .PHONY: ci-function ci-flow synth floorplan place cts grt route finish check-place check-floorplan test-checks bumps bench signoff \
 	clean-flow cases check-cases unit fourstate vt-share test-own-checks ci ci-placed macro-views clocks final-checks bypass-routed drop-map \
 	test-final-checks fourstate-final scan-shift vt-share-final hold-classes handoff handoff-views-commit handoff-standin test-handoff \
-	check-place-func check-place-shift fourstate-rtl fourstate-place ci-early
+	check-place-func check-place-shift fourstate-rtl fourstate-place ci-early \
+	merged-gates-cts merged-gates-final test-merged-gates
 
 # Flow stages
 synth:
@@ -216,6 +217,25 @@ vt-share-final:
 # No wire on the reserved M7 tracks, and no signal above M7
 bypass-routed:
 	python3 scripts/check_bypass_routed.py $(RESULTS)/6_final.def
+
+# Merged clock gates against their divided clocks, on the tree step's database and on the final one
+merged-gates-cts:
+	scripts/run_merged_gates.sh --odb $(RESULTS)/4_cts.odb --build build/checks/merged_gates_cts
+
+merged-gates-final:
+	scripts/run_merged_gates.sh --odb $(RESULTS)/6_final.odb --build build/checks/merged_gates_final
+
+# Show the merged gate check failing on a gate that takes its functional enable alone
+# The bad copy is made from the netlist of the last merged-gates-final run.
+MERGED_GATES_NETLIST ?= build/checks/merged_gates_final/netlist.v
+test-merged-gates:
+	@mkdir -p build/checks/merged_gates_bad
+	python3 tests/cases/checks/merged_gate_bypass.py --netlist $(MERGED_GATES_NETLIST) \
+	  --output build/checks/merged_gates_bad/bypassed.v
+	! scripts/run_merged_gates.sh --netlist build/checks/merged_gates_bad/bypassed.v \
+	  --build build/checks/merged_gates_bad/run | tee build/checks/merged_gates_bad/run.log
+	grep -Eq '^merged gates: core cycle [0-9]+, clock_mac_gate_[0-9]+(_part[0-9]+)? is 1 with no clk_mac edge' \
+	  build/checks/merged_gates_bad/run.log
 
 # Drop map of the north macro row from sign-off's drop analysis
 drop-map:
