@@ -11,7 +11,7 @@ BENCH=$ROOT/tests/merged_gates/chapala_mdp_merged_gates_tb.sv
 BUILD=$ROOT/build/checks/merged_gates
 NETLIST=
 ODB=
-TIME_LIMIT=1800
+TIME_LIMIT=900
 
 usage() {
   echo "usage: $0 (--odb FILE | --netlist FILE) [--build DIR]"
@@ -39,7 +39,7 @@ done
 [ -z "$ODB" ] || [ -z "$NETLIST" ] || fail "give --odb or --netlist, not both"
 
 # Check the tools and inputs
-for tool in iverilog vvp python3 timeout; do
+for tool in iverilog vvp python3 timeout stdbuf; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [ -f "$BENCH" ] || fail "no bench $BENCH"
@@ -96,7 +96,7 @@ echo "merged gates: compiled in $((SECONDS - start)) s"
 
 # Simulate, showing the bench's progress as it runs
 start=$SECONDS
-timeout $TIME_LIMIT vvp -n "$BUILD/merged_gates.vvp" 2>&1 | tee "$BUILD/simulation.log" | grep --line-buffered "^merged gates:"
+timeout $TIME_LIMIT stdbuf -oL vvp -n "$BUILD/merged_gates.vvp" 2>&1 | tee "$BUILD/simulation.log" | grep --line-buffered "^merged gates:"
 status=${PIPESTATUS[0]}
 [ $status -ne 124 ] || fail "simulation timed out after $TIME_LIMIT s"
 [ $status -eq 0 ] || fail "simulation exited with $status, see $BUILD/simulation.log"

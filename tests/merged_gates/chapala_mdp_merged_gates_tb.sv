@@ -205,8 +205,8 @@ module chapala_mdp_merged_gates_tb;
           fault($sformatf("%s is %b at %s", clock_names[clock], division_clock[clock], division_name[clock]));
         else if (reference[clock] != expected[clock])
           fault($sformatf("%s %s at %s, and the divider copy (count %0d) says it %s", clock_names[clock],
-                          reference[clock] ? "rose" : "did not rise", division_name[clock], divide_count,
-                          expected[clock] ? "rises" : "does not"));
+                          pick(reference[clock], "rose", "did not rise"), division_name[clock], divide_count,
+                          pick(expected[clock], "rises", "does not")));
         if (reference[clock])
           division_pulses[clock]++;
       end
@@ -239,6 +239,13 @@ module chapala_mdp_merged_gates_tb;
     #(JUDGE_DELAY);
     judge_cycle();
   end
+
+  // Icarus pads the shorter string of a ?: to the longer one's width
+  function automatic string pick(bit condition, string chosen, string other);
+    if (condition)
+      return chosen;
+    return other;
+  endfunction
 
   function automatic int pulses_so_far();
     int total = 0;
@@ -286,14 +293,14 @@ module chapala_mdp_merged_gates_tb;
         break;
       waits++;
       if (waits > WAIT_LIMIT) begin
-        fault($sformatf("host %s %04h waited %0d clk_fab cycles", write ? "write" : "read", address, waits));
+        fault($sformatf("host %s %04h waited %0d clk_fab cycles", pick(write, "write", "read"), address, waits));
         break;
       end
       #(DRIVE_DELAY);
     end
     read_data = sampled_hrdata;
     if (sampled_hresp !== 1'b0)
-      fault($sformatf("host %s %04h got ERROR", write ? "write" : "read", address));
+      fault($sformatf("host %s %04h got ERROR", pick(write, "write", "read"), address));
     #(DRIVE_DELAY);
     ahb_hready = 1'b1;
     host_transfers++;
@@ -492,6 +499,7 @@ module chapala_mdp_merged_gates_tb;
     int clock_pulses [2];
     int clock_gates [2];
     int silent;
+    int unheld;
 
     for (int group = 0; group < MERGED_GROUPS; group++) begin
       copies[group] = 0;
@@ -504,6 +512,7 @@ module chapala_mdp_merged_gates_tb;
     clock_gates[0] = 0;
     clock_gates[1] = 0;
     silent = 0;
+    unheld = 0;
     for (int index = 0; index < MERGED_GATES; index++) begin
       int group;
 
@@ -522,9 +531,14 @@ module chapala_mdp_merged_gates_tb;
     end
     for (int group = 0; group < MERGED_GROUPS; group++) begin
       clock_gates[group_divided[group]]++;
+      if (group_held[group] == 0) begin
+        $display("merged gates: %s never had its functional enable high at a core edge other than a %s edge",
+                 group_name[group], clock_names[group_divided[group]]);
+        unheld++;
+      end
       $display("merged gates: %s on %s, %0d %s, %0d pulses checked, fewest on a copy %0d, %0d unknown, %0d other core edges with the functional enable high",
                group_name[group], clock_names[group_divided[group]], copies[group],
-               copies[group] == 1 ? "copy" : "copies", pulses[group], fewest[group], unknown[group], group_held[group]);
+               pick(copies[group] == 1, "copy", "copies"), pulses[group], fewest[group], unknown[group], group_held[group]);
     end
     for (int clock = 0; clock < 2; clock++)
       $display("merged gates: %s, %0d merged gates, %0d pulses checked against %0d edges of %s", clock_names[clock],
@@ -535,6 +549,8 @@ module chapala_mdp_merged_gates_tb;
       $display("MERGED GATES BENCH FAIL: %0d faults", faults);
     else if (silent != 0)
       $display("MERGED GATES BENCH FAIL: %0d merged gate copies never pulsed", silent);
+    else if (unheld != 0)
+      $display("MERGED GATES BENCH FAIL: the division enable was never seen holding %0d merged gates closed", unheld);
     else
       $display("MERGED GATES BENCH PASS");
   endtask
@@ -588,7 +604,7 @@ module chapala_mdp_merged_gates_tb;
         read_counters();
         host_write(ADDRESS_CONTROL, 32'h1);
         $display("merged gates: core cycle %0d, div_sync pulse of %0d %s at count %0d done, %0d merged pulses so far",
-                 cycle, pulse_cycles, pulse_cycles == 1 ? "cycle" : "cycles", state, pulses_so_far());
+                 cycle, pulse_cycles, pick(pulse_cycles == 1, "cycle", "cycles"), state, pulses_so_far());
       end
     end
 
