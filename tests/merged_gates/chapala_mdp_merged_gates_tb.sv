@@ -168,6 +168,7 @@ module chapala_mdp_merged_gates_tb;
   bit      division_rose [2];
   int      division_pulses [2];
   int      group_held [MERGED_GROUPS];
+  int      group_faults [MERGED_GROUPS];
   string   clock_names [2] = '{"clk_mac", "clk_fab"};
 
   for (genvar index = 0; index < MERGED_GATES; index++) begin : merged_watch
@@ -216,11 +217,15 @@ module chapala_mdp_merged_gates_tb;
     for (int index = 0; index < MERGED_GATES; index++) begin
       value = merged_clock[index];
       if (checking && (merged_rose[index] || value !== 1'b0)) begin
-        if (!reference[merged_divided[index]])
+        if (!reference[merged_divided[index]]) begin
           fault($sformatf("%s is %b with no %s edge", merged_name[index], value,
                           clock_names[merged_divided[index]]));
-        else if (merged_rose[index] && merged_rise_time[index] < edge_time)
+          group_faults[merged_group[index]]++;
+        end
+        else if (merged_rose[index] && merged_rise_time[index] < edge_time) begin
           fault($sformatf("%s rose at %0.3f ns, between core edges", merged_name[index], merged_rise_time[index]));
+          group_faults[merged_group[index]]++;
+        end
         else if (value === 1'b1)
           merged_pulses[index]++;
         else
@@ -536,9 +541,10 @@ module chapala_mdp_merged_gates_tb;
                  group_name[group], clock_names[group_divided[group]]);
         unheld++;
       end
-      $display("merged gates: %s on %s, %0d %s, %0d pulses checked, fewest on a copy %0d, %0d unknown, %0d other core edges with the functional enable high",
+      $display("merged gates: %s on %s, %0d %s, %0d pulses checked, fewest on a copy %0d, %0d unknown, %0d off its clock's edges, %0d other core edges with the functional enable high",
                group_name[group], clock_names[group_divided[group]], copies[group],
-               pick(copies[group] == 1, "copy", "copies"), pulses[group], fewest[group], unknown[group], group_held[group]);
+               pick(copies[group] == 1, "copy", "copies"), pulses[group], fewest[group], unknown[group],
+               group_faults[group], group_held[group]);
     end
     for (int clock = 0; clock < 2; clock++)
       $display("merged gates: %s, %0d merged gates, %0d pulses checked against %0d edges of %s", clock_names[clock],
