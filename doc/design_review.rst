@@ -453,9 +453,11 @@ estimates.
      - The multicycle paths into the merged enables have no testbench assertion, and the integration notes
        said that no crossing has a multicycle path.
      - minor
-     - The integration notes list the paths with their reason. No netlist bench asserts that a merged gate
-       pulses only at its divided clock's edges.
-     - none yet
+     - The integration notes list the paths with their reason. A netlist bench asserts that every copy of
+       every merged gate pulses only at a rising edge of its divided clock, taken from the division gate.
+     - ``make merged-gates-cts`` and ``make merged-gates-final`` (resets, traffic, host accesses and
+       ``div_sync`` pulses of one and three cycles at each count), seen failing by ``make test-merged-gates``
+       on a gate whose enable cell bypasses the division enable
 
 The review also worked these cases without a failure. In Icarus with the kit's cell models, ``div_sync`` pulses
 of one, two and three cycles at each count gave no ``clk_mac`` period under two core periods and no ``clk_fab``
