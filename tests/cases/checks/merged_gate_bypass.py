@@ -21,7 +21,10 @@ def main():
     parser.add_argument("--gate", help="merged gate to bypass (default: the first of clk_mac)")
     arguments = parser.parse_args()
 
-    text = open(arguments.netlist).read()
+    try:
+        text = open(arguments.netlist).read()
+    except OSError as error:
+        sys.exit(f"merged_gate_bypass: {error}")
     cells = {match.group(1): match for match in ENABLE_CELL.finditer(text)}
     if not cells:
         sys.exit("merged_gate_bypass: no merged gate enable cell in the netlist")
