@@ -166,9 +166,10 @@ Open (details in `signoff/pending`, the run records and the specification's Know
 - The ECO round's hold chains take their setup room from the one-corner child sessions (`9d3012c`); in release5
   they cost no setup (the worst setup read the same before and after its 3,308 buffers). With the divided clocks' paths left out of the flow's hold repair, the ECO
   round has them all to repair: clock6's first pass took 3,426 buffers.
-- The merged gate check (design review, D4) has passed on the tree-step and global-route databases of a build
-  of `bcb837f` only (88,280 `clk_mac` and 2,277 `clk_fab` pulses on 120 gate copies, none off its clock's
-  edges). `make merged-gates-final` has not yet run on a final database of the clock gating.
+- The merged gate check (design review, D4) has passed on the tree-step, global-route and detailed-route
+  databases of a build of `bcb837f` only (88,280 `clk_mac` and 2,277 `clk_fab` pulses on 120 gate copies,
+  none off its clock's edges). `make merged-gates-final` has not yet run on a final database of the clock
+  gating.
 - Route9's hold at FF is met by 0.8 ps, read in the block's own sessions only.
 - Each DRT-1231 retry in the ECO round costs a whole detailed route, and the router's own count after a retry
   includes the markers of the try before.
