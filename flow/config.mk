@@ -130,6 +130,8 @@ export PRE_FILLCELL_TCL = $(if $(filter 1,$(ECO_ROUND)),$(FLOW_DIR)/eco.tcl,)
 # repeater, wire13420), and after the round's route its 111 loads read up to 345 ps at SS again.
 export ECO_SLEW_MARGIN = 20
 export ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
+# The Liberty's max_transition, which the signoff command holds every pin to (ps)
+export ECO_SLEW_LIMIT = 320
 export ECO_CAP_MARGIN = 5
 # The child sessions read the setup repair of release4 at -15.1 ps at SS where this session read +5 (eco2), so
 # the repair aims 25 ps above zero

@@ -678,10 +678,13 @@ note "hold: $hold_buffers buffers in all, [dict size $hold_short] endpoints shor
 # Slew and capacitance once more, on the nets that the chains made
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-# Inputs that repair_design leaves over their slew limit
+# Inputs that repair_design leaves near their slew limit
 # Route7 ended with two scan inputs over the limit at SS, each at the end of a net of one load, some 180 and 250
 # um long (from the scan_in_14 port buffer, and from a divider's lockup latch); repair_design left both as they
 # were. Each input still over its limit gets an ECO_SLEW_BUFFER half way from its driver, for up to three rounds.
+# Release6 read the scan_in_14 input under the limit here and at 360 ps at SS after the round's route, so the
+# sole load of a net counts as over from its limit less ECO_SLEW_MARGIN. The limit goes back to the Liberty's
+# after the rounds.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -697,6 +700,7 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 set slew_buffers 0
+set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
 for {set round 1} {$round <= 3} {incr round} {
   set inserted 0
   foreach name [slew_violators] {
@@ -707,6 +711,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set slew [get_property $pin slew_max]
     set term [sta::sta_to_db_pin $pin]
+    set loads [expr {[llength [[$term getNet] getITerms]] + [llength [[$term getNet] getBTerms]] - 1}]
+    if {$loads > 1 && $slew <= $::env(ECO_SLEW_LIMIT)} {
+      continue
+    }
     set driver [net_driver [$term getNet]]
     lassign [term_location $driver] dx dy
     lassign [term_location $term] lx ly
@@ -723,6 +731,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
 summary "after the chains"
 
 # Legalise the new, resized and moved cells; every other cell stays where it is
@@ -859,6 +868,9 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 set spef [extract $::env(RESULTS_DIR)/5_3_eco.odb after]
 summary "after the route"
+foreach name [slew_violators] {
+  note "after the route: $name over its slew limit"
+}
 
 # Threshold-voltage passes on the routed database (flow/eco_vt.tcl): swaps of cell flavour only, which leave every
 # wire as it is, so the extraction stands. It is read again afterwards, since this session's resizer replaces the
