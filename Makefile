@@ -185,7 +185,8 @@ $(CI_TIMED): ci-timed-%:
 SIGNOFF_OUT := build/signoff/chapala_mdp
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := fourstate-final scan-shift vt-share-final check-floorplan clocks bypass-routed drop-map test-final-checks
+FINAL_CHECKS := fourstate-final scan-shift merged-gates-final vt-share-final check-floorplan clocks bypass-routed drop-map \
+  test-final-checks test-merged-gates
 
 signoff: finish macro-views
 	@status=0; \
