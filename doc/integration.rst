@@ -293,14 +293,15 @@ Known limitations
 -----------------
 
 Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean checkout, whose release run ends
-SIGNOFF FAIL with every miss listed in ``signoff/pending``. The views under ``views/`` are now those of run
+SIGNOFF FAIL. The views under ``views/`` are now those of run
 ``route9``, whose final database the signoff command passes (SIGNOFF PASS), while the project's own insertion
 and skew report misses the insertion limit at SS and the macro clock lead (below). Route9 is the stages to
 detailed route of run ``route7`` (a clean checkout), then the ECO round and ``make signoff`` at a later commit
 that changes only the round (``runs/route9/route9.rst``); it is not one clean checkout. Both databases, and so
 the views, still have the divider flops and clock muxes that the clock gates of this guide replace, and their
-lockup latches on scan chain 0. The signoff command's figures there, and what still matters on the chip, are
-these:
+lockup latches on scan chain 0. The clock gating's run ``release6`` meets insertion, skew and the macro clock
+lead at SS and FF (run record "Release6"), but its views are not yet made. The signoff command's figures on
+route9, and what still matters on the chip, are these:
 
 - Setup is met by 3.3 ps at SS in ``func`` mode, the worst from ``u_aligner.cand_s_lane[8]`` into the aligner's
   pick copies. TT and FF meet setup with room.

@@ -804,14 +804,15 @@ open:
   leg of the divider flops it found none failing at SS and 137 at FF, 104 of them from ``clk_fab`` into
   ``clk_core`` (design review, C5, L2), at global-route parasitics. The gated divided clocks have not been timed
   in shift yet.
-- Insertion is over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
+- Insertion was over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
   ``clk_core`` routed), the designed top (route4, 454.6 ps at global-route parasitics) and heads bounded at 250
   clock pins (heads2, 447.1 ps, not kept since the ``clk_core`` spread rose to 78 ps). The divided clocks pass
   the divider flop (66 ps at SS), their mux (34 ps) and a branch to registers on the east and west edges, and
   ``clk_core`` must follow them within the 80 ps crossing limit, so its insertion follows theirs
   (run record "Clock5"). The routed designed top of release 1.0 gives 464.6 ps on ``clk_core`` at SS, with
   every crossing within 80 ps (run record "Release4"). The clock gates of `Clocks`_ replace the divider flops
-  and muxes for this reason, and the tree has not been rebuilt for them yet.
+  and muxes for this reason. Routed, their tree meets every limit (run record "Release6", ``clk_core``
+  340.6 ps largest at SS).
 - In the runs with the divider flops, the flow timed both corners in one session, in which a divided clock's
   latency up to its mux was read at SS for FF too. Its hold repair therefore left the paths from ``clk_core``
   into the divided clocks to sign-off's one-corner timing, and over-read the input paths into ``clk_mac`` in
