@@ -16,6 +16,7 @@ foreach {clock edges} {mac {1 2 5} fab {1 2 9}} {
   set gates [concat [get_cells u_clocking.u_${clock}_gate.u_cell*] \
     [get_cells -quiet -filter "ref_name =~ ICG*" clock_${clock}_gate_*]]
   set outputs [get_pins -of_objects $gates -filter "direction == output"]
+  # Define the divided clock on every gate copy, with the root mux output as its source
   create_generated_clock -name clk_$clock -source $root_clock -master_clock clk_core -edges $edges $outputs
   # Stop clk_core at the loads of the gates, since the timer passes a master clock through a gate on whose output
   # a generated clock stands. Stopped on the gate outputs themselves, it left the generated clocks no source path.
@@ -36,7 +37,9 @@ foreach {clock setup} {mac 2 fab 4} {
   set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" clock_${clock}_gate_*] \
     -filter "lib_pin_name == ENA"]
   if {[llength $enables]} {
+    # Give each merged enable its divided clock's whole period, held by the division enable
     set_multicycle_path -setup $setup -from [get_clocks clk_$clock] -to $enables
+    # Check hold at the core edge that launched the enable
     set_multicycle_path -hold -end [expr {$setup - 1}] -from [get_clocks clk_$clock] -to $enables
   }
 }

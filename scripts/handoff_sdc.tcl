@@ -104,6 +104,8 @@ proc ::handoff::wrap {} {
 }
 
 # Turn each comment line of an SDC file into a recorded note
+# A comment inside a loop body becomes a note inside the body, so that the reason of a command in the loop stands
+# above each command that the loop writes.
 proc ::handoff::script {path} {
   set handle [open $path]
   set text [read $handle]
@@ -121,6 +123,9 @@ proc ::handoff::script {path} {
       continue
     }
     set first 0
+    if {[regexp {^(\s*)#(.*)$} $line -> indent comment]} {
+      set line "$indent[list ::handoff::note "#$comment"]"
+    }
     append command $line \n
     if {[info complete $command]} {
       append script $command
