@@ -169,13 +169,26 @@ Own checks
 88,280 ``clk_mac`` and 2,277 ``clk_fab`` pulses on 120 gate copies, none off its clock's edges, and its bad copy
 failed.
 
-Not run on this database: ``make handoff-views-commit`` and ``signoff run --release``, since the run does not
-sign off.
+``make handoff`` then ran on this database (not committed): the netlist, SPEF, pin order, abstract, GDS, scan
+chains, shift-mode SDC, Liberty models at SS and FF and the skew reports passed their checks, and the func-mode
+SDC failed:
+
+.. code-block:: text
+
+   CHECK FAIL sdc: build/handoff/sdc/chapala_mdp_func.sdc:14: set_sense has no reason written above it
+
+The hand-off SDC writes the commands of a loop once per clock, and dropped the comments inside the loop bodies,
+so the second generated clock, both ``set_sense`` lines and the merged gates' multicycle paths stood without a
+reason. ``47bfb88`` turns the comments in a loop body into notes inside it and gives each command in the two loops
+its own comment; ``scripts/handoff.sh --steps sdc_func`` then passed on this database (``set_multicycle_path``
+4, ``set_sense`` 2, ``create_generated_clock`` 2, each with its reason). Not run here: ``make
+handoff-views-commit`` and ``signoff run --release``, since the run does not sign off.
 
 What follows
 ------------
 
-Release 1.1 needs a clean run of a commit with ``3633351``. Run ``release7`` of ``fd7e510`` started from a
-clean checkout with an empty ``build/`` while this record was written. The ECO round's slew rule for sole
+Release 1.1 needs a clean run of a commit with ``3633351`` and ``47bfb88``. Run ``release7`` of ``47bfb88``
+started from a clean checkout with an empty ``build/`` while this record was written (a first start from
+``fd7e510`` was stopped at global route once the hand-off fault showed). The ECO round's slew rule for sole
 loads has not yet run, so its effect on the scan input is an expectation from the 265 ps that the routed
 database read before the round, not a result.

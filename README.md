@@ -24,9 +24,11 @@ east side.
 | `rebuilt` | no views in `build/handoff/` | `make handoff` runs after `make signoff`; not run on a database that fails |
 
 Every other check passes there, setup (+3.5 ps at SS) and hold (+2.9 ps at FF) in both modes at every corner
-among them, and so does every target of the project's own insertion and skew report. Run `release7` of commit
-`fd7e510` (with `3633351`) started from a clean checkout with an empty `build/` and was going when this commit
-landed. Release 1.0 is commit `ecd6f2a` (run `release4`, not signed off). The last database that the signoff
+among them, and so does every target of the project's own insertion and skew report. `make handoff` on that
+database built every view but the func-mode SDC, whose loops lost their reasons; `47bfb88` mends that, and the
+step then passed on the same database. Run `release7` of commit `47bfb88` (with `3633351` for the slew miss)
+started from a clean checkout with an empty `build/` and was going when this commit landed; it goes on from its
+saved stages. Release 1.0 is commit `ecd6f2a` (run `release4`, not signed off). The last database that the signoff
 command passes is route9's, with the divider flops that the clock gating replaced; the views in `views/` are
 still that run's.
 
@@ -83,7 +85,7 @@ signoff command and `make signoff`, unless the row names another run.
 | Static IR drop | at most 3% per rail | 2.21% | release6 |
 | Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass | release6 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release6, `make signoff` |
-| CI time | 20 minutes | 1,178 s (19.6 minutes: function half 8, flow through placement 16, placed checks 4), with a flow run of 8 threads beside it | `.ci/run` on a clean clone of 9d3012c |
+| CI time | 20 minutes | 1,319 s (22.0 minutes: function half 11, flow through placement 18, placed checks 4) with a flow run of 8 threads and a hand-off run beside it; 1,178 s on 9d3012c with one flow run beside it; not timed on an idle machine | `.ci/run` on a clean clone of e37a901 |
 
 ## What is closed and what is open
 
@@ -104,7 +106,7 @@ Closed:
 
 Open (details in the run records and the specification's Known limitations):
 
-- Release 1.1: release7 of `fd7e510` is to finish, then `make handoff`, `make handoff-views-commit` and
+- Release 1.1: release7 of `47bfb88` is to finish, then `make handoff`, `make handoff-views-commit` and
   `signoff run --release`. Its fix for the one slew miss was read only in the reasoning of release6's record,
   since no ECO round has run with it yet.
 - The ECO round repairs all divided-clock hold paths (3,489 hold buffers in release6), since the flow's repair
