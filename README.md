@@ -21,7 +21,7 @@ east side.
 | Check at release6 | Figure | Cause |
 |---|---|---|
 | `electrical` | one scan input, `u_ingress.entry1_q[5]/SI`, at 360 ps of slew at SS against 320 | the 256 um net from the `scan_in_14` port buffer, 265 ps before the ECO round and moved by its route; mended in `3633351` |
-| `rebuilt` | no views in `build/handoff/` | `make handoff` runs after `make signoff`; not run on a database that fails |
+| `rebuilt` | no views in `build/handoff/` when the signoff command ran | `make handoff` runs after `make signoff` |
 
 Every other check passes there, setup (+3.5 ps at SS) and hold (+2.9 ps at FF) in both modes at every corner
 among them, and so does every target of the project's own insertion and skew report. `make handoff` on that
