@@ -85,7 +85,7 @@ signoff command and `make signoff`, unless the row names another run.
 | Static IR drop | at most 3% per rail | 2.21% | release6 |
 | Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass | release6 |
 | Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release6, `make signoff` |
-| CI time | 20 minutes | 1,319 s (22.0 minutes: function half 11, flow through placement 18, placed checks 4) with a flow run of 8 threads and a hand-off run beside it; 1,178 s on 9d3012c with one flow run beside it; not timed on an idle machine | `.ci/run` on a clean clone of e37a901 |
+| CI time | 20 minutes | 1,019 s (17.0 minutes) in the CI run of `df036cd`, with no flow run beside it; 1,319 s on `e37a901` with a flow run of 8 threads and a hand-off run beside it | CI, `.ci/run` on a clean checkout |
 
 ## What is closed and what is open
 
