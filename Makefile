@@ -185,8 +185,8 @@ $(CI_TIMED): ci-timed-%:
 SIGNOFF_OUT := build/signoff/chapala_mdp
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := fourstate-final scan-shift merged-gates-final vt-share-final check-floorplan clocks bypass-routed drop-map \
-  test-final-checks test-merged-gates
+FINAL_CHECKS := fourstate-final scan-shift merged-gates-final vt-share-final check-floorplan clocks capture bypass-routed \
+  drop-map test-final-checks test-merged-gates
 
 signoff: finish macro-views
 	@status=0; \
@@ -251,6 +251,10 @@ test-final-checks:
 	! EXTRA_SDC=tests/cases/checks/clocks_late_core.sdc SESSION=$(SIGNOFF_OUT)/timing/func/FF \
 	  REPORT=build/checks/bad/clocks_late_core.txt openroad -no_init -exit scripts/report_clocks.tcl
 	grep -Eq '^clk_core +[0-9]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ +350 +FAIL' build/checks/bad/clocks_late_core.txt
+	! EXTRA_SDC=tests/cases/checks/capture_short_hold.sdc SESSION=$(SIGNOFF_OUT)/timing/shift/FF \
+	  REPORT=build/checks/bad/capture_short_hold.txt openroad -no_init -exit scripts/report_capture.tcl \
+	  | tee build/checks/bad/capture_short_hold.log
+	grep -Eq '^CAPTURE FAIL: corner FF, .*hold -[0-9.]+ ps \([1-9][0-9]* failing\)' build/checks/bad/capture_short_hold.log
 	python3 tests/cases/checks/drop_hot.py $(SIGNOFF_OUT)/ir build/checks/bad/ir
 	! python3 scripts/drop_map.py --ir build/checks/bad/ir --def $(RESULTS)/6_final.def --out build/checks/bad/drop_map \
 	  | tee build/checks/bad/drop_map.log
@@ -268,6 +272,16 @@ clocks:
 	for corner in SS FF; do \
 	  SESSION=$(SIGNOFF_OUT)/timing/func/$$corner REPORT=build/checks/clocks_func_$$corner.txt \
 	    openroad -no_init -exit scripts/report_clocks.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Scan capture (scan_mode 1, scan_en 0) from sign-off's shift-mode timing sessions, one corner a session
+capture:
+	@mkdir -p build/checks
+	@status=0; \
+	for corner in SS TT FF; do \
+	  SESSION=$(SIGNOFF_OUT)/timing/shift/$$corner REPORT=build/checks/capture_$$corner.txt \
+	    openroad -no_init -exit scripts/report_capture.tcl || status=1; \
 	done; \
 	exit $$status
 
