@@ -247,9 +247,13 @@ estimates on cell chains, not measurements on the block.
        keep their head delays but skip the divider, so they arrive about 90 ps (SS) before ``clk_core``, and
        direct ``clk_mac`` to ``clk_core`` paths miss hold by about 30 ps in capture.
      - moderate
-     - None yet. Capture mode is not among the specification's modes, and traffic in it is already not
-       defined. It stays listed as an open weakness.
-     - not covered
+     - Capture mode is not among the specification's modes, and traffic in it is already not defined. The
+       clock gates replaced the divider flops, so the divided clocks reach their registers through gate copies
+       on the same taps as ``clk_core`` in capture too. ``scripts/report_capture.tcl`` times capture from
+       sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift, at SS, TT and FF.
+     - ``make capture`` (in the final checks from ``4b63525``) on release6's final database: setup met by over
+       4.7 ns, hold by 23.2, 10.8 and 3.1 ps at SS, TT and FF, every clock gate enable timed; its bad input
+       (100 ps of hold uncertainty) fails
    * - C6
      - Macros were joined to the tree before the balance, so unequal head delays could move a macro's lead
        outside 0 to 80 ps.

@@ -799,11 +799,11 @@ open:
 - The forced commit is exactly 122 records only when records reach the FIFO one per cycle, or when nothing
   already committed waits to leave. Otherwise the fallback on the FIFO's room commits fewer, and the back
   unit bench saw 120 and 121. The reference model does not predict this, and no top-level case reaches it.
-- Scan capture (``scan_mode`` 1, ``scan_en`` 0) is timed in no mode. Shift's timing reads the same
-  register-to-D paths, since the kit's scan flops check hold on D whatever the scan enable holds. With the scan
-  leg of the divider flops it found none failing at SS and 137 at FF, 104 of them from ``clk_fab`` into
-  ``clk_core`` (design review, C5, L2), at global-route parasitics. The gated divided clocks have not been timed
-  in shift yet.
+- Scan capture (``scan_mode`` 1, ``scan_en`` 0) is not among the sign-off modes. The project's own report
+  (``make capture``) times it from sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift.
+  On release6's final database it met setup by over 4.7 ns and hold by 23.2, 10.8 and 3.1 ps at SS, TT and FF
+  (design review, C5). With the divider flops, shift's reading of the same register-to-D paths had found 137
+  failing at FF at global-route parasitics (design review, L2).
 - Insertion was over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
   ``clk_core`` routed), the designed top (route4, 454.6 ps at global-route parasitics) and heads bounded at 250
   clock pins (heads2, 447.1 ps, not kept since the ``clk_core`` spread rose to 78 ps). The divided clocks pass

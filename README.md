@@ -101,6 +101,8 @@ Closed:
   every sign-off check but `electrical` and `rebuilt`.
 - The merged gates' multicycle paths (design review, D4): a netlist simulation asserts that every merged gate
   pulses only at its divided clock's edges (`make merged-gates-final`, in the final checks since `fd7e510`).
+- Scan capture, not a sign-off mode, is timed by the project's own report (`make capture`, design review C5):
+  on release6's final database it met setup, and hold by 23.2 / 10.8 / 3.1 ps at SS / TT / FF.
 - The stages to global route repeat at a fixed thread count (two clean builds of `64362c5`; release6 equals
   release5 through placement).
 
@@ -114,7 +116,6 @@ Open (details in the run records and the specification's Known limitations):
 - Each DRT-1231 retry in the ECO round costs a whole detailed route (two in release6, whose round took
   7,734 s), and the router's own count after a retry includes the markers of the try before.
 - The macro clock lead at FF is 1.1 ps at its least (VLIW slot 5), inside its window by little.
-- Scan capture is timed in no mode (design review, C5).
 
 ## Using the repository
 
