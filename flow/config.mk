@@ -173,6 +173,9 @@ export ECO_MACRO_LEAD_MAX = 75
 # release5's passes read -27.0, -15.4, -5.5, -3.2 and -2.1 ps at SS and stopped at a bound of 4 while each pass
 # still found cells to swap; the passes end by themselves once a pass swaps nothing.
 export ECO_VT_PASSES = 8
+# Paths read for each endpoint under the setup margin: all must gain their need (release7: parallel branches of one
+# endpoint's worst path took turns as the worst, one pass each)
+export ECO_VT_SETUP_PATHS = 20
 export ECO_VT_SETUP_MARGIN = 3
 export ECO_VT_HOLD_MARGIN = 2
 export ECO_VT_SETUP_KEEP = 5

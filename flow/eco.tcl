@@ -56,8 +56,9 @@ proc corner_libs {corner} {
   return [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
 }
 # With a margin and settings given, the children time against that hold margin and take those settings
-# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_CELL_SLACKS, ECO_TIMING_PIN_SETUP); their setup lines go to ::setup_ends
-# (each failing endpoint's least slack and the cells of that path), their cell lines to ::cell_slacks (each cell's
+# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_SETUP_PATHS, ECO_TIMING_CELL_SLACKS, ECO_TIMING_PIN_SETUP); their setup lines
+# go to ::setup_ends (for each endpoint under the margin, a list of its paths, each as its least slack over the
+# sessions and its cells, worst first), their cell lines to ::cell_slacks (each cell's
 # least hold and setup slack over every mode and corner) and their pin_setup lines to ::pin_setups (each input
 # pin's least setup slack over every mode and corner).
 proc time_corners {db spef tag {margin ""} {settings {}}} {
@@ -90,6 +91,7 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
   set ::hold_slacks [dict create]
   set ::clock_slews [dict create]
   set ::setup_ends [dict create]
+  set setup_paths [dict create]
   set ::cell_slacks [dict create]
   set ::pin_setups [dict create]
   foreach {mode corner out log} $outputs {
@@ -107,9 +109,11 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
     foreach line [lrange $lines 1 end] {
       lassign $line kind pin slack - start path delays start_delay
       if {$kind eq "setup" && [string is double -strict $slack]} {
+        # A path is known by its cells, without their delays, and keeps its least slack over the sessions
         lassign $line - - - start cells
-        if {![dict exists $::setup_ends $pin] || [lindex [dict get $::setup_ends $pin] 0] > $slack} {
-          dict set ::setup_ends $pin [list $slack [expr {$cells eq "-" ? {} : [split $cells ,]}]]
+        set key "$start [regsub -all {:-?[0-9.]+} $cells {}]"
+        if {![dict exists $setup_paths $pin $key] || [lindex [dict get $setup_paths $pin $key] 0] > $slack} {
+          dict set setup_paths $pin $key [list $slack [expr {$cells eq "-" ? {} : [split $cells ,]}]]
         }
         continue
       }
@@ -147,6 +151,9 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
         dict set ::hold_slacks $pin $key $slack
       }
     }
+  }
+  dict for {pin paths} $setup_paths {
+    dict set ::setup_ends $pin [lsort -real -index 0 [dict values $paths]]
   }
   return $needs
 }

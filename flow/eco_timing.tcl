@@ -18,7 +18,8 @@
 # its clock pin to <start> (- for a port); the clock_slew lines give each register or macro clock
 # pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set; the setup lines the endpoints whose setup slack is
 # under ECO_TIMING_SETUP_MARGIN (ps, 0 when unset), up to 1000, with <cells> the cells of the worst setup path
-# after its launching register, each as instance:delay in ps, comma-separated; and, when ECO_TIMING_CELL_SLACKS is
+# after its launching register, each as instance:delay in ps, comma-separated, and with ECO_TIMING_SETUP_PATHS set
+# to N, one line for each of up to N paths to the endpoint under the margin; and, when ECO_TIMING_CELL_SLACKS is
 # 1, the cell lines the worst hold slack at the outputs of every standard cell but the clock gates, and the worst
 # setup slack at its outputs or, for a register or latch, at any of its pins; and, when ECO_TIMING_PIN_SETUP is set
 # (ps), the pin_setup lines the setup slack of every input pin of a cell or macro whose slack is under it.
@@ -107,9 +108,10 @@ if {[catch {
     }
   }
   set setup_margin [expr {[info exists ::env(ECO_TIMING_SETUP_MARGIN)] ? $::env(ECO_TIMING_SETUP_MARGIN) : 0}]
+  set setup_paths [expr {[info exists ::env(ECO_TIMING_SETUP_PATHS)] ? $::env(ECO_TIMING_SETUP_PATHS) : 1}]
   set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $setup_margin] {
+  foreach path [find_timing_paths -path_delay max -group_path_count [expr {1000 * $setup_paths}] \
+      -endpoint_path_count $setup_paths -unique_paths_to_endpoint -slack_max $setup_margin] {
     # Each cell after the launching register, with the delay from its input pin on the path to its output
     set cells {}
     set input_arrival ""

@@ -95,16 +95,16 @@ set ::vt_unfound [dict create]
 set ::vt_swaps 0
 set vt_setup_swaps 0
 set vt_hold_swaps 0
-set vt_settings [list ECO_TIMING_SETUP_MARGIN=$::env(ECO_VT_SETUP_MARGIN) ECO_TIMING_CELL_SLACKS=1]
+set vt_settings [list ECO_TIMING_SETUP_MARGIN=$::env(ECO_VT_SETUP_MARGIN) ECO_TIMING_CELL_SLACKS=1 \
+  ECO_TIMING_SETUP_PATHS=$::env(ECO_VT_SETUP_PATHS)]
 for {set vt_pass 0} {1} {incr vt_pass} {
   set mid $::env(RESULTS_DIR)/5_3_eco_vt$vt_pass.odb
   orfs_write_db $mid
   set needs [time_corners $mid $spef vt$vt_pass $::env(ECO_VT_HOLD_MARGIN) $vt_settings]
   file delete $mid
   set setup_targets {}
-  dict for {pin item} $::setup_ends {
-    lassign $item slack cells
-    lappend setup_targets [list $pin $slack $cells]
+  dict for {pin paths} $::setup_ends {
+    lappend setup_targets [list $pin [lindex $paths 0 0] $paths]
   }
   note "threshold voltage, pass $vt_pass: [llength $setup_targets] endpoints under $::env(ECO_VT_SETUP_MARGIN) ps\
     of setup slack, [dict size $needs] under $::env(ECO_VT_HOLD_MARGIN) ps of hold slack"
@@ -115,44 +115,87 @@ for {set vt_pass 0} {1} {incr vt_pass} {
   set short {}
 
   # Speed up setup paths
-  # A cell goes to SL, largest gain first, unless its hold slack would drop under ECO_VT_HOLD_KEEP.
+  # Every path to the endpoint under the margin (up to ECO_VT_SETUP_PATHS) must gain its need. A cell goes to SL
+  # by the gain that it gives the paths still short, summed over them, unless its hold slack would drop under
+  # ECO_VT_HOLD_KEEP. Release7 took one path an endpoint: each pass swapped a cell of one of the parallel branches
+  # of u_dispatcher.stage_need_end_q[17]'s worst path, the next pass read a sibling branch within 0.2 ps of it,
+  # and eight passes left the endpoint at -0.5 ps while the cells common to all its paths kept their flavour.
   foreach target [lsort -real -index 1 $setup_targets] {
-    lassign $target pin slack cells
-    set need [expr {$::env(ECO_VT_SETUP_MARGIN) - $slack}]
-    set options {}
-    foreach cell $cells {
-      if {![regexp {^(.*):(-?[0-9.]+)$} $cell - inst_name delay]} {
-        error "ECO: unparsed setup path cell $cell of $pin"
+    lassign $target pin slack paths
+    set wants {}
+    set gots {}
+    set gains_of [dict create]
+    set costs [dict create]
+    set index 0
+    foreach path $paths {
+      lassign $path path_slack cells
+      lappend wants [expr {$::env(ECO_VT_SETUP_MARGIN) - $path_slack}]
+      lappend gots 0.0
+      foreach cell $cells {
+        if {![regexp {^(.*):(-?[0-9.]+)$} $cell - inst_name delay]} {
+          error "ECO: unparsed setup path cell $cell of $pin"
+        }
+        set flavour [vt_flavour $inst_name]
+        if {$flavour eq "" || $flavour eq "SL" || [dict exists $::vt_swapped $inst_name]} {
+          continue
+        }
+        set gain [expr {0.8 * $delay * (1.0 - 1.0 / [dict get $vt_ratio_slow $flavour])}]
+        set cost [expr {1.25 * $vt_fast_of_slow * $delay / [dict get $vt_ratio_slow $flavour] *
+          ([dict get $vt_ratio_fast $flavour] - 1.0)}]
+        dict lappend gains_of $inst_name $index $gain
+        if {![dict exists $costs $inst_name] || [dict get $costs $inst_name] < $cost} {
+          dict set costs $inst_name $cost
+        }
       }
-      set flavour [vt_flavour $inst_name]
-      if {$flavour eq "" || $flavour eq "SL" || [dict exists $::vt_swapped $inst_name]} {
-        continue
-      }
-      set gain [expr {0.8 * $delay * (1.0 - 1.0 / [dict get $vt_ratio_slow $flavour])}]
-      set cost [expr {1.25 * $vt_fast_of_slow * $delay / [dict get $vt_ratio_slow $flavour] *
-        ([dict get $vt_ratio_fast $flavour] - 1.0)}]
-      lappend options [list $inst_name $gain $cost]
+      incr index
     }
-    set got 0.0
-    foreach option [lsort -real -decreasing -index 1 $options] {
-      if {$got >= $need} {
+    while {1} {
+      # The candidate with the largest gain summed over the paths still short, each path's part bounded by what
+      # it still needs
+      set best ""
+      set best_score 0.0
+      dict for {inst_name gains} $gains_of {
+        set score 0.0
+        foreach {path_index gain} $gains {
+          set rest [expr {[lindex $wants $path_index] - [lindex $gots $path_index]}]
+          if {$rest > 0} {
+            set score [expr {$score + min($gain, $rest)}]
+          }
+        }
+        if {$score > $best_score} {
+          set best $inst_name
+          set best_score $score
+        }
+      }
+      if {$best eq ""} {
         break
       }
-      lassign $option inst_name gain cost
-      if {![dict exists $::cell_slacks $inst_name]} {
-        error "ECO: no slack of $inst_name from the child sessions"
+      set gains [dict get $gains_of $best]
+      set cost [dict get $costs $best]
+      dict unset gains_of $best
+      if {![dict exists $::cell_slacks $best]} {
+        error "ECO: no slack of $best from the child sessions"
       }
-      set hold [lindex [dict get $::cell_slacks $inst_name] 0]
+      set hold [lindex [dict get $::cell_slacks $best] 0]
       if {$hold - $cost < $::env(ECO_VT_HOLD_KEEP)} {
         continue
       }
-      if {[vt_swap $inst_name SL setup]} {
-        set got [expr {$got + $gain}]
+      if {[vt_swap $best SL setup]} {
+        foreach {path_index gain} $gains {
+          lset gots $path_index [expr {[lindex $gots $path_index] + $gain}]
+        }
         incr vt_setup_swaps
       }
     }
-    if {$got < $need} {
-      lappend short [format "setup %s %.1f ps, estimated gain %.1f ps" $pin $slack $got]
+    set short_paths 0
+    foreach want $wants got $gots {
+      if {$got < $want} {
+        incr short_paths
+      }
+    }
+    if {$short_paths} {
+      lappend short [format "setup %s %.1f ps, %d of its %d paths short of their estimated need" $pin $slack \
+        $short_paths [llength $paths]]
     }
   }
 
