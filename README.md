@@ -7,30 +7,28 @@ order-book builder. It is one flat ASAP7 block, `chapala_mdp`, clocked at 900 MH
 (`clk_mac`) and divide-by-4 (`clk_fab`) clocks made on the block, and it holds 15 + `SLOT_COUNT` SRAM
 macros (21 at the chosen `SLOT_COUNT` of 6).
 
-![Routed layout](runs/release6/layout.png)
+![Routed layout](runs/release7/layout.png)
 
-The picture is the final layout of run `release6` (commit `bcb837f`): the north row of directory and VLIW
+The picture is the final layout of run `release7` (commit `47bfb88`): the north row of directory and VLIW
 memories, the constant pair, the remap pair in the middle, and the egress FIFO as four columns of two on the
 east side.
 
 ## Release 1.1
 
-**Release 1.1 is not yet made.** Run `release6` built commit `bcb837f` from one clean checkout with an empty
-`build/` and ended `SIGNOFF FAIL: 27 passed; failed: electrical, rebuilt` (`runs/release6/release6.rst`):
+**Release 1.1 is not yet made.** Run `release7` built commit `47bfb88` from one clean checkout with an empty
+`build/` (its stages over two sessions, in the same checkout and build) and ended `SIGNOFF FAIL: 27 passed;
+failed: slack, rebuilt` (`runs/release7/release7.rst`):
 
-| Check at release6 | Figure | Cause |
+| Check at release7 | Figure | Cause |
 |---|---|---|
-| `electrical` | one scan input, `u_ingress.entry1_q[5]/SI`, at 360 ps of slew at SS against 320 | the 256 um net from the `scan_in_14` port buffer, 265 ps before the ECO round and moved by its route; mended in `3633351` |
+| `slack` | setup at SS in `func` -0.5 ps, one endpoint, `u_dispatcher.stage_need_end_q[17]` | the ECO round's threshold-voltage passes read one path an endpoint, and this one's parallel branches took turns as the worst for eight passes; mended in `5f2607d` (a trial of the new passes on this database read +3.4 ps) |
 | `rebuilt` | no views in `build/handoff/` when the signoff command ran | `make handoff` runs after `make signoff` |
 
-Every other check passes there, setup (+3.5 ps at SS) and hold (+2.9 ps at FF) in both modes at every corner
-among them, and so does every target of the project's own insertion and skew report. `make handoff` on that
-database built every view but the func-mode SDC, whose loops lost their reasons; `47bfb88` mends that, and the
-step then passed on the same database. Run `release7` of commit `47bfb88` (with `3633351` for the slew miss)
-started from a clean checkout with an empty `build/` and was going when this commit landed; it goes on from its
-saved stages. Release 1.0 is commit `ecd6f2a` (run `release4`, not signed off). The last database that the signoff
-command passes is route9's, with the divider flops that the clock gating replaced; the views in `views/` are
-still that run's.
+Every other check passes there, the electrical check that release6 failed among them, and so does every target
+of the project's own insertion and skew report. Run `release8` of commit `5f2607d` started from a clean checkout
+with an empty `build/` and was going when this commit landed; it goes on from its saved stages. Release 1.0 is
+commit `ecd6f2a` (run `release4`, not signed off). The last database that the signoff command passes is
+route9's, with the divider flops that the clock gating replaced; the views in `views/` are still that run's.
 
 ## Divided clocks by clock gating
 
@@ -50,41 +48,41 @@ Least / mean / largest arrival and spread in ps at SS, from the tree step's repo
 |---|---|---|---|---|
 | Limit | largest 350, spread 80 | largest 420, spread 80 | largest 420, spread 80 | the specification's |
 | Estimate from route9's sessions | 282.0 / 300.9 / 338.1 | 296.4 / 302.9 / 307.3 | 296.6 / 301.1 / 307.2 | clock6, `runs/clock6/estimate.tcl` |
-| Tree, placement parasitics | 295.4 / 305.6 / 339.8, 44.4 | 280.4 / 305.4 / 319.4, 39.0 | 295.4 / 303.2 / 319.2, 23.8 | release6, bcb837f |
-| After global route | 301.9 / 321.3 / 355.8, 53.9 | 297.6 / 324.2 / 347.8, 50.2 | 305.2 / 322.4 / 339.4, 34.2 | release6, bcb837f |
-| Routed, sign-off parasitics | 284.4 / 311.7 / 340.6, 56.2 | 293.6 / 315.3 / 334.1, 40.5 | 293.0 / 313.4 / 331.6, 38.6 | release6, `make clocks` |
+| Tree, placement parasitics | 295.4 / 305.6 / 339.8, 44.4 | 280.4 / 305.4 / 319.4, 39.0 | 295.4 / 303.2 / 319.2, 23.8 | release6 and release7 |
+| After global route | 301.9 / 321.3 / 355.8, 53.9 | 297.6 / 324.2 / 347.8, 50.2 | 305.2 / 322.4 / 339.4, 34.2 | release6 and release7 |
+| Routed, sign-off parasitics | 284.4 / 311.7 / 341.1, 56.7 | 293.7 / 315.4 / 334.4, 40.7 | 293.0 / 313.4 / 331.6, 38.6 | release7, `make clocks` |
 | Route9, divider flops | 403.6 mean, 440.9 largest, 56.2 | 396.9 mean, 431.8 largest, 51.5 | 406.0 mean, 415.1 largest, 21.3 | route9, `make clocks` |
 
 ## Targets and results
 
 The RTL is frozen at commit `a53c932`, and after the freeze an RTL change needs a reason from a report, a
 review or a failing test, written in its commit (the clock gating of `fb5b599` gives route9's insertion report as
-its reason). The table gives the figures of run `release6` (commit `bcb837f`, one clean checkout) from the
+its reason). The table gives the figures of run `release7` (commit `47bfb88`, one clean checkout) from the
 signoff command and `make signoff`, unless the row names another run.
 
 | Target (the specification's) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed `electrical` (one pin) and `rebuilt` (no views). Route9's final database, with the divider flops, had SIGNOFF PASS (28 passed) | release6, bcb837f |
-| Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | release6 |
-| Testbench, RTL and gate level | all pass | bench 16 of 16, `gatesim` 24 of 24 items | release6 |
-| Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | release6 |
-| Mutants (all modules, control logic) | 85%, 70% | 30 of 30 and 19 of 20, survivor 96 (control) | release6 |
-| Coverage (lines, branches) | 90%, 90% | 99.1%, 98.9% | release6 |
-| Cells at synthesis | about 50,000 (ceiling 100,000) | 86,909 | release6 |
-| Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.09% | release6 |
-| SLVT share | at most 32% of cells | 8.9% of cells | release6, `make signoff` |
-| Setup, SS, func | no negative slack | +3.5 ps | release6 |
-| Hold, func / shift, worst corner | no negative slack | +2.9 ps / +2.9 ps, both at FF; +14.9 ps at SS, +8.6 ps at TT | release6 |
-| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 340.6 / 334.1 / 331.6 ps at SS; 237.6 / 232.9 / 224.8 ps at FF | release6, `make clocks` |
-| Skew within each clock, SS | at most 80 ps | 56.2, 40.5, 38.6 ps | release6, `make clocks` |
-| Skew at crossings, SS and FF | at most 80 ps | worst -59.0 ps, `clk_fab` to `clk_core` at SS | release6, `make clocks` |
-| Macro clock lead | 0 to 80 ps | 6.8 to 32.7 ps at SS, 1.1 ps least at FF | release6, `make clocks` |
-| Clock-pin slew at TT | at most 60 ps | 51.9 ps | release6 |
-| Slew and capacitance | Liberty's and the SDC's | one pin over at every corner (360 ps at SS), no capacitance over | release6 |
-| Power of the workload run | (figure only) | 60.0 mW | release6 |
-| Static IR drop | at most 3% per rail | 2.21% | release6 |
-| Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass | release6 |
-| Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release6, `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed `slack` (one endpoint, -0.5 ps) and `rebuilt` (no views). Route9's final database, with the divider flops, had SIGNOFF PASS (28 passed) | release7, 47bfb88 |
+| Throughput of the workload run | at least 230 Gb/s | 230.40 Gb/s | release7 |
+| Testbench, RTL and gate level | all pass | bench 16 of 16, `gatesim` 24 of 24 items | release7 |
+| Equivalence, RTL against netlist | pass | `equiv` and `rtl` pass (with `scan_en` and `scan_mode` at 0) | release7 |
+| Mutants (all modules, control logic) | 85%, 70% | 30 of 30 and 19 of 20, survivor 96 (control) | release7 |
+| Coverage (lines, branches) | 90%, 90% | 99.1%, 98.9% | release7 |
+| Cells at synthesis | about 50,000 (ceiling 100,000) | 86,909 | release7 |
+| Outline | 1.3:1 at 52% starting utilization | die 230.364 x 177.930 um, 52.09% | release7 |
+| SLVT share | at most 32% of cells | 8.9% of cells | release7, `make signoff` |
+| Setup, SS, func | no negative slack | -0.5 ps, one endpoint (release6: +3.5 ps) | release7 |
+| Hold, func / shift, worst corner | no negative slack | +2.7 ps / +2.7 ps, both at FF; +15.1 / +3.9 ps at SS, +8.7 / +5.0 ps at TT | release7 |
+| Insertion delay, SS / FF, largest | 350 ps clk_core, 420 ps divided | 341.1 / 334.4 / 331.6 ps at SS; 238.3 / 233.5 / 224.9 ps at FF | release7, `make clocks` |
+| Skew within each clock, SS | at most 80 ps | 56.7, 40.7, 38.6 ps | release7, `make clocks` |
+| Skew at crossings, SS and FF | at most 80 ps | worst -59.0 ps, `clk_fab` to `clk_core` at SS | release7, `make clocks` |
+| Macro clock lead | 0 to 80 ps | 6.9 to 32.7 ps at SS, 1.1 to 21.2 ps at FF | release7, `make clocks` |
+| Clock-pin slew at TT | at most 60 ps | 51.9 ps | release7 |
+| Slew and capacitance | Liberty's and the SDC's | none over (release6: one scan input at 360 ps at SS) | release7 |
+| Power of the workload run | (figure only) | 60.0 mW | release7 |
+| Static IR drop | at most 3% per rail | 2.21% | release7 |
+| Detailed routing, DRC, LVS | no violation | `routing`, `drc` and `lvs` pass | release7 |
+| Reserved M7 tracks | no wire on them | 1,200 of 3,599 tracks in 12 bands, none used | release7, `make signoff` |
 | CI time | 20 minutes | 1,019 s (17.0 minutes) in the CI run of `df036cd`, with no flow run beside it; 1,319 s on `e37a901` with a flow run of 8 threads and a hand-off run beside it | CI, `.ci/run` on a clean checkout |
 
 ## What is closed and what is open
@@ -96,25 +94,28 @@ Closed:
   the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, which CI runs.
 - Constraints for `func` and `shift`, the flow from synthesis to GDS with 16 scan chains, the project's own
   checks, each seen to fail on its bad input, and `make handoff` for every view.
-- On release6's final database (one clean checkout): setup and hold in both modes at SS, TT and FF; insertion,
-  skew within each clock and at every crossing, and the macro clock lead at SS and FF; clock-pin slew at TT;
-  every sign-off check but `electrical` and `rebuilt`.
+- On release7's final database (one clean checkout): hold in both modes at SS, TT and FF, setup but for one
+  endpoint at SS; insertion, skew within each clock and at every crossing, and the macro clock lead at SS and FF;
+  clock-pin slew at TT; every sign-off check but `slack` and `rebuilt`. Release6 (`bcb837f`) met setup and failed
+  `electrical` on one pin.
 - The merged gates' multicycle paths (design review, D4): a netlist simulation asserts that every merged gate
   pulses only at its divided clock's edges (`make merged-gates-final`, in the final checks since `fd7e510`).
 - Scan capture, not a sign-off mode, is timed by the project's own report (`make capture`, design review C5):
-  on release6's final database it met setup, and hold by 23.2 / 10.8 / 3.1 ps at SS / TT / FF.
+  on release7's final database it met setup, and hold by 25.2 / 11.9 / 3.8 ps at SS / TT / FF (release6: 23.2 /
+  10.8 / 3.1 ps).
 - The stages to global route repeat at a fixed thread count (two clean builds of `64362c5`; release6 equals
-  release5 through placement).
+  release5 through placement; release7's databases through the tree step equal release6's byte for byte, and its
+  global-route DEF and guides do too).
 
 Open (details in the run records and the specification's Known limitations):
 
-- Release 1.1: release7 of `47bfb88` is to finish, then `make handoff`, `make handoff-views-commit` and
-  `signoff run --release`. Its fix for the one slew miss was read only in the reasoning of release6's record,
-  since no ECO round has run with it yet.
-- The ECO round repairs all divided-clock hold paths (3,489 hold buffers in release6), since the flow's repair
+- Release 1.1: release8 of `5f2607d` is to finish, then `make handoff`, `make handoff-views-commit` and
+  `signoff run --release`. Its fix for the threshold-voltage passes has run only as a trial on release7's final
+  database, not yet in an ECO round from the route.
+- The ECO round repairs all divided-clock hold paths (3,489 hold buffers in release6 and release7), since the flow's repair
   at global route leaves them to it.
-- Each DRT-1231 retry in the ECO round costs a whole detailed route (two in release6, whose round took
-  7,734 s), and the router's own count after a retry includes the markers of the try before.
+- Each DRT-1231 retry in the ECO round costs a whole detailed route (two in release6 and in release7,
+  whose rounds took 7,734 and 8,024 s), and the router's own count after a retry includes the markers of the try before.
 - The macro clock lead at FF is 1.1 ps at its least (VLIW slot 5), inside its window by little.
 
 ## Using the repository
