@@ -146,6 +146,13 @@ The rest of the final checks passed: ``fourstate-final``, ``scan-shift``, ``merg
 commit's final checks) ran on this run's shift sessions: setup met by over 4.7 ns, hold by 25.2, 11.9 and 3.8 ps
 at SS, TT and FF.
 
+Hand-off
+--------
+
+``make handoff`` then ran on this run's final database, with the hand-off SDC of ``47bfb88``, and ended
+``HANDOFF PASS: 14 views``, the func-mode SDC among them. ``make handoff-views-commit`` and ``signoff run
+--release`` were not run, since the run does not sign off; ``views/`` keeps route9's views.
+
 What follows
 ------------
 
