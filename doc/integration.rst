@@ -320,8 +320,8 @@ route9, and what still matters on the chip, are these:
   break too. ``lvs`` traced metal and vias to cell pins, since the kit has no LVS deck, with the macros taken
   as their LEF pins. Both are limits that the signoff command states.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is not a sign-off mode; the project's own report times it
-  (``make capture``, specification, Known limitations). The ports accept no transfer while
-  ``scan_mode`` is 1 (interface guide, Scan mode).
+  (``make capture``, specification, Known limitations). In capture the host port takes transfers, while the
+  ingress takes no beat and the egress sends none (interface guide, Scan mode).
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 

@@ -53,7 +53,8 @@ either is a ``clk_core`` rising edge, and each high phase lasts half a core peri
 Ingress and egress
 ------------------
 
-Both ports are valid/ready. ``egress_data`` and ``egress_count`` come straight from registers.
+Both ports are valid/ready, and ``ingress_valid`` may fall before its beat is taken. ``egress_data`` and
+``egress_count`` come straight from registers.
 ``ingress_ready`` and ``egress_valid`` come from registers through one gate with the domain's reset
 registers, so that they fall in the first cycle of a reset. While ``egress_valid`` is high and ``egress_ready`` low, the egress beat does not
 change. ``ingress_ready`` and ``egress_valid`` are 0 while the mac or the core domain is in reset.
@@ -69,8 +70,8 @@ A transfer gets ERROR, and changes nothing, when:
 
 - ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
 - the address is not mapped, or is a read-only register and the transfer is a write;
-- it is a table access or a configuration write while the core domain is in reset, or the core enters reset
-  while the transfer waits;
+- it is a table access (a read, or a write of an entry's last word) or a configuration write addressed while
+  ``rst_core_n`` is low, or the core enters reset while the transfer waits;
 - it writes a slot 0 or slot 1 instruction whose ``scale`` is not 0 and whose ``width`` field is 4 or more
   (a field wider than 4 bytes);
 - it was addressed while ``rst_fab_n`` was asserted.
@@ -97,7 +98,8 @@ egress_data, egress_count        Not defined.
 AHB-Lite slave                   With ``scan_en`` at 0, as in functional mode, on ``scan_clk``, provided
                                  that every transfer with wait states is followed by at least four idle
                                  cycles. With ``scan_en`` at 1, not defined, and no table is written.
-div_sync                         No effect on the clocks.
+div_sync                         No effect on the clocks. As in functional mode, with any reset released,
+                                 a pulse must find the count at 3.
 rst_core_n, rst_mac_n, rst_fab_n As in functional mode, each through its synchronizer on ``scan_clk``.
 scan_in, scan_out                The 16 chains, which shift while ``scan_en`` is 1.
 ================================ =======================================================================
@@ -122,7 +124,8 @@ Address          Contents                        Entry bytes Access
 0xD000 - 0xDFFF  remap way 1, 256 entries        16          read, write
 ================ =============================== =========== ===========
 
-Slot ``s`` is mapped for ``s`` below ``SLOT_COUNT`` only.
+Slot ``s`` is mapped for ``s`` below ``SLOT_COUNT`` only. In the register range, only the addresses in the
+register table are mapped.
 
 Word ``j`` of entry ``i`` lies at ``base + i * size + 4j`` and holds entry bits ``32j+31:32j``.
 
@@ -138,7 +141,7 @@ Registers
 Address  Name            Access Content
 ======== =============== ====== =========================================================================
 0x00     ID              RO     0x4D445000 + SLOT_COUNT
-0x04     STATUS          RO     bit 0 core domain in reset, bit 1 mac domain in reset
+0x04     STATUS          RO     bit 0 core domain in reset, bit 1 mac domain in reset; other bits read 0
 0x08     CONTROL         WO     bit 0: write 1 to clear every counter (reads as 0)
 0x20+4v  VENUE[v]        RW     bits 5:0 header_length, bits 11:8 template_offset, bits 23:16
                                 directory_base; other bits read 0. v is 0 to 7. Reset value 0.
@@ -150,8 +153,9 @@ Address  Name            Access Content
 0x54     TRUNCATED       RO     payloads that ended inside a header, a length prefix or a message
 0x58     FIELD_ERROR     RO     messages dropped for a field past their end, counted once each
 0x5C     ORPHAN_BEATS    RO     beats dropped outside a payload
-0x60     MAC_RESET_DROPS RO     payloads dropped by a mac domain reset
-0x64     FIFO_FLUSHES    RO     mac domain resets that begin while the core is out of reset
+0x60     MAC_RESET_DROPS RO     payloads whose end beat the core had not taken when a mac domain reset began
+0x64     FIFO_FLUSHES    RO     mac domain resets that begin while the core is out of reset, counted as they
+                                begin
 0x68     REMAP_MISS      RO     records built with a remap miss, removed ones included
 0x6C     BEATS           RO     beats taken by the core
 ======== =============== ====== =========================================================================

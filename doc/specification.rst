@@ -45,6 +45,7 @@ A payload is the bytes of the beats from a beat with ``ingress_start`` to the be
 (one beat may carry both). Byte 0 of a beat is ``ingress_data[7:0]``. Every beat but the end beat carries 64
 bytes. The end beat carries ``ingress_bytes`` bytes, 1 to 64; a value of 0 or above 64 is read as 64, and
 ``ingress_bytes`` of a beat that is not an end beat is ignored. ``ingress_venue`` is read on the start beat.
+A payload can have any length.
 
 The payload starts with a header of ``VENUE[v].header_length`` bytes (0 to 63), which is skipped. The
 venue's configuration is read once, when the start beat is written into the window. Then come
@@ -122,7 +123,7 @@ MULTIWAY     ``{next[7:2], c1, c0}``
 The conditions of word ``k`` depend only on the words before it:
 
 - ``A_k`` is the sum of the ``advance`` fields of words 0 to ``k - 1`` of the program (``A_0 = 0``).
-- ``c0`` is 1 when ``L - A_k >= threshold``.
+- ``c0`` is 1 when ``L - A_k >= threshold``, in signed arithmetic without wrap.
 - ``c1`` is 1 when the repeat counter is 0 after words 0 to ``k - 1`` (the counter starts at ``repeat``,
   and each earlier word with ``count`` set has decremented it, stopping at 0).
 
@@ -193,7 +194,8 @@ Bits     Field     Meaning
 The field is view bytes ``offset`` to ``offset + width``, read in the given byte order as an unsigned
 number, and zero-extended to 64 bits. View bytes past byte 63 read as 0. A field of an enabled slot whose
 last byte lies at or past body byte ``L`` is a field error, whether or not the word emits: the message's program ends, none of its records pass the commit pointer, and ``FIELD_ERROR`` counts
-the message. Words of the message that were issued after the faulty word have no effect.
+the message. The faulty word builds no record. Words of the message that were issued after the faulty word
+have no effect.
 
 Scaling: when ``scale`` is not 0 on slot 0 or 1, the field's low 32 bits are multiplied by the low 32 bits
 of constant entry ``{venue, scale}`` of that slot's own constant copy (``fakeram7_128x64``, 128 entries), and
@@ -203,8 +205,8 @@ engine refuses a scaling instruction wider than 4 bytes (see the interface guide
 Remap
 -----
 
-One lookup per record. The key is the unscaled field of the slot whose instruction sets ``remap``; when more
-than one slot sets it, the highest such slot gives the key. The remap table has two ways of 256 sets
+One lookup per record. The key is the unscaled field of the highest enabled slot whose instruction sets
+``remap``. The remap table has two ways of 256 sets
 (``fakeram_256x128``), indexed by the XOR of the key's eight bytes, XORed with ``venue << 5``.
 
 ========= ========== =========================================================
@@ -237,7 +239,7 @@ Bytes     Content
 8 to 31   fields
 ========= ================================================================================
 
-Each enabled slot that is not the remap slot writes its field little-endian from byte ``8 + dest``:
+Each enabled slot other than the key slot writes its field little-endian from byte ``8 + dest``:
 ``width + 1`` bytes, or 8 bytes when scaled. Bytes that would lie past byte 31 are dropped. Where fields
 overlap, the higher slot wins. Bytes that no field writes are 0.
 
@@ -378,15 +380,17 @@ Resets
 
 Each domain has its own active-low reset. Each is asynchronous at the pin, passes a two-flop synchronizer in
 its own domain, and resets that domain's logic synchronously. A port whose logic is in reset accepts nothing.
-Memories keep their contents through every reset. Configuration registers are in the core domain.
+Memories power up with unknown contents, so you must write every directory and remap entry before traffic
+starts. They keep their contents through every reset. Configuration registers are in the core domain.
 
 ============ ======================================================================================
 Reset alone  Effect
 ============ ======================================================================================
 rst_mac_n    ``ingress_ready`` and ``egress_valid`` are 0. The core sees the mac side in reset, drops
-             the payload in progress (``MAC_RESET_DROPS`` counts it when one was open), removes every
-             record in flight and in the FIFO, and counts the flush in ``FIFO_FLUSHES`` (once per mac
-             reset). After the reset the FIFO is empty.
+             the payload in progress (``MAC_RESET_DROPS`` counts it when one was open, and no other
+             counter does), removes every queued message and every record in flight and in the FIFO,
+             and counts the flush in ``FIFO_FLUSHES`` (once per mac reset). After the reset the FIFO is
+             empty.
 rst_core_n   ``ingress_ready`` and ``egress_valid`` are 0, the ingress skid buffer is emptied and the
              mac side resets its FIFO read pointer. Counters and configuration registers take their
              reset values. The fab side sees the core in reset as a level, which ends every pending and
