@@ -78,7 +78,7 @@
    "+test=framing",
    "+test=host_errors",
    "+test=backpressure",
-   "+test=resets",
+   "+test=reset_windows",
    "+test=divsync",
    "+test=scan"
   ]

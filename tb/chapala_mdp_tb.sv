@@ -538,10 +538,12 @@ module chapala_mdp_tb;
 
   // Resets
 
-  // Assert resets for exactly 16 clk_core cycles
-  // Called just after a clk_core edge. The windows in which the ports must be idle start a few
-  // edges in, after the two-flop synchronizers.
-  task automatic pulse_reset(int which);
+  // Assert resets for a number of clk_core cycles
+  // Called just after a clk_core edge, and the pins rise release_delay after the last edge counted.
+  // The windows in which the ports must be idle start a few edges in, after the two-flop
+  // synchronizers, and a fab window ends at the first clk_fab edge after the last one that samples the
+  // pin low.
+  task automatic hold_reset(int which, int cycles, realtime release_delay);
     if (which == RESET_CORE || which == RESET_ALL)
       rst_core_n = 1'b0;
     if (which == RESET_MAC || which == RESET_ALL)
@@ -558,11 +560,11 @@ module chapala_mdp_tb;
     end
     if (which == RESET_FAB) begin
       fab_quiet_first = fab_edge_count + 4;
-      fab_quiet_last = fab_edge_count + 5;
+      fab_quiet_last = fab_edge_count + cycles / 4 + 1;
     end
 
-    repeat (16) @(core_edge);
-    #(RESET_DELAY);
+    repeat (cycles) @(core_edge);
+    #(release_delay);
     rst_core_n = 1'b1;
     rst_mac_n = 1'b1;
     rst_fab_n = 1'b1;
@@ -573,6 +575,11 @@ module chapala_mdp_tb;
       abandon_pending = 1'b1;
       abandon_kind = which;
     end
+  endtask
+
+  // Assert resets for exactly 16 clk_core cycles
+  task automatic pulse_reset(int which);
+    hold_reset(which, 16, RESET_DELAY);
   endtask
 
   // Pulse div_sync so that the registered pulse first finds the divider at count_state
@@ -1919,6 +1926,353 @@ module chapala_mdp_tb;
     reset_fab_accesses();
   endtask
 
+  // Reset windows run
+  // A host write whose address phase falls near the edges of a core or fab reset must end either with
+  // ERROR and the old content, or with OKAY and the new content. The pin falls 300 ps after a core edge,
+  // at offset core cycles from the clk_fab edge F that samples the address phase. The master drives no
+  // idle patterns here, so ahb_hready stays high through a fab reset unless this slave has a data phase
+  // open. +sweep=core or +sweep=fab runs one half.
+
+  localparam logic [7:0] WINDOW_INDEX = 8'h9C;
+  localparam logic [6:0] WINDOW_CONSTANT_INDEX = 7'h5D;
+  localparam logic [7:0] WINDOW_WORD = 8'hD0;
+  localparam int WINDOW_VENUE = 6;
+  localparam realtime WINDOW_PIN_DELAY = 0.3;
+  localparam int WINDOW_CORE_CYCLES = 24;
+
+  // Targets of the window writes
+  localparam int TARGET_DIRECTORY0 = 0;
+  localparam int TARGET_DIRECTORY1 = 1;
+  localparam int TARGET_PROGRAM = 2;
+  localparam int TARGET_SLOT = 3;
+  localparam int TARGET_CONSTANTS0 = 4;
+  localparam int TARGET_CONSTANTS1 = 5;
+  localparam int TARGET_REMAP0 = 6;
+  localparam int TARGET_REMAP1 = 7;
+  localparam int TARGET_VENUE = 8;
+  localparam int TARGET_CONTROL = 9;
+  localparam int TARGET_TOTAL = 10;
+
+  string target_names [TARGET_TOTAL] = '{"directory way 0", "directory way 1", "sequencer program",
+                                         "slot instructions", "slot 0 constants", "slot 1 constants",
+                                         "remap way 0", "remap way 1", "VENUE", "CONTROL"};
+
+  typedef struct {
+    logic [15:0]  address;
+    int           words;
+    logic [127:0] mask;
+    string        name;
+  } window_target_t;
+
+  logic [31:0] window_shadow [logic [15:0]];
+  logic [31:0] window_seed = 32'h1F2E_3D4C;
+  int window_okay = 0;
+  int window_error = 0;
+
+  // Place a target's entry, with its stored bits
+  function automatic window_target_t window_target(int target, int slot);
+    window_target_t entry;
+
+    entry.words = 1;
+    entry.name = target_names[target];
+    case (target)
+      TARGET_DIRECTORY0, TARGET_DIRECTORY1: begin
+        entry.address = (target == TARGET_DIRECTORY0 ? ADDRESS_DIRECTORY_WAY0 : ADDRESS_DIRECTORY_WAY1)
+                        + 16'(8 * WINDOW_INDEX);
+        entry.words = 2;
+        entry.mask = (128'd1 << 44) - 128'd1;
+      end
+      TARGET_PROGRAM: begin
+        entry.address = ADDRESS_SEQUENCER + 16'(4 * WINDOW_WORD);
+        entry.mask = (128'd1 << 19) - 128'd1;
+      end
+      TARGET_SLOT: begin
+        entry.address = ADDRESS_SLOTS + 16'(1024 * slot + 4 * WINDOW_WORD);
+        entry.mask = (128'd1 << 17) - 128'd1;
+        entry.name = $sformatf("slot %0d instructions", slot);
+      end
+      TARGET_CONSTANTS0, TARGET_CONSTANTS1: begin
+        entry.address = (target == TARGET_CONSTANTS0 ? ADDRESS_CONSTANTS0 : ADDRESS_CONSTANTS1)
+                        + 16'(8 * WINDOW_CONSTANT_INDEX);
+        entry.words = 2;
+        entry.mask = (128'd1 << 64) - 128'd1;
+      end
+      TARGET_REMAP0, TARGET_REMAP1: begin
+        entry.address = (target == TARGET_REMAP0 ? ADDRESS_REMAP_WAY0 : ADDRESS_REMAP_WAY1) + 16'(16 * WINDOW_INDEX);
+        entry.words = 4;
+        entry.mask = (128'd1 << 100) - 128'd1;
+      end
+      TARGET_VENUE: begin
+        entry.address = ADDRESS_VENUE + 16'(4 * WINDOW_VENUE);
+        entry.mask = 128'h00FF_0F3F;
+      end
+      default: begin
+        entry.address = ADDRESS_CONTROL;
+        entry.mask = 128'h1;
+      end
+    endcase
+    return entry;
+  endfunction
+
+  function automatic logic [127:0] window_expected(window_target_t entry);
+    logic [127:0] value;
+
+    value = '0;
+    for (int word = 0; word < entry.words; word++)
+      value[32 * word +: 32] = window_shadow[entry.address + 16'(4 * word)];
+    return value;
+  endfunction
+
+  function automatic void window_remember(window_target_t entry, logic [127:0] value);
+    for (int word = 0; word < entry.words; word++)
+      window_shadow[entry.address + 16'(4 * word)] = value[32 * word +: 32];
+  endfunction
+
+  // Make a value that differs from the old one in bit 0 of every word
+  function automatic logic [127:0] window_new_value(window_target_t entry, logic [127:0] old);
+    logic [127:0] change;
+
+    for (int word = 0; word < 4; word++) begin
+      window_seed = window_seed * 32'd1664525 + 32'd1013904223;
+      change[32 * word +: 32] = window_seed | 32'h1;
+    end
+    return (old ^ change) & entry.mask;
+  endfunction
+
+  function automatic string window_offset_text(int offset);
+    return offset < 0 ? $sformatf("F%0d", offset) : $sformatf("F+%0d", offset);
+  endfunction
+
+  function automatic string window_entry_text(window_target_t entry, logic [127:0] value);
+    string text;
+
+    text = hex32(value[32 * (entry.words - 1) +: 32]);
+    for (int word = entry.words - 2; word >= 0; word--)
+      text = {text, "_", hex32(value[32 * word +: 32])};
+    return text;
+  endfunction
+
+  // Write and read back a target with no reset near
+  task automatic window_load(int target, int slot);
+    window_target_t entry;
+    logic [127:0] value;
+
+    entry = window_target(target, slot);
+    value = window_new_value(entry, '0);
+    for (int word = 0; word < entry.words; word++)
+      host_write(entry.address + 16'(4 * word), value[32 * word +: 32]);
+    for (int word = 0; word < entry.words; word++)
+      host_read(entry.address + 16'(4 * word), value[32 * word +: 32]);
+    window_remember(entry, value);
+  endtask
+
+  // Give every counter a value and return them
+  // Two beats of built-in traffic raise PAYLOADS, MESSAGES, RECORDS and BEATS. Nothing moves the
+  // counters afterwards until the next call.
+  task automatic window_counters_raise(output logic [31:0] values [COUNTER_TOTAL]);
+    traffic_start(2, 1);
+    while (traffic_payloads_left != 0)
+      @(mac_edge);
+    traffic_stop();
+    window_counters_read(values);
+    if (values[PAYLOADS] == 0)
+      fail("PAYLOADS is 0 after traffic");
+  endtask
+
+  task automatic window_counters_read(output logic [31:0] values [COUNTER_TOTAL]);
+    int first;
+
+    first = host_requests.size();
+    for (int counter = 0; counter < COUNTER_TOTAL; counter++)
+      void'(host_push_read(ADDRESS_COUNTERS + 16'(4 * counter), EXPECT_OKAY, 1'b0, 32'h0));
+    host_wait_all();
+    for (int counter = 0; counter < COUNTER_TOTAL; counter++)
+      values[counter] = host_results[first + counter].read_data;
+  endtask
+
+  // Write one target with a reset pin falling at offset core cycles from F, then check the outcome
+  task automatic window_attempt(int target, int slot, int which, int cycles, int offset);
+    window_target_t entry;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] seen;
+    logic [31:0] counters_before [COUNTER_TOTAL];
+    logic [31:0] counters_after [COUNTER_TOTAL];
+    int lead;
+    int address_edge;
+    longint unsigned address_core_edge;
+    int index;
+    int first;
+    bit error;
+    bit match_old;
+    bit match_new;
+    string pin;
+    string outcome;
+
+    host_wait_all();
+    entry = window_target(target, slot);
+    pin = which == RESET_CORE ? "rst_core_n" : $sformatf("rst_fab_n (%0d cycles)", cycles);
+    if (target == TARGET_CONTROL) begin
+      window_counters_raise(counters_before);
+      old_value = 128'(counters_before[PAYLOADS]);
+      new_value = 128'h0;
+    end
+    else begin
+      old_value = window_expected(entry);
+      new_value = window_new_value(entry, old_value);
+    end
+
+    // Stage the leading words of a wide entry
+    for (int word = 0; word < entry.words - 1; word++)
+      host_write(entry.address + 16'(4 * word), new_value[32 * word +: 32]);
+
+    // Place F far enough ahead for a pin that falls before it
+    @(fab_edge);
+    lead = offset < 0 ? 2 + (-offset + 3) / 4 : 2;
+    address_edge = fab_edge_count + lead;
+    address_core_edge = core_cycle + 64'(4 * lead);
+
+    fork
+      begin
+        while (core_cycle < address_core_edge + 64'(offset))
+          @(core_edge);
+        #(WINDOW_PIN_DELAY);
+        hold_reset(which, cycles, WINDOW_PIN_DELAY);
+      end
+      begin
+        // Queue the write after the master's step at F-2, so that it is driven at F-1
+        while (fab_edge_count < address_edge - 2)
+          @(fab_edge);
+        #(READY_DELAY + 0.05);
+        index = host_push_write(entry.address + 16'(4 * (entry.words - 1)),
+                                target == TARGET_CONTROL ? 32'h1 : new_value[32 * (entry.words - 1) +: 32],
+                                EXPECT_ANY);
+        host_wait(index);
+      end
+    join
+
+    // Wait for both domains to leave reset
+    repeat (4) @(fab_edge);
+    if (host_results[index].address_fab_edge != address_edge)
+      fail($sformatf("%s: address phase at clk_fab edge %0d, planned for %0d", entry.name,
+                     host_results[index].address_fab_edge, address_edge));
+    error = host_results[index].error;
+    if (error)
+      window_error++;
+    else
+      window_okay++;
+
+    // Read back the entry or the counters
+    if (target == TARGET_CONTROL) begin
+      window_counters_read(counters_after);
+      match_old = 1'b1;
+      match_new = 1'b1;
+      foreach (counters_after[counter]) begin
+        if (counters_after[counter] !== counters_before[counter])
+          match_old = 1'b0;
+        if (counters_after[counter] !== 32'h0)
+          match_new = 1'b0;
+      end
+      seen = 128'(counters_after[PAYLOADS]);
+    end
+    else begin
+      first = host_requests.size();
+      for (int word = 0; word < entry.words; word++)
+        void'(host_push_read(entry.address + 16'(4 * word), EXPECT_OKAY, 1'b0, 32'h0));
+      host_wait_all();
+      seen = '0;
+      for (int word = 0; word < entry.words; word++)
+        seen[32 * word +: 32] = host_results[first + word].read_data;
+      match_old = seen === old_value;
+      match_new = seen === new_value;
+      window_remember(entry, seen);
+    end
+
+    if (error ? !match_old : !match_new) begin
+      if (match_new)
+        outcome = target == TARGET_CONTROL ? "the counters cleared" : "the new content";
+      else if (match_old)
+        outcome = target == TARGET_CONTROL ? "the counters kept" : "the old content";
+      else
+        outcome = "neither old nor new content";
+      if (target == TARGET_CONTROL)
+        fail($sformatf("%s falls at %s, CONTROL clear: %s with %s, PAYLOADS %0d before and %0d after",
+                       pin, window_offset_text(offset), error ? "ERROR" : "OKAY", outcome,
+                       counters_before[PAYLOADS], counters_after[PAYLOADS]));
+      else
+        fail($sformatf("%s falls at %s, %s write %04h: %s with %s, reads %s, old %s, new %s", pin,
+                       window_offset_text(offset), entry.name, entry.address + 16'(4 * (entry.words - 1)),
+                       error ? "ERROR" : "OKAY", outcome, window_entry_text(entry, seen),
+                       window_entry_text(entry, old_value), window_entry_text(entry, new_value)));
+    end
+  endtask
+
+  // Sweep a core reset across a table write
+  // The pin falls from 36 cycles before F, which puts F 12 cycles after the rise, to 24 after F. The
+  // slot instruction writes go to each slot in turn.
+  task automatic window_core_sweep(int target);
+    int attempt;
+
+    window_okay = 0;
+    window_error = 0;
+    attempt = 0;
+    for (int offset = -WINDOW_CORE_CYCLES - 12; offset <= 24; offset++) begin
+      window_attempt(target, attempt % slot_count, RESET_CORE, WINDOW_CORE_CYCLES, offset);
+      attempt++;
+    end
+    $display("%0.3f ns: core reset, %s: %0d writes, %0d OKAY, %0d ERROR", $realtime, target_names[target],
+             attempt, window_okay, window_error);
+  endtask
+
+  // Sweep a fab reset across a write, from 12 cycles before its fall to 12 after its rise
+  task automatic window_fab_sweep(int target, int cycles);
+    int attempt;
+
+    // Reload VENUE, which every core reset clears
+    if (target == TARGET_VENUE)
+      window_load(target, 0);
+
+    window_okay = 0;
+    window_error = 0;
+    attempt = 0;
+    for (int offset = 12; offset >= -cycles - 12; offset--) begin
+      window_attempt(target, 0, RESET_FAB, cycles, offset);
+      attempt++;
+    end
+    $display("%0.3f ns: fab reset of %0d cycles, %s: %0d writes, %0d OKAY, %0d ERROR", $realtime, cycles,
+             target_names[target], attempt, window_okay, window_error);
+  endtask
+
+  task automatic run_reset_windows();
+    string sweep;
+
+    if (!$value$plusargs("sweep=%s", sweep))
+      sweep = "all";
+
+    // Run the resets sequence first, since this run takes its place among the bench's twelve
+    run_resets();
+
+    // Load the swept tables
+    $display("%0.3f ns: reset windows, sweep %s", $realtime, sweep);
+    for (int target = TARGET_DIRECTORY0; target <= TARGET_REMAP1; target++) begin
+      if (target == TARGET_SLOT)
+        for (int slot = 0; slot < slot_count; slot++)
+          window_load(target, slot);
+      else
+        window_load(target, 0);
+    end
+
+    if (sweep == "all" || sweep == "core")
+      for (int target = TARGET_DIRECTORY0; target <= TARGET_REMAP1; target++)
+        window_core_sweep(target);
+    if (sweep == "all" || sweep == "fab")
+      for (int cycles = 24; cycles <= 56; cycles += 32) begin
+        window_fab_sweep(TARGET_PROGRAM, cycles);
+        window_fab_sweep(TARGET_VENUE, cycles);
+        window_fab_sweep(TARGET_CONTROL, cycles);
+      end
+  endtask
+
   // Divider sync run
   // Pulses of one and of three cycles find the divider at each count, in the initialization sequence as the
   // chip's rules require. clk_mac is checked at every FIFO read clock pin throughout, and clk_fab by the
@@ -2443,7 +2797,7 @@ module chapala_mdp_tb;
     ahb_hready = 1'b1;
     host_address_kind = PHASE_NONE;
     host_data_kind = PHASE_NONE;
-    host_idle_patterns = test_name != "resets" && test_name != "divsync";
+    host_idle_patterns = test_name != "resets" && test_name != "reset_windows" && test_name != "divsync";
     next_sequence = 1;
     mac_quiet_first = 32'h7fffffff;
     fab_quiet_first = 32'h7fffffff;
@@ -2468,6 +2822,8 @@ module chapala_mdp_tb;
 
     if (test_name == "resets")
       run_resets();
+    else if (test_name == "reset_windows")
+      run_reset_windows();
     else if (test_name == "divsync")
       run_divsync();
     else if (test_name == "scan")
