@@ -82,10 +82,11 @@ First review
        completed, so the AHB bus hung. An address phase taken during ``rst_fab_n`` closed with OKAY, so a
        write was lost and a read returned 0.
      - serious
-     - The core's reset state reaches ``clk_fab`` as a timed level that ends pending and new table accesses
-       with ERROR. The address-phase register is not cleared by ``rst_fab_n``, so such a transfer ends with
-       ERROR. Requests and completions are a level pair that either reset returns to idle.
-     - resets run (passes)
+     - The core's reset state reaches ``clk_fab`` as a timed level, three core cycles late so that an access
+       an owner took as the reset began is answered first, and ends with ERROR every access the core has not
+       done. The address-phase register is not cleared by ``rst_fab_n``, so a transfer addressed during the
+       reset ends with ERROR, while a request raised before it stays with the core until answered.
+     - reset_windows run (passes)
    * - R9
      - The divider counter powers up at random and leaves scan shift with the shifted value. Realigned from a
        count of 2, ``clk_fab`` had one 3,333 ps period with its edge 1,111 ps after ``clk_mac``'s, which
@@ -191,7 +192,7 @@ Second review
      - serious
      - Every reset lasts at least 16 core cycles, counted from the end of the ``div_sync`` pulse when there is
        one.
-     - resets run, divsync run, four-state simulation (passes)
+     - reset_windows run, divsync run, four-state simulation (passes)
 
 Review of the clock tree change
 -------------------------------

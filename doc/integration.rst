@@ -102,23 +102,8 @@ registered pulse finds the count at 3 and changes nothing. A pulse that finds th
 only while all three resets are asserted.
 
 Each reset is asynchronous at its pin and passes a two-flop synchronizer in its own domain, so you can drive
-it from any clock or none. Memories keep their contents through every reset, and the configuration registers
-are in the core domain. Each reset can be asserted alone while the other domains run:
-
-============ ==============================================================================================
-Reset alone  Effect
-============ ==============================================================================================
-rst_mac_n    ``ingress_ready`` and ``egress_valid`` are 0. The payload in progress is dropped and counted in
-             ``MAC_RESET_DROPS``. Every record in flight and in the egress FIFO is removed, and the flush is
-             counted once in ``FIFO_FLUSHES``. The FIFO is empty after the reset.
-rst_core_n   ``ingress_ready`` and ``egress_valid`` are 0, the ingress skid buffer is emptied, and the FIFO
-             read pointer is reset. Counters and configuration registers take their reset values. Every
-             pending and new table access and configuration write ends with ERROR. ID, STATUS and counter
-             reads still complete.
-rst_fab_n    ``ahb_hreadyout`` is 0 until the reset ends. A transfer addressed during the reset ends with
-             ERROR once it is over. Configuration registers and tables keep their values, so traffic goes
-             on.
-============ ==============================================================================================
+it from any clock or none. Each reset can be asserted alone while the other domains run, with the effects
+that the specification gives (Resets).
 
 Port timing
 -----------

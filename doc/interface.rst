@@ -71,13 +71,20 @@ A transfer gets ERROR, and changes nothing, when:
 - ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
 - the address is not mapped, or is a read-only register and the transfer is a write;
 - it is a table access (a read, or a write of an entry's last word) or a configuration write addressed while
-  ``rst_core_n`` is low, or the core enters reset while the transfer waits;
+  ``rst_core_n`` is low, or the core enters reset while the transfer waits and before the core has done it;
 - it writes a slot 0 or slot 1 instruction whose ``scale`` is not 0 and whose ``width`` field is 4 or more
   (a field wider than 4 bytes);
-- it was addressed while ``rst_fab_n`` was asserted.
+- it was addressed during a fab reset (below).
 
 ID, STATUS and counter reads, and writes of staged table words, complete with no wait state. Configuration
 writes and table accesses insert wait states until the core has done them.
+
+The fab reset reaches the slave at the second ``clk_fab`` edge after ``rst_fab_n`` falls and leaves it after
+the second edge after ``rst_fab_n`` rises, counting edges from the pin change (a change close to an edge can
+move this by one edge). A transfer with wait states addressed from the second edge after the fall, and any
+transfer addressed from the third edge after the fall up to the second edge after the rise, counts as
+addressed during the reset. A transfer addressed at the first edge after the fall, or earlier, is served as
+usual.
 
 Scan mode
 ---------

@@ -393,15 +393,19 @@ rst_mac_n    ``ingress_ready`` and ``egress_valid`` are 0. The core sees the mac
              empty.
 rst_core_n   ``ingress_ready`` and ``egress_valid`` are 0, the ingress skid buffer is emptied and the
              mac side resets its FIFO read pointer. Counters and configuration registers take their
-             reset values. The fab side sees the core in reset as a level, which ends every pending and
-             new table access and configuration write with ERROR. ID, STATUS and counter reads still work.
-rst_fab_n    ``ahb_hreadyout`` is 0 until the reset ends. The address-phase register is not cleared by
-             the reset, so a transfer addressed during the reset ends with ERROR once it is over.
-             Configuration registers and tables keep their values, so traffic goes on.
+             reset values. The fab side sees the core in reset as a level, which ends with ERROR every
+             table access and configuration write that the core has not done. An access that an owner
+             took as the reset began is answered, and ends with OKAY. ID, STATUS and counter reads still
+             work.
+rst_fab_n    ``ahb_hreadyout`` is 0 until the reset ends. A transfer
+             that waits when the reset reaches the slave keeps its request with the core through the
+             reset and, once the reset is over, ends as it would have without the reset. A transfer
+             addressed during the reset (interface guide, AHB-Lite slave) ends with ERROR once it is
+             over. Configuration registers and tables keep their values, so traffic goes on.
 ============ ======================================================================================
 
-Requests between the host and the load engine are a level pair that either domain's reset returns to idle,
-so no access hangs across a reset.
+Requests between the host and the load engine are a level pair. A core reset refuses the request, and a fab
+reset keeps it until the core answers, so no access hangs across a reset.
 
 Host access and bubbles
 -----------------------

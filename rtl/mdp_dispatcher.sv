@@ -291,11 +291,9 @@ module mdp_dispatcher
   end
 
   // Table answers one cycle after the access
+  // The answer is not cleared by a core reset, because an access can still be taken in its first cycle.
   always_ff @(posedge clk) begin
-    if (core_reset)
-      host_busy_q <= 1'b0;
-    else
-      host_busy_q <= host_select;
+    host_busy_q <= host_select;
     if (host_select)
       host_way_q <= table_request.table_id[0];
   end

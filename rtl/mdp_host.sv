@@ -84,6 +84,7 @@ module mdp_host
   logic [31:0]  staging [3];
   logic [127:0] write_entry;
   logic         scale_refused;
+  logic         held_done;
   logic [31:0]  read_word;
 
   // Decode the address phase
@@ -226,11 +227,18 @@ module mdp_host
   always_comb begin
     state_next = state;
     case (state)
+      // Finish a transfer that waited through the reset
+      // A request raised before the reset was kept, so the core may have done it, and only an access the
+      // core never did may end with ERROR.
       STATE_RESET: begin
-        if (phase_valid)
-          state_next = STATE_ERROR_FIRST;
-        else
+        if (!phase_valid)
           state_next = address_next;
+        else if (held_done)
+          state_next = STATE_READY;
+        else if (host_request.valid)
+          state_next = STATE_WAIT;
+        else
+          state_next = STATE_ERROR_FIRST;
       end
       STATE_READY, STATE_ERROR_SECOND: begin
         if (ahb_hready)
@@ -261,8 +269,8 @@ module mdp_host
   end
 
   // Drive the response from registers
-  // STATE_RESET holds ahb_hreadyout low for the whole reset, and a transfer that is still in its data
-  // phase when the reset ends gets ERROR.
+  // STATE_RESET holds ahb_hreadyout low for the whole reset. A transfer still in its data phase when the
+  // reset ends gets ERROR unless its request was raised before the reset.
   always_ff @(posedge clk_fab) begin
     if (fab_reset) begin
       state <= STATE_RESET;
@@ -282,7 +290,7 @@ module mdp_host
       ahb_hrdata <= 32'd0;
     else if (state != STATE_WAIT && transfer && register_area)
       ahb_hrdata <= register_value;
-    else if (state == STATE_WAIT && host_done)
+    else if ((state == STATE_WAIT && host_done) || (state == STATE_RESET && held_done))
       ahb_hrdata <= read_word;
   end
 
@@ -297,12 +305,22 @@ module mdp_host
       staging[phase_word] <= ahb_hwdata;
   end
 
-  // Hold the request level until the core answers
+  // Hold the request level until the core answers, through a fab reset too
+  // The request may already be with the core when the reset reaches this side, two clk_fab edges after
+  // rst_fab_n falls. Dropping it would leave a table or register written under an ERROR response, so the
+  // request is kept until the core answers or refuses it, and the answer is held for the end of the reset.
   always_ff @(posedge clk_fab) begin
     if (fab_reset)
-      host_request.valid <= 1'b0;
+      host_request.valid <= phase_valid & host_request.valid & ~host_done & ~core_in_reset;
     else
       host_request.valid <= state_next == STATE_WAIT;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_reset)
+      held_done <= phase_valid & (held_done | (host_request.valid & host_done));
+    else
+      held_done <= 1'b0;
   end
 
   always_ff @(posedge clk_fab) begin

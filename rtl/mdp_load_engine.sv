@@ -29,7 +29,7 @@ module mdp_load_engine
   logic         completed;
   logic         issue;
   logic         issued;
-  logic         core_reset_q;
+  logic [2:0]   core_reset_delay;
   logic [6:0]   wait_count;
 
   // Combine the owners' answers
@@ -105,16 +105,17 @@ module mdp_load_engine
   end
 
   // Report to clk_fab only on edges that are not clk_fab edges
-  // The reset level is delayed by one cycle to line up with the answer of an access that finished as
-  // the reset began. host_read_entry needs no such care, since it is stable whenever host_done is high.
+  // The reset level is delayed by three cycles, so that it reaches the host no earlier than the answer
+  // of an access that an owner took in the first cycle of the reset (the constant and remap tables answer
+  // two cycles after they are written). host_read_entry is stable whenever host_done is high.
   always_ff @(posedge clk_core) begin
-    core_reset_q <= core_reset;
+    core_reset_delay <= {core_reset_delay[1:0], core_reset};
   end
 
   always_ff @(posedge clk_core) begin
     if (core_mac_phase) begin
       host_done <= completed;
-      core_in_reset <= core_reset_q;
+      core_in_reset <= core_reset_delay[2];
     end
   end
 

@@ -97,17 +97,13 @@ module mdp_remap
     .read_data  (way1_data)
   );
 
+  // Answer a served access even through a core reset
+  // The load engine still presents an access in the first cycle of a reset, and a table that has been
+  // written must be answered.
   always_ff @(posedge clock) begin
-    if (reset) begin
-      served <= 1'b0;
-      served_read <= 1'b0;
-      done <= 1'b0;
-    end
-    else begin
-      served <= serve;
-      served_read <= serve & ~table_request.write;
-      done <= served;
-    end
+    served <= serve;
+    served_read <= serve & ~table_request.write;
+    done <= served;
   end
 
   always_ff @(posedge clock) begin

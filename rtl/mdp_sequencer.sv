@@ -366,11 +366,9 @@ module mdp_sequencer
   end
 
   // Table answers one cycle after the access
+  // The answer is not cleared by a core reset, because an access can still be taken in its first cycle.
   always_ff @(posedge clk) begin
-    if (core_reset)
-      host_busy_q <= 1'b0;
-    else
-      host_busy_q <= host_select;
+    host_busy_q <= host_select;
     if (host_select) begin
       host_program_q <= host_program;
       host_slot_q <= table_request.slot;

@@ -216,19 +216,14 @@ module mdp_slot
       .read_data  (constant_data)
     );
 
+    // Answer a served access even through a core reset
+    // The load engine still presents an access in the first cycle of a reset. Once the table has been
+    // written, the answer must reach the host, or the host reports ERROR for a write that was done.
     always_ff @(posedge clock) begin
-      if (reset) begin
-        served <= 1'b0;
-        served_read <= 1'b0;
-        done <= 1'b0;
-        done_read <= 1'b0;
-      end
-      else begin
-        served <= serve;
-        served_read <= serve & ~table_request.write;
-        done <= served;
-        done_read <= served_read;
-      end
+      served <= serve;
+      served_read <= serve & ~table_request.write;
+      done <= served;
+      done_read <= served_read;
     end
 
     // Capture the constant for the multiplier and for host reads

@@ -742,11 +742,11 @@ module host_tb
     drain();
 
     // Reset the fab side alone with a write waiting for its table
-    // The write was already issued, so it reaches the table, but the transfer ends with ERROR.
-    // The next access must wait for that write and then get its own answer.
+    // The write was already issued, so it reaches the table, and the transfer keeps its wait states
+    // through the reset and ends with OKAY. The next access must then get its own answer.
     $display("fab reset with a waiting write");
     owner_delay = 120;
-    write_entry(16'h2000, 7, {96'd0, 32'hCAFE_F00D}, 1'b0, 1'b0);
+    write_entry(16'h2000, 7, {96'd0, 32'hCAFE_F00D}, 1'b0, 1'b1);
     wait_fab(4);
     rst_fab_n = 1'b0;
     wait_fab(8);
