@@ -8,8 +8,7 @@ of the fixed plan gave cases S1 to S6, which it worked through the plan without 
 was fixed again. The specification follows the fixed plan.
 
 Each row names the testbench run or the check that covers the case, and says whether it has passed. The
-bench runs and the four-state simulation pass at commit ``70f480d``, and the venues run with its later
-venue cases at ``9edca86``. The layout checks wait for the clock tree and routing.
+bench runs, the reset_windows run among them, and the four-state simulation pass at commit ``22d54b5``.
 
 First review
 ------------
