@@ -105,9 +105,10 @@ module mdp_load_engine
   end
 
   // Report to clk_fab only on edges that are not clk_fab edges
-  // The reset level is delayed by three cycles, so that it reaches the host no earlier than the answer
-  // of an access that an owner took in the first cycle of the reset (the constant and remap tables answer
-  // two cycles after they are written). host_read_entry is stable whenever host_done is high.
+  // The reset level rises three cycles late, so that it reaches the host no earlier than the answer of an
+  // access that an owner took in the first cycle of the reset (the constant and remap tables answer two
+  // cycles after they are written). It falls one cycle late, so that a transfer addressed after the reset
+  // is served. host_read_entry is stable whenever host_done is high.
   always_ff @(posedge clk_core) begin
     core_reset_delay <= {core_reset_delay[1:0], core_reset};
   end
@@ -115,7 +116,7 @@ module mdp_load_engine
   always_ff @(posedge clk_core) begin
     if (core_mac_phase) begin
       host_done <= completed;
-      core_in_reset <= core_reset_delay[2];
+      core_in_reset <= core_reset_delay[2] & core_reset_delay[0];
     end
   end
 
