@@ -193,6 +193,8 @@ module chapala_mdp_tb;
   int fab_quiet_last = 0;
   int stability_exempt_until = 0;
   int fab_reset_pulses = 0;
+  int reset_fall_fab_edge = 0;
+  int reset_rise_fab_edge = 0;
   int stall_cycles = 0;
 
   // Host requests and their results, in issue order
@@ -541,9 +543,10 @@ module chapala_mdp_tb;
   // Assert resets for a number of clk_core cycles
   // Called just after a clk_core edge, and the pins rise release_delay after the last edge counted.
   // The windows in which the ports must be idle start a few edges in, after the two-flop
-  // synchronizers, and a fab window ends at the first clk_fab edge after the last one that samples the
-  // pin low.
+  // synchronizers. The fab side leaves reset after the second clk_fab edge past the rise, so
+  // ahb_hreadyout is checked low up to the sample taken just before the third.
   task automatic hold_reset(int which, int cycles, realtime release_delay);
+    reset_fall_fab_edge = fab_edge_count;
     if (which == RESET_CORE || which == RESET_ALL)
       rst_core_n = 1'b0;
     if (which == RESET_MAC || which == RESET_ALL)
@@ -560,14 +563,17 @@ module chapala_mdp_tb;
     end
     if (which == RESET_FAB) begin
       fab_quiet_first = fab_edge_count + 4;
-      fab_quiet_last = fab_edge_count + cycles / 4 + 1;
+      fab_quiet_last = 32'h7fffffff;
     end
 
     repeat (cycles) @(core_edge);
     #(release_delay);
+    reset_rise_fab_edge = fab_edge_count;
     rst_core_n = 1'b1;
     rst_mac_n = 1'b1;
     rst_fab_n = 1'b1;
+    if (which == RESET_FAB)
+      fab_quiet_last = fab_edge_count + 3;
     stability_exempt_until = mac_edge_count + 4;
     payloads_at_release = tally_payloads;
     beats_at_release = tally_beats;
@@ -1927,14 +1933,17 @@ module chapala_mdp_tb;
   endtask
 
   // Reset windows run
-  // A host write whose address phase falls near the edges of a core or fab reset must end either with
-  // ERROR and the old content, or with OKAY and the new content. The pin falls 300 ps after a core edge,
-  // at offset core cycles from the clk_fab edge F that samples the address phase. The master drives no
-  // idle patterns here, so ahb_hready stays high through a fab reset unless this slave has a data phase
-  // open. +sweep=core or +sweep=fab runs one half.
+  // A host transfer whose address phase falls near the edges of a core or fab reset must end either with
+  // ERROR and the old content, or with OKAY and the new content, and the clk_fab edge of its address
+  // phase, counted from each pin change, decides which. Edge 1 is the first clk_fab edge after the change
+  // and edge 0 the last one before it. The pin falls 300 ps after a core edge, at offset core cycles from
+  // the clk_fab edge F that samples the address phase. The master drives no idle patterns here, so
+  // ahb_hready stays high through a fab reset unless this slave has a data phase open. +sweep=core or
+  // +sweep=fab runs one half.
 
   localparam logic [7:0] WINDOW_INDEX = 8'h9C;
   localparam logic [6:0] WINDOW_CONSTANT_INDEX = 7'h5D;
+  localparam logic [6:0] WINDOW_STAGED_INDEX = 7'h5E;
   localparam logic [7:0] WINDOW_WORD = 8'hD0;
   localparam int WINDOW_VENUE = 6;
   localparam realtime WINDOW_PIN_DELAY = 0.3;
@@ -1968,6 +1977,10 @@ module chapala_mdp_tb;
   logic [31:0] window_seed = 32'h1F2E_3D4C;
   int window_okay = 0;
   int window_error = 0;
+  int window_first_edge = 0;
+  int window_answered_in_reset = 0;
+  int window_held_in_reset = 0;
+  int window_held_past_reset = 0;
 
   // Place a target's entry, with its stored bits
   function automatic window_target_t window_target(int target, int slot);
@@ -2028,19 +2041,26 @@ module chapala_mdp_tb;
       window_shadow[entry.address + 16'(4 * word)] = value[32 * word +: 32];
   endfunction
 
+  function automatic logic [31:0] window_random();
+    window_seed = window_seed * 32'd1664525 + 32'd1013904223;
+    return window_seed;
+  endfunction
+
   // Make a value that differs from the old one in bit 0 of every word
   function automatic logic [127:0] window_new_value(window_target_t entry, logic [127:0] old);
     logic [127:0] change;
 
-    for (int word = 0; word < 4; word++) begin
-      window_seed = window_seed * 32'd1664525 + 32'd1013904223;
-      change[32 * word +: 32] = window_seed | 32'h1;
-    end
+    for (int word = 0; word < 4; word++)
+      change[32 * word +: 32] = window_random() | 32'h1;
     return (old ^ change) & entry.mask;
   endfunction
 
   function automatic string window_offset_text(int offset);
     return offset < 0 ? $sformatf("F%0d", offset) : $sformatf("F+%0d", offset);
+  endfunction
+
+  function automatic string window_edge_text(int fall_edge, int rise_edge);
+    return $sformatf("edge %0d from the fall, %0d from the rise", fall_edge, rise_edge);
   endfunction
 
   function automatic string window_entry_text(window_target_t entry, logic [127:0] value);
@@ -2050,6 +2070,36 @@ module chapala_mdp_tb;
     for (int word = entry.words - 2; word >= 0; word--)
       text = {text, "_", hex32(value[32 * word +: 32])};
     return text;
+  endfunction
+
+  // Give the response due at the address phase's edges
+  // A write addressed before a core reset falls may be done or refused, since an owner may take it before
+  // the refusal reaches the host, and the documents leave that open. Either answer is taken there unless
+  // the write ended before the pin fell. The fab sweeps never reset the core, so every write served there
+  // is done.
+  function automatic int window_response(int which, bit waited, int fall_edge, int rise_edge, bit ended_early);
+    if (which == RESET_CORE) begin
+      if (rise_edge >= 1)
+        return EXPECT_OKAY;
+      if (fall_edge >= 1)
+        return EXPECT_ERROR;
+      return ended_early ? EXPECT_OKAY : EXPECT_ANY;
+    end
+    if (fall_edge >= (waited ? 2 : 3) && rise_edge <= 2)
+      return EXPECT_ERROR;
+    return EXPECT_OKAY;
+  endfunction
+
+  function automatic bit window_response_met(int response, bit error);
+    return response == EXPECT_ANY || error == (response == EXPECT_ERROR);
+  endfunction
+
+  function automatic string window_response_text(int response, bit control);
+    if (response == EXPECT_OKAY)
+      return control ? "OKAY with the counters cleared" : "OKAY with the new content";
+    if (response == EXPECT_ERROR)
+      return control ? "ERROR with the counters kept" : "ERROR with the old content";
+    return "either consistent pair";
   endfunction
 
   // Write and read back a target with no reset near
@@ -2090,41 +2140,14 @@ module chapala_mdp_tb;
       values[counter] = host_results[first + counter].read_data;
   endtask
 
-  // Write one target with a reset pin falling at offset core cycles from F, then check the outcome
-  task automatic window_attempt(int target, int slot, int which, int cycles, int offset);
-    window_target_t entry;
-    logic [127:0] old_value;
-    logic [127:0] new_value;
-    logic [127:0] seen;
-    logic [31:0] counters_before [COUNTER_TOTAL];
-    logic [31:0] counters_after [COUNTER_TOTAL];
+  // Drive one transfer addressed at F with a reset pin falling offset core cycles from F
+  // Returns once both domains have left reset.
+  task automatic window_transfer(int which, int cycles, int offset, bit write, logic [15:0] address,
+                                 logic [31:0] data, output int index);
     int lead;
     int address_edge;
     longint unsigned address_core_edge;
-    int index;
-    int first;
-    bit error;
-    bit match_old;
-    bit match_new;
-    string pin;
-    string outcome;
-
-    host_wait_all();
-    entry = window_target(target, slot);
-    pin = which == RESET_CORE ? "rst_core_n" : $sformatf("rst_fab_n (%0d cycles)", cycles);
-    if (target == TARGET_CONTROL) begin
-      window_counters_raise(counters_before);
-      old_value = 128'(counters_before[PAYLOADS]);
-      new_value = 128'h0;
-    end
-    else begin
-      old_value = window_expected(entry);
-      new_value = window_new_value(entry, old_value);
-    end
-
-    // Stage the leading words of a wide entry
-    for (int word = 0; word < entry.words - 1; word++)
-      host_write(entry.address + 16'(4 * word), new_value[32 * word +: 32]);
+    int request;
 
     // Place F far enough ahead for a pin that falls before it
     @(fab_edge);
@@ -2140,30 +2163,91 @@ module chapala_mdp_tb;
         hold_reset(which, cycles, WINDOW_PIN_DELAY);
       end
       begin
-        // Queue the write after the master's step at F-2, so that it is driven at F-1
+        // Queue the transfer after the master's step at F-2, so that it is driven at F-1
         while (fab_edge_count < address_edge - 2)
           @(fab_edge);
         #(READY_DELAY + 0.05);
-        index = host_push_write(entry.address + 16'(4 * (entry.words - 1)),
-                                target == TARGET_CONTROL ? 32'h1 : new_value[32 * (entry.words - 1) +: 32],
-                                EXPECT_ANY);
-        host_wait(index);
+        if (write)
+          request = host_push_write(address, data, EXPECT_ANY);
+        else
+          request = host_push_read(address, EXPECT_ANY, 1'b1, data);
+        host_wait(request);
       end
     join
 
     // Wait for both domains to leave reset
     repeat (4) @(fab_edge);
+    index = request;
     if (host_results[index].address_fab_edge != address_edge)
-      fail($sformatf("%s: address phase at clk_fab edge %0d, planned for %0d", entry.name,
+      fail($sformatf("%s: address phase at clk_fab edge %0d, planned for %0d", host_describe(index),
                      host_results[index].address_fab_edge, address_edge));
+  endtask
+
+  // Write one target with a reset pin falling at offset core cycles from F, then check the outcome
+  task automatic window_attempt(int target, int slot, int which, int cycles, int offset);
+    window_target_t entry;
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] seen;
+    logic [31:0] counters_before [COUNTER_TOTAL];
+    logic [31:0] counters_after [COUNTER_TOTAL];
+    logic [15:0] address;
+    int index;
+    int first;
+    int fall_edge;
+    int rise_edge;
+    int response;
+    bit control;
+    bit error;
+    bit match_old;
+    bit match_new;
+    string pin;
+    string outcome;
+
+    host_wait_all();
+    entry = window_target(target, slot);
+    control = target == TARGET_CONTROL;
+    pin = which == RESET_CORE ? "rst_core_n" : $sformatf("rst_fab_n (%0d cycles)", cycles);
+    if (control) begin
+      window_counters_raise(counters_before);
+      old_value = 128'(counters_before[PAYLOADS]);
+      new_value = 128'h0;
+    end
+    else begin
+      old_value = window_expected(entry);
+      new_value = window_new_value(entry, old_value);
+    end
+
+    // Stage the leading words of a wide entry
+    for (int word = 0; word < entry.words - 1; word++)
+      host_write(entry.address + 16'(4 * word), new_value[32 * word +: 32]);
+
+    address = entry.address + 16'(4 * (entry.words - 1));
+    window_transfer(which, cycles, offset, 1'b1, address,
+                    control ? 32'h1 : new_value[32 * (entry.words - 1) +: 32], index);
+
+    // Find the response due
     error = host_results[index].error;
+    fall_edge = host_results[index].address_fab_edge - reset_fall_fab_edge;
+    rise_edge = host_results[index].address_fab_edge - reset_rise_fab_edge;
+    response = window_response(which, 1'b1, fall_edge, rise_edge,
+                               host_results[index].end_fab_edge <= reset_fall_fab_edge);
     if (error)
       window_error++;
     else
       window_okay++;
 
+    // Count the writes whose request meets the fab reset
+    // The slave ends such a write at the fourth clk_fab edge after the rise when the core answered
+    // within the reset, and later when the answer came after it.
+    if (which == RESET_FAB && fall_edge == 1) begin
+      window_first_edge++;
+      if (host_results[index].end_fab_edge == reset_rise_fab_edge + 4)
+        window_answered_in_reset++;
+    end
+
     // Read back the entry or the counters
-    if (target == TARGET_CONTROL) begin
+    if (control) begin
       window_counters_read(counters_after);
       match_old = 1'b1;
       match_new = 1'b1;
@@ -2188,22 +2272,87 @@ module chapala_mdp_tb;
       window_remember(entry, seen);
     end
 
-    if (error ? !match_old : !match_new) begin
+    if ((error ? !match_old : !match_new) || !window_response_met(response, error)) begin
       if (match_new)
-        outcome = target == TARGET_CONTROL ? "the counters cleared" : "the new content";
+        outcome = control ? "the counters cleared" : "the new content";
       else if (match_old)
-        outcome = target == TARGET_CONTROL ? "the counters kept" : "the old content";
+        outcome = control ? "the counters kept" : "the old content";
       else
         outcome = "neither old nor new content";
-      if (target == TARGET_CONTROL)
-        fail($sformatf("%s falls at %s, CONTROL clear: %s with %s, PAYLOADS %0d before and %0d after",
-                       pin, window_offset_text(offset), error ? "ERROR" : "OKAY", outcome,
+      if (control)
+        fail($sformatf("%s falls at %s, CONTROL clear at %s: %s with %s, due %s, PAYLOADS %0d before and %0d after",
+                       pin, window_offset_text(offset), window_edge_text(fall_edge, rise_edge),
+                       error ? "ERROR" : "OKAY", outcome, window_response_text(response, 1'b1),
                        counters_before[PAYLOADS], counters_after[PAYLOADS]));
       else
-        fail($sformatf("%s falls at %s, %s write %04h: %s with %s, reads %s, old %s, new %s", pin,
-                       window_offset_text(offset), entry.name, entry.address + 16'(4 * (entry.words - 1)),
-                       error ? "ERROR" : "OKAY", outcome, window_entry_text(entry, seen),
-                       window_entry_text(entry, old_value), window_entry_text(entry, new_value)));
+        fail($sformatf("%s falls at %s, %s write %04h at %s: %s with %s, due %s, reads %s, old %s, new %s",
+                       pin, window_offset_text(offset), entry.name, address, window_edge_text(fall_edge, rise_edge),
+                       error ? "ERROR" : "OKAY", outcome, window_response_text(response, 1'b0),
+                       window_entry_text(entry, seen), window_entry_text(entry, old_value),
+                       window_entry_text(entry, new_value)));
+    end
+  endtask
+
+  // Address a staged word or ID with a fab reset pin falling at offset core cycles from F
+  // A staged word is then settled by writing its entry's last word, which must take the staged word if
+  // it was written after the reset, and 0 otherwise, since rst_fab_n clears the staging registers.
+  task automatic window_zero_wait_attempt(bit staged, int cycles, int offset);
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] last_word;
+    logic [31:0] kept;
+    int index;
+    int first;
+    int fall_edge;
+    int rise_edge;
+    int response;
+    bit error;
+    string pin;
+    string name;
+
+    host_wait_all();
+    pin = $sformatf("rst_fab_n (%0d cycles)", cycles);
+    if (staged) begin
+      address = ADDRESS_CONSTANTS0 + 16'(8 * WINDOW_STAGED_INDEX);
+      data = window_random();
+      name = $sformatf("staged word write %04h", address);
+    end
+    else begin
+      address = ADDRESS_ID;
+      data = {ID_PREFIX, 4'(slot_count)};
+      name = "ID read";
+    end
+    window_transfer(RESET_FAB, cycles, offset, staged, address, data, index);
+
+    error = host_results[index].error;
+    fall_edge = host_results[index].address_fab_edge - reset_fall_fab_edge;
+    rise_edge = host_results[index].address_fab_edge - reset_rise_fab_edge;
+    response = window_response(RESET_FAB, 1'b0, fall_edge, rise_edge, 1'b0);
+    if (error)
+      window_error++;
+    else
+      window_okay++;
+    if (!window_response_met(response, error) || (!error && host_results[index].wait_states != 0)) begin
+      fail($sformatf("%s falls at %s, %s at %s: %s after %0d wait states, due %s", pin,
+                     window_offset_text(offset), name, window_edge_text(fall_edge, rise_edge),
+                     error ? "ERROR" : "OKAY", host_results[index].wait_states,
+                     response == EXPECT_ERROR ? "ERROR" : "OKAY with no wait state"));
+      return;
+    end
+
+    // Settle the staged word
+    if (staged) begin
+      last_word = window_random();
+      kept = !error && rise_edge >= 3 ? data : 32'h0;
+      host_write(address + 16'd4, last_word);
+      first = host_requests.size();
+      void'(host_push_read(address, EXPECT_OKAY, 1'b0, 32'h0));
+      void'(host_push_read(address + 16'd4, EXPECT_OKAY, 1'b1, last_word));
+      host_wait_all();
+      if (host_results[first].read_data !== kept)
+        fail($sformatf("%s falls at %s, %s at %s: OKAY, then the entry took word 0 %s, due %s", pin,
+                       window_offset_text(offset), name, window_edge_text(fall_edge, rise_edge),
+                       hex32(host_results[first].read_data), hex32(kept)));
     end
   endtask
 
@@ -2224,9 +2373,12 @@ module chapala_mdp_tb;
              attempt, window_okay, window_error);
   endtask
 
-  // Sweep a fab reset across a write, from 12 cycles before its fall to 12 after its rise
-  task automatic window_fab_sweep(int target, int cycles);
+  // Sweep a fab reset across a write, from 12 cycles before its fall to 16 after its rise
+  // With busy set, built-in traffic keeps the core from answering at once, so that a write whose request
+  // meets the reset can be answered after the reset as well as within it.
+  task automatic window_fab_sweep(int target, int cycles, bit busy);
     int attempt;
+    string name;
 
     // Reload VENUE, which every core reset clears
     if (target == TARGET_VENUE)
@@ -2234,13 +2386,45 @@ module chapala_mdp_tb;
 
     window_okay = 0;
     window_error = 0;
+    window_first_edge = 0;
+    window_answered_in_reset = 0;
     attempt = 0;
-    for (int offset = 12; offset >= -cycles - 12; offset--) begin
+    if (busy)
+      traffic_start(16, -1);
+    for (int offset = 12; offset >= -cycles - 16; offset--) begin
       window_attempt(target, 0, RESET_FAB, cycles, offset);
       attempt++;
     end
-    $display("%0.3f ns: fab reset of %0d cycles, %s: %0d writes, %0d OKAY, %0d ERROR", $realtime, cycles,
-             target_names[target], attempt, window_okay, window_error);
+    if (busy)
+      traffic_stop();
+
+    name = busy ? {target_names[target], " under traffic"} : target_names[target];
+    $display("%0.3f ns: fab reset of %0d cycles, %s: %0d writes, %0d OKAY, %0d ERROR, %0d at edge 1 from the fall, %0d of them answered in the reset",
+             $realtime, cycles, name, attempt, window_okay, window_error, window_first_edge,
+             window_answered_in_reset);
+    if (window_first_edge == 0)
+      fail($sformatf("fab reset of %0d cycles, %s: no write addressed at edge 1 from the fall", cycles, name));
+    window_held_in_reset += window_answered_in_reset;
+    window_held_past_reset += window_first_edge - window_answered_in_reset;
+  endtask
+
+  // Sweep a fab reset across the staged word writes and the ID reads
+  task automatic window_zero_wait_sweep(int cycles);
+    int attempt;
+    string name;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      window_okay = 0;
+      window_error = 0;
+      attempt = 0;
+      for (int offset = 12; offset >= -cycles - 16; offset--) begin
+        window_zero_wait_attempt(kind == 0, cycles, offset);
+        attempt++;
+      end
+      name = kind == 0 ? "staged words" : "ID reads";
+      $display("%0.3f ns: fab reset of %0d cycles, %s: %0d transfers, %0d OKAY, %0d ERROR", $realtime, cycles,
+               name, attempt, window_okay, window_error);
+    end
   endtask
 
   task automatic run_reset_windows();
@@ -2265,12 +2449,20 @@ module chapala_mdp_tb;
     if (sweep == "all" || sweep == "core")
       for (int target = TARGET_DIRECTORY0; target <= TARGET_REMAP1; target++)
         window_core_sweep(target);
-    if (sweep == "all" || sweep == "fab")
+    if (sweep == "all" || sweep == "fab") begin
       for (int cycles = 24; cycles <= 56; cycles += 32) begin
-        window_fab_sweep(TARGET_PROGRAM, cycles);
-        window_fab_sweep(TARGET_VENUE, cycles);
-        window_fab_sweep(TARGET_CONTROL, cycles);
+        window_fab_sweep(TARGET_PROGRAM, cycles, 1'b0);
+        window_fab_sweep(TARGET_VENUE, cycles, 1'b0);
+        window_fab_sweep(TARGET_CONTROL, cycles, 1'b0);
+        window_zero_wait_sweep(cycles);
       end
+      window_fab_sweep(TARGET_PROGRAM, 16, 1'b1);
+
+      // Check that both ends of a request kept through the reset were reached
+      if (window_held_in_reset == 0 || window_held_past_reset == 0)
+        fail($sformatf("writes at edge 1 from the fall: %0d answered in the reset and %0d after it, where both must occur",
+                       window_held_in_reset, window_held_past_reset));
+    end
   endtask
 
   // Divider sync run
