@@ -2094,6 +2094,12 @@ module chapala_mdp_tb;
     return response == EXPECT_ANY || error == (response == EXPECT_ERROR);
   endfunction
 
+  function automatic string window_answer_text(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
   function automatic string window_response_text(int response, bit control);
     if (response == EXPECT_OKAY)
       return control ? "OKAY with the counters cleared" : "OKAY with the new content";
@@ -2282,12 +2288,12 @@ module chapala_mdp_tb;
       if (control)
         fail($sformatf("%s falls at %s, CONTROL clear at %s: %s with %s, due %s, PAYLOADS %0d before and %0d after",
                        pin, window_offset_text(offset), window_edge_text(fall_edge, rise_edge),
-                       error ? "ERROR" : "OKAY", outcome, window_response_text(response, 1'b1),
+                       window_answer_text(error), outcome, window_response_text(response, 1'b1),
                        counters_before[PAYLOADS], counters_after[PAYLOADS]));
       else
         fail($sformatf("%s falls at %s, %s write %04h at %s: %s with %s, due %s, reads %s, old %s, new %s",
                        pin, window_offset_text(offset), entry.name, address, window_edge_text(fall_edge, rise_edge),
-                       error ? "ERROR" : "OKAY", outcome, window_response_text(response, 1'b0),
+                       window_answer_text(error), outcome, window_response_text(response, 1'b0),
                        window_entry_text(entry, seen), window_entry_text(entry, old_value),
                        window_entry_text(entry, new_value)));
     end
@@ -2309,6 +2315,7 @@ module chapala_mdp_tb;
     bit error;
     string pin;
     string name;
+    string due;
 
     host_wait_all();
     pin = $sformatf("rst_fab_n (%0d cycles)", cycles);
@@ -2333,10 +2340,10 @@ module chapala_mdp_tb;
     else
       window_okay++;
     if (!window_response_met(response, error) || (!error && host_results[index].wait_states != 0)) begin
+      due = response == EXPECT_ERROR ? "ERROR" : "OKAY with no wait state";
       fail($sformatf("%s falls at %s, %s at %s: %s after %0d wait states, due %s", pin,
                      window_offset_text(offset), name, window_edge_text(fall_edge, rise_edge),
-                     error ? "ERROR" : "OKAY", host_results[index].wait_states,
-                     response == EXPECT_ERROR ? "ERROR" : "OKAY with no wait state"));
+                     window_answer_text(error), host_results[index].wait_states, due));
       return;
     end
 
