@@ -251,8 +251,8 @@ estimates on cell chains, not measurements on the block.
        clock gates replaced the divider flops, so the divided clocks reach their registers through gate copies
        on the same taps as ``clk_core`` in capture too. ``scripts/report_capture.tcl`` times capture from
        sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift, at SS, TT and FF.
-     - ``make capture`` (in the final checks from ``4b63525``) on release6's final database: setup met by over
-       4.7 ns, hold by 23.2, 10.8 and 3.1 ps at SS, TT and FF, every clock gate enable timed; its bad input
+     - ``make capture`` (in the final checks from ``4b63525``) on release8's final database: setup met by over
+       4.7 ns, hold by 25.2, 11.9 and 3.8 ps at SS, TT and FF, every clock gate enable timed; its bad input
        (100 ps of hold uncertainty) fails
    * - C6
      - Macros were joined to the tree before the balance, so unequal head delays could move a macro's lead

@@ -277,31 +277,24 @@ estimates:
 Known limitations
 -----------------
 
-Release 1.0 is the database of run ``release4``, ``make signoff`` from a clean checkout, whose release run ends
-SIGNOFF FAIL. The views under ``views/`` are now those of run
-``route9``, whose final database the signoff command passes (SIGNOFF PASS), while the project's own insertion
-and skew report misses the insertion limit at SS and the macro clock lead (below). Route9 is the stages to
-detailed route of run ``route7`` (a clean checkout), then the ECO round and ``make signoff`` at a later commit
-that changes only the round (``runs/route9/route9.rst``); it is not one clean checkout. Both databases, and so
-the views, still have the divider flops and clock muxes that the clock gates of this guide replace, and their
-lockup latches on scan chain 0. The clock gating's run ``release6`` meets insertion, skew and the macro clock
-lead at SS and FF (run record "Release6"), but its views are not yet made. The signoff command's figures on
-route9, and what still matters on the chip, are these:
+The views under ``views/`` are those of run ``release8``, a clean checkout of ``913b657``, whose final database the
+signoff command passes in every check (run record "Release8"). That database has the RTL from before the host's
+reset repair, in which a host write around a core or fab reset could end with ERROR although the table,
+``VENUE`` or ``CONTROL`` took effect. The repaired RTL keeps every port, and its views come with its own run. The
+signoff command's figures on release8, and what still matters on the chip, are these:
 
-- Setup is met by 3.3 ps at SS in ``func`` mode, the worst from ``u_aligner.cand_s_lane[8]`` into the aligner's
-  pick copies. TT and FF meet setup with room.
-- Hold is met by 0.8 ps at FF in both modes, by 12.6 ps (``func``) and 6.1 ps (``shift``) at SS and by 7.3 ps at
-  TT. The last ECO step swapped the threshold-voltage flavour of 48 cells to get there; the block's hold is
-  read in its own sessions only, so time the block flat at the chip, or keep margin for it.
-- Insertion delay is over its limit at SS (table below) and within it at FF. Skew is within 80 ps inside
-  every clock and at every crossing, at both corners. Clock-pin slew, data slew and capacitance are within
-  their limits in both modes at every corner.
-- Eight macro clock pins stand up to 8.7 ps behind the registers that drive them at SS, and ten up to
-  15.8 ps at FF, where a lead of 0 to 80 ps is planned, which takes that much from the macros' 50 ps input hold
-  margin.
-- The signoff command reported a static drop of 2.49%, within the 3% limit but over the block's 2% share,
-  which leaves you about 0.5% (about 4 mV) in place of 1%. No check holds the block to its share.
-- ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge 16 rules that stock blocks
+- Setup is met by 3.4 ps at SS in ``func`` mode, into ``u_dispatcher.stage_need_end_q``. TT and FF meet setup
+  with room.
+- Hold is met by 2.7 ps at FF in both modes, by 15.1 ps (``func``) and 3.9 ps (``shift``) at SS. The block's hold
+  is read in its own sessions only, so time the block flat at the chip, or keep margin for it.
+- Insertion, skew within each clock and at every crossing, clock-pin slew, data slew and capacitance are within
+  their limits at both corners (table below). The worst crossing skew is -59.0 ps, ``clk_fab`` into ``clk_core``
+  at SS.
+- The macro clock leads are 6.9 to 32.7 ps at SS and 1.1 to 21.2 ps at FF. VLIW slot 5 leads its registers by
+  1.1 ps at FF, inside its window by little.
+- The static drop is 2.21% on ``VDD`` and 1.46% on ``VSS``, within the 3% limit but over the block's 2% share on
+  ``VDD``, which leaves you about 0.8% in place of 1%. No check holds the block to its share.
+- ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge the rules that stock blocks
   break too. ``lvs`` traced metal and vias to cell pins, since the kit has no LVS deck, with the macros taken
   as their LEF pins. Both are limits that the signoff command states.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is not a sign-off mode; the project's own report times it
@@ -310,15 +303,12 @@ route9, and what still matters on the chip, are these:
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 
-Insertion at the ``route9`` database, in ps:
+Insertion at the ``release8`` database, in ps:
 
-========== ================ =============== =============== ===========
-Clock      SS mean          SS largest      FF largest      Limit
-========== ================ =============== =============== ===========
-clk_core   403.6            440.9           286.8           350
-clk_mac    396.9            431.8           267.7           420
-clk_fab    406.0            415.1           258.7           420
-========== ================ =============== =============== ===========
-
-The worst crossing skew is -59.3 ps from ``clk_core`` to ``clk_mac`` at SS, and the largest spread within a
-clock is 56.2 ps on ``clk_core`` at SS.
+========== ================ =============== =============== =========== ============
+Clock      SS mean          SS largest      FF largest      Limit       SS spread
+========== ================ =============== =============== =========== ============
+clk_core   311.7            341.1           238.3           350         56.7
+clk_mac    315.4            334.4           233.5           420         40.7
+clk_fab    313.4            331.6           224.9           420         38.6
+========== ================ =============== =============== =========== ============

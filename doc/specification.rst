@@ -809,7 +809,7 @@ open:
   unit bench saw 120 and 121. The reference model does not predict this, and no top-level case reaches it.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is not among the sign-off modes. The project's own report
   (``make capture``) times it from sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift.
-  On release6's final database it met setup by over 4.7 ns and hold by 23.2, 10.8 and 3.1 ps at SS, TT and FF
+  On release8's final database it met setup by over 4.7 ns and hold by 25.2, 11.9 and 3.8 ps at SS, TT and FF
   (design review, C5). With the divider flops, shift's reading of the same register-to-D paths had found 137
   failing at FF at global-route parasitics (design review, L2).
 - Insertion was over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
@@ -829,8 +829,8 @@ open:
   macro area, the power table and the IR figures of `Sizes and margins`_ are the plan's at 8 slots. The
   workload run has since been run, and the routed block draws 59.8 mW in it (run release4).
 - The synthesized block has 86,189 cells at ``SLOT_COUNT`` = 6 against the planned 50,000, about 72% over,
-  and 87,226 with the RTL changes after the freeze (run release4). The excess is mostly in registers (run record "Sizing:
-  SLOT_COUNT at the first synthesis").
+  and 87,265 with the RTL changes after the freeze, the clock gating and the host's reset repair among them (run
+  release9). The excess is mostly in registers (run record "Sizing: SLOT_COUNT at the first synthesis").
 - Mutant 96 of the sign-off draw survives, and it is equivalent under the block's own clocking. It lets the
   aligner write a beat while ``fifo_flush`` is high. ``fifo_flush`` is the mac reset registered on
   ``clk_core``, and the aligner writes only in a core cycle that begins with a ``clk_mac`` edge. The skid

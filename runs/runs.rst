@@ -88,7 +88,9 @@ tries before a DRT-1231 retry, while the signoff command's ``routing`` and ``drc
 short of setup by 2.1 ps (TNS -3.7 ps), release6 is short of nothing in timing, release7 is short of setup
 by 0.5 ps on one endpoint, and release8 passes every check, with the RTL from before the host's reset repair.
 The ``release9`` row is the global-route stage's own report after its repairs, on the repaired RTL, leaving out
-the divided clocks' hold paths as ``clock6``'s does; its detailed route was running when the row was written.
+the divided clocks' hold paths as ``clock6``'s does. Its detailed route ended with no violation in the
+router's count (4,318 s), and the out-of-memory killer then stopped the stage before it wrote its database, with
+release8's release run and hand-off beside it.
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
 ``signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_ARGS=--record``, or ``signoff run
