@@ -38,7 +38,7 @@ release5  64362c5    sign-off    -2.1      -3.7        +2.1       0         798 
 release6  bcb837f    sign-off    +3.5      0           +2.9       0         1,803   not read
 release7  47bfb88    sign-off    -0.5      -0.5        +2.7       0         1,643   not read
 release8  913b657    sign-off    +3.4      0           +2.7       0         1,643   not read
-release9  624c9ac    global rt.  0.0       0           +5.7       0         not run not read
+release9  624c9ac    sign-off    +4.9      0           +2.0       0         2,012   not read
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
 Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``, ``cts1/cts1.rst``,
@@ -46,7 +46,7 @@ Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/
 ``release2/release2.rst``, ``route3/route3.rst``, ``cts3/cts3.rst``, ``route4/route4.rst``,
 ``clock5/clock5.rst`` (runs ``leg``, ``heads2`` and ``legsc``), ``release3/release3.rst``, ``route5/route5.rst``, ``route6/route6.rst``,
 ``release4/release4.rst``, ``eco1/eco1.rst``, ``eco2/eco2.rst``, ``route7/route7.rst``, ``route8/route8.rst``, ``route9/route9.rst``,
-``clock6/clock6.rst``, ``release5/release5.rst``, ``release6/release6.rst``, ``release7/release7.rst``, ``release8/release8.rst``. The ``cts1`` and ``cts2`` rows are the tree step's own report
+``clock6/clock6.rst``, ``release5/release5.rst``, ``release6/release6.rst``, ``release7/release7.rst``, ``release8/release8.rst``, ``release9/release9.rst``. The ``cts1`` and ``cts2`` rows are the tree step's own report
 with placement parasitics, after its bounded repair, and their overflow is that of the global route that
 followed. The sign-off rows are the signoff command's figures on the final database at SS in func mode; their DRC
 column is the detailed router's count. ``release1`` and ``release2`` are ``make signoff`` from a clean checkout;
@@ -87,10 +87,11 @@ run from a clean checkout; their DRC column is the ECO round's router count, whi
 tries before a DRT-1231 retry, while the signoff command's ``routing`` and ``drc`` checks passed. Release5 is
 short of setup by 2.1 ps (TNS -3.7 ps), release6 is short of nothing in timing, release7 is short of setup
 by 0.5 ps on one endpoint, and release8 passes every check, with the RTL from before the host's reset repair.
-The ``release9`` row is the global-route stage's own report after its repairs, on the repaired RTL, leaving out
-the divided clocks' hold paths as ``clock6``'s does. Its detailed route ended with no violation in the
-router's count (4,318 s), and the out-of-memory killer then stopped the stage before it wrote its database, with
-release8's release run and hand-off beside it.
+The ``release9`` row is the signoff command's figures on the final database of the repaired RTL: the stages to
+global route from a clean clone of ``624c9ac``, then detailed route, the ECO round and the rest in the same
+checkout and build at ``0cc3ab4``, whose flow inputs equal ``624c9ac``'s. Its hold column is the worst over both
+modes and all corners (shift at FF), and its DRC column the ECO round's router count, as for ``release5`` to
+``release8``. Its ``make clocks`` misses the macro clock lead at FF on three VLIW slot memories (-3.4 ps at worst).
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
 ``signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_ARGS=--record``, or ``signoff run
