@@ -17,8 +17,9 @@ Hand-off views
 
 You build the views with ``make handoff``, which reads the final database of ``make signoff`` and writes
 every view to ``build/handoff/``. The abstract LEF and the two Liberty models are also committed under
-``views/``, and each of them begins with a line that names the command that generated it. Note that the
-current database is not signed off (see `Known limitations`_), so every view carries its misses.
+``views/``, with the pin order, the scan chains and the skew reports, and each of the LEF and Liberty views
+begins with a line that names the command that generated it. The current database passes the signoff command
+but misses the macro clock lead at FF on three memories (see `Known limitations`_), and every view carries it.
 
 =================== ===========================================================================================
 View                Contents and use
@@ -277,22 +278,23 @@ estimates:
 Known limitations
 -----------------
 
-The views under ``views/`` are those of run ``release8``, a clean checkout of ``913b657``, whose final database the
-signoff command passes in every check (run record "Release8"). That database has the RTL from before the host's
-reset repair, in which a host write around a core or fab reset could end with ERROR although the table,
-``VENUE`` or ``CONTROL`` took effect. The repaired RTL keeps every port, and its views come with its own run. The
-signoff command's figures on release8, and what still matters on the chip, are these:
+The views under ``views/`` are those of run ``release9``, the repaired RTL of ``624c9ac`` laid out in one checkout
+and build (run record "Release9: clean run of the repaired RTL"). Its final database passes every check of the
+signoff command. Its figures, and what still matters on the chip, are these:
 
-- Setup is met by 3.4 ps at SS in ``func`` mode, into ``u_dispatcher.stage_need_end_q``. TT and FF meet setup
-  with room.
-- Hold is met by 2.7 ps at FF in both modes, by 15.1 ps (``func``) and 3.9 ps (``shift``) at SS. The block's hold
-  is read in its own sessions only, so time the block flat at the chip, or keep margin for it.
+- Setup is met by 4.9 ps at SS in ``func`` mode, into ``u_aligner.cand_s_lane``. TT and FF meet setup with
+  room.
+- Hold is met by 2.7 ps at FF in ``func`` and 2.0 ps at FF in ``shift``, by 19.7 ps (``func``) and 6.5 ps
+  (``shift``) at SS. The block's hold is read in its own sessions only, so time the block flat at the chip, or
+  keep margin for it.
 - Insertion, skew within each clock and at every crossing, clock-pin slew, data slew and capacitance are within
-  their limits at both corners (table below). The worst crossing skew is -59.0 ps, ``clk_fab`` into ``clk_core``
-  at SS.
-- The macro clock leads are 6.9 to 32.7 ps at SS and 1.1 to 21.2 ps at FF. VLIW slot 5 leads its registers by
-  1.1 ps at FF, inside its window by little.
-- The static drop is 2.21% on ``VDD`` and 1.46% on ``VSS``, within the 3% limit but over the block's 2% share on
+  their limits at both corners (table below). The worst crossing skew is -56.3 ps, ``clk_mac`` into
+  ``clk_core`` at SS.
+- The macro clock leads are 6.2 to 49.5 ps at SS and -3.4 to 31.8 ps at FF. At FF the VLIW slot memories 3, 4
+  and 5 are clocked 2.8 to 3.4 ps after the mean of the registers that drive them, against the specification's
+  window of 0 to 80 ps. Their inputs meet hold in the signoff command's timing at FF, which holds every path
+  to 2.7 ps or more in ``func``, but the window's margin is not there.
+- The static drop is 2.17% on ``VDD`` and 1.43% on ``VSS``, within the 3% limit but over the block's 2% share on
   ``VDD``, which leaves you about 0.8% in place of 1%. No check holds the block to its share.
 - ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge the rules that stock blocks
   break too. ``lvs`` traced metal and vias to cell pins, since the kit has no LVS deck, with the macros taken
@@ -303,12 +305,12 @@ signoff command's figures on release8, and what still matters on the chip, are t
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 
-Insertion at the ``release8`` database, in ps:
+Insertion at the ``release9`` database, in ps:
 
 ========== ================ =============== =============== =========== ============
 Clock      SS mean          SS largest      FF largest      Limit       SS spread
 ========== ================ =============== =============== =========== ============
-clk_core   311.7            341.1           238.3           350         56.7
-clk_mac    315.4            334.4           233.5           420         40.7
-clk_fab    313.4            331.6           224.9           420         38.6
+clk_core   300.5            328.0           221.6           350         62.5
+clk_mac    303.1            323.2           219.7           420         70.4
+clk_fab    300.6            312.9           211.0           420         26.9
 ========== ================ =============== =============== =========== ============

@@ -809,7 +809,7 @@ open:
   unit bench saw 120 and 121. The reference model does not predict this, and no top-level case reaches it.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is not among the sign-off modes. The project's own report
   (``make capture``) times it from sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift.
-  On release8's final database it met setup by over 4.7 ns and hold by 25.2, 11.9 and 3.8 ps at SS, TT and FF
+  On release9's final database it met setup by over 4.9 ns and hold by 23.9, 12.3 and 2.0 ps at SS, TT and FF
   (design review, C5). With the divider flops, shift's reading of the same register-to-D paths had found 137
   failing at FF at global-route parasitics (design review, L2).
 - Insertion was over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
@@ -825,6 +825,11 @@ open:
   latency up to its mux was read at SS for FF too. Its hold repair therefore left the paths from ``clk_core``
   into the divided clocks to sign-off's one-corner timing, and over-read the input paths into ``clk_mac`` in
   shift (run record "Route5").
+- Early macro clocks: on release9's final database the VLIW slot memories 3, 4 and 5 are clocked 2.8 to 3.4 ps
+  after the mean of the registers that drive them at FF, against a lead of 0 to 80 ps; at SS they lead by about
+  16 ps. The ECO round judges the lead at SS only, and their clock runs over a long wire from a tap net to the
+  north row, whose delay falls less from SS to FF than the registers' cell delays do. Their inputs meet hold in
+  sign-off's timing at FF (run record "Release9: clean run of the repaired RTL").
 - The RTL and the build use ``SLOT_COUNT`` = 6 (21 macros), while this document gives 8 as the default. The
   macro area, the power table and the IR figures of `Sizes and margins`_ are the plan's at 8 slots. The
   workload run has since been run, and the routed block draws 59.8 mW in it (run release4).
