@@ -271,11 +271,14 @@ module mdp_host
   // Drive the response from registers
   // STATE_RESET holds ahb_hreadyout low for the whole reset. A transfer still in its data phase when the
   // reset ends gets ERROR unless its request was raised before the reset.
+  // AHB-Lite lets no wait state follow the first cycle of an ERROR response, so a response in that cycle
+  // when the reset arrives takes its second cycle then, and its transfer ends with ERROR. The state goes to
+  // STATE_RESET all the same, which answers the address phase taken at the end of that cycle after the reset.
   always_ff @(posedge clk_fab) begin
     if (fab_reset) begin
       state <= STATE_RESET;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
+      ahb_hreadyout <= state == STATE_ERROR_FIRST;
+      ahb_hresp <= state == STATE_ERROR_FIRST;
     end
     else begin
       state <= state_next;

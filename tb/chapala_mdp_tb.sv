@@ -518,11 +518,17 @@ module chapala_mdp_tb;
     end
   end
 
+  // The slave's outputs go low at the third clk_fab edge after rst_fab_n falls, which the sample at the
+  // fourth shows, except that an ERROR response in its first cycle there takes its second cycle first. The
+  // host agent checks that second cycle's shape.
+  bit fab_error_first_sampled = 1'b0;
+
   always @(fab_edge) begin
     if (fab_edge_count >= fab_quiet_first && fab_edge_count <= fab_quiet_last) begin
-      if (sampled_hreadyout !== 1'b0)
+      if (sampled_hreadyout !== 1'b0 && !(fab_edge_count == fab_quiet_first && fab_error_first_sampled))
         fail("ahb_hreadyout is high in a clk_fab reset");
     end
+    fab_error_first_sampled = sampled_hreadyout === 1'b0 && sampled_hresp === 1'b1;
   end
 
   // Stop a run that makes no progress
@@ -541,7 +547,8 @@ module chapala_mdp_tb;
   // Resets
 
   // Assert resets for a number of clk_core cycles
-  // Called just after a clk_core edge, and the pins rise release_delay after the last edge counted.
+  // Called just after a clk_core edge, and the pins rise release_delay after the last edge counted. Only
+  // the pins that the call pulled low rise, so that a test may hold another reset around it.
   // The windows in which the ports must be idle start a few edges in, after the two-flop
   // synchronizers. The fab side leaves reset after the second clk_fab edge past the rise, so
   // ahb_hreadyout is checked low up to the sample taken just before the third.
@@ -569,9 +576,12 @@ module chapala_mdp_tb;
     repeat (cycles) @(core_edge);
     #(release_delay);
     reset_rise_fab_edge = fab_edge_count;
-    rst_core_n = 1'b1;
-    rst_mac_n = 1'b1;
-    rst_fab_n = 1'b1;
+    if (which == RESET_CORE || which == RESET_ALL)
+      rst_core_n = 1'b1;
+    if (which == RESET_MAC || which == RESET_ALL)
+      rst_mac_n = 1'b1;
+    if (which == RESET_FAB || which == RESET_ALL)
+      rst_fab_n = 1'b1;
     if (which == RESET_FAB)
       fab_quiet_last = fab_edge_count + 3;
     stability_exempt_until = mac_edge_count + 4;
@@ -1938,8 +1948,8 @@ module chapala_mdp_tb;
   // phase, counted from each pin change, decides which. Edge 1 is the first clk_fab edge after the change
   // and edge 0 the last one before it. The pin falls 300 ps after a core edge, at offset core cycles from
   // the clk_fab edge F that samples the address phase. The master drives no idle patterns here, so
-  // ahb_hready stays high through a fab reset unless this slave has a data phase open. +sweep=core or
-  // +sweep=fab runs one half.
+  // ahb_hready stays high through a fab reset unless this slave has a data phase open. +sweep=core,
+  // +sweep=fab or +sweep=error runs one part.
 
   localparam logic [7:0] WINDOW_INDEX = 8'h9C;
   localparam logic [6:0] WINDOW_CONSTANT_INDEX = 7'h5D;
@@ -2434,6 +2444,96 @@ module chapala_mdp_tb;
     end
   endtask
 
+  // Sweep a fab reset across transfers that end with ERROR
+  // The pin falls from 8 core cycles before F to 12 after it, so that the reset reaches the slave before
+  // the address phase, in its data phase, in each cycle of the ERROR response and after it. Every transfer
+  // must end with ERROR, and the host agent checks the response's shape at every clk_fab edge: no wait
+  // state after the first ERROR cycle, and no OKAY. Each kind must meet the reset in the first cycle of its
+  // response at least once, which ends the transfer at the fourth clk_fab edge after the fall. The refused
+  // slot instructions must leave their entries as they were. The table reads are made with rst_core_n low
+  // from 40 core cycles before each attempt.
+  localparam int ERROR_KINDS = 6;
+  string error_kind_names [ERROR_KINDS] = '{"read of unmapped register 000c", "write of ID",
+                                            "misaligned read of STATUS", "refused slot 0 instruction",
+                                            "refused slot 1 instruction", "table read with the core in reset"};
+
+  task automatic window_error_sweep(int kind);
+    window_target_t entry;
+    logic [127:0] old_value;
+    logic [15:0] address;
+    logic [31:0] data;
+    bit write;
+    int index;
+    int attempt;
+    int first;
+    int cut_point;
+
+    host_wait_all();
+    write = kind == 1 || kind == 3 || kind == 4;
+    data = 32'h0;
+    if (kind == 0)
+      address = 16'h000C;
+    else if (kind == 1) begin
+      address = ADDRESS_ID;
+      data = 32'h1234_5678;
+    end
+    else if (kind == 2)
+      address = ADDRESS_STATUS + 16'd2;
+    else if (kind == 3 || kind == 4) begin
+      // scale 3 and width 4 on slot 0, scale 2 and width 5 on slot 1, both enabled
+      entry = window_target(TARGET_SLOT, kind - 3);
+      old_value = window_expected(entry);
+      address = entry.address;
+      data = kind == 3 ? 32'h0006_0201 : 32'h0004_0281;
+    end
+    else
+      address = window_target(TARGET_DIRECTORY0, 0).address;
+
+    window_error = 0;
+    attempt = 0;
+    cut_point = 0;
+    for (int offset = -8; offset <= 12; offset++) begin
+      if (kind == 5) begin
+        @(core_edge);
+        #(RESET_DELAY);
+        rst_core_n = 1'b0;
+        repeat (40) @(core_edge);
+      end
+      window_transfer(RESET_FAB, WINDOW_CORE_CYCLES, offset, write, address, data, index);
+      if (kind == 5) begin
+        @(core_edge);
+        #(RESET_DELAY);
+        rst_core_n = 1'b1;
+        repeat (8) @(fab_edge);
+      end
+      if (host_results[index].error)
+        window_error++;
+      else
+        fail($sformatf("rst_fab_n (%0d cycles) falls at %s, %s at %s: OKAY, due ERROR", WINDOW_CORE_CYCLES,
+                       window_offset_text(offset), error_kind_names[kind],
+                       window_edge_text(host_results[index].address_fab_edge - reset_fall_fab_edge,
+                                        host_results[index].address_fab_edge - reset_rise_fab_edge)));
+      if (host_results[index].end_fab_edge == reset_fall_fab_edge + 4)
+        cut_point++;
+      attempt++;
+    end
+    if (cut_point == 0)
+      fail($sformatf("%s: no response was in its first ERROR cycle when the fab reset reached the slave",
+                     error_kind_names[kind]));
+
+    // The refused instructions changed nothing
+    if (kind == 3 || kind == 4) begin
+      first = host_requests.size();
+      void'(host_push_read(address, EXPECT_OKAY, 1'b0, 32'h0));
+      host_wait_all();
+      if (host_results[first].read_data !== old_value[31:0])
+        fail($sformatf("%s: the entry reads %s after the sweep, due %s", error_kind_names[kind],
+                       hex32(host_results[first].read_data), hex32(old_value[31:0])));
+    end
+    $display("%0.3f ns: fab reset of %0d cycles, %s: %0d transfers, %0d ERROR, %0d ended at edge 4 from the fall",
+             $realtime, WINDOW_CORE_CYCLES, error_kind_names[kind], attempt, window_error, cut_point);
+  endtask
+
   task automatic run_reset_windows();
     string sweep;
 
@@ -2470,6 +2570,9 @@ module chapala_mdp_tb;
         fail($sformatf("writes at edge 1 from the fall: %0d answered in the reset and %0d after it, where both must occur",
                        window_held_in_reset, window_held_past_reset));
     end
+    if (sweep == "all" || sweep == "error")
+      for (int kind = 0; kind < ERROR_KINDS; kind++)
+        window_error_sweep(kind);
   endtask
 
   // Divider sync run
