@@ -160,13 +160,14 @@ export ECO_CLOCK_SLEW = 75
 # Clock pins over this slew at TT get their leaf driver split (ps); the specification's limit is 60
 export ECO_CLOCK_SLEW_TT = 57
 export CLOCK_PORT_BUFFER = BUFx2_ASAP7_75t_SL
-# Macro clock pins whose lead on their registers at SS lies outside this window get their buffer moved to the tree
-# net that gives ECO_MACRO_LEAD (ps); the specification's window is 0 to 80 ps. The move reckons without its new
-# wire, which took up to 25 ps of lead in route9, where an aim of 15 ps left eight pins behind their registers, so
-# it aims at the planned 40 ps.
+# Macro clock pins whose lead on their registers at SS or FF lies outside this window get their buffer moved to the
+# tree net predicted to give ECO_MACRO_LEAD at the worse corner (ps); the specification's window is 0 to 80 ps. The
+# buffer moves beside that net's nearest cell, and the prediction takes ECO_MACRO_WIRE ps off for each micron of
+# its new wire to the macro, as release9's moves fit for a wire hung on the tree net.
 export ECO_MACRO_LEAD = 40
 export ECO_MACRO_LEAD_MIN = 10
 export ECO_MACRO_LEAD_MAX = 75
+export ECO_MACRO_WIRE = 0.3
 # Threshold-voltage passes after the round's route (flow/eco_vt.tcl), in ps. The signoff command read route8's
 # final database exactly as the round's child sessions did, and these passes change no wire, so the margins
 # over zero are small; each pass's child sessions read the last pass's swaps.

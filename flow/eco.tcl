@@ -56,9 +56,11 @@ proc corner_libs {corner} {
   return [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
 }
 # With a margin and settings given, the children time against that hold margin and take those settings
-# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_SETUP_PATHS, ECO_TIMING_CELL_SLACKS, ECO_TIMING_PIN_SETUP); their setup lines
+# (ECO_TIMING_SETUP_MARGIN, ECO_TIMING_SETUP_PATHS, ECO_TIMING_CELL_SLACKS, ECO_TIMING_PIN_SETUP,
+# ECO_TIMING_MACRO_LEADS); their setup lines
 # go to ::setup_ends (for each endpoint under the margin, a list of its paths, each as its least slack over the
-# sessions and its cells, worst first), their cell lines to ::cell_slacks (each cell's
+# sessions and its cells, worst first), their macro_lead lines to ::macro_child_leads (corner, then index of the held
+# pin, then lead), their cell lines to ::cell_slacks (each cell's
 # least hold and setup slack over every mode and corner) and their pin_setup lines to ::pin_setups (each input
 # pin's least setup slack over every mode and corner).
 proc time_corners {db spef tag {margin ""} {settings {}}} {
@@ -94,6 +96,7 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
   set setup_paths [dict create]
   set ::cell_slacks [dict create]
   set ::pin_setups [dict create]
+  set ::macro_child_leads [dict create]
   foreach {mode corner out log} $outputs {
     if {![file exists $out]} {
       error "ECO: no timing of $mode at $corner, see $log"
@@ -136,6 +139,10 @@ proc time_corners {db spef tag {margin ""} {settings {}}} {
       }
       if {$kind eq "clock_slew" && [string is double -strict $slack]} {
         dict set ::clock_slews $pin $slack
+        continue
+      }
+      if {$kind eq "macro_lead" && [string is integer -strict $pin] && [string is double -strict $slack]} {
+        dict set ::macro_child_leads $corner $pin $slack
         continue
       }
       if {$kind ne "hold" || ![string is double -strict $slack] || $path eq ""} {
@@ -185,7 +192,8 @@ set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
 # which this kit's Liberty does not define, so no wire at all.
 est::set_parasitics_src placement
 summary before
-time_corners $::env(RESULTS_DIR)/5_2_route.odb $spef before
+time_corners $::env(RESULTS_DIR)/5_2_route.odb $spef before "" [list ECO_TIMING_MACRO_LEADS=1]
+set before_macro_leads $::macro_child_leads
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_before.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_before.rpt
 
@@ -429,22 +437,56 @@ for {set round 0} {$round < 3} {incr round} {
 # Macro clock pins against the registers that drive them
 # The tree step hangs each macro clock pin on a CLOCK_MACRO_BUFFER fed from the tree net whose arrival, at
 # placement parasitics, gives the pin CLOCK_MACRO_LEAD ahead of the mean of the registers that drive the macro
-# (flow/balance.tcl). Routed, route7 had 11 macro clock pins behind those registers at the slow corner, up to
-# 22.4 ps (the directory's way 0), against a lead of 0 to 80 ps. A pin whose lead at the slow corner, from the
-# extracted parasitics, lies outside ECO_MACRO_LEAD_MIN to ECO_MACRO_LEAD_MAX has its buffer moved to the tree net
-# within CLOCK_MACRO_REACH whose driver arrives closest to ECO_MACRO_LEAD ahead of that mean, less what the buffer
-# and its wires take now. In route7 the late pins' buffers hung on the input net of a clock gate, behind the BUFx2
-# that the clock balance had put ahead of that gate (some 35 ps at SS); the reach counts to the nearest cell of a
-# net, so that the net ahead of such a buffer is within it. The round aims low in the window, since every
-# picosecond of lead comes off the setup of the macro's inputs: the directory's way 1 missed setup on its address
-# by 20.2 ps at a lead of 14.5 ps.
+# (flow/balance.tcl). A pin whose extracted lead lies outside ECO_MACRO_LEAD_MIN to ECO_MACRO_LEAD_MAX at the slow
+# or the fast corner has its buffer moved onto the tree net within CLOCK_MACRO_REACH whose predicted lead lies
+# nearest ECO_MACRO_LEAD at the worse of the two corners. The reach counts to the nearest cell of a net, so that the
+# net ahead of a clock gate's delay buffer is within it.
+# The buffer is placed beside that nearest cell and drives the wire to the macro alone. Release9's round left the
+# buffers by their macros and hung VLIW slot memories 0 to 5 on clock_core_tap_0_3_net with wires of 68 to 139 um
+# from its driver. Predicted at 53 ps (SS) and 33 ps (FF) without those wires, they led by 28 to 38 ps less at
+# both corners, down to -3.1 ps at FF.
+# A candidate's predicted lead at a corner is the pin's lead now, plus the arrival at the buffer's input less that at
+# the candidate's nearest cell, less ECO_MACRO_WIRE for each micron of the buffer's new wire. Every picosecond of
+# lead comes off the setup of the macro's inputs, which the round's setup repair takes up afterwards.
+# The fast corner's lead comes from the child session at FF, since with both corners loaded this session gives a
+# divided clock the slow corner's latency at the fast corner as well (release9's egress FIFO read clocks read 9 to
+# 10 ps high there). The tree nets are all clk_core's, whose arrivals this session reads at each corner as sign-off
+# does, within 0.5 ps on release9's final database.
 source $::env(FLOW_DIR)/balance.tcl
+proc corner_arrival {inst pin corner} {
+  set sta_pin [sta_pin $inst $pin]
+  get_property $sta_pin arrival_max_rise
+  set vertex [lindex [$sta_pin vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ [v^] \(clock (?:prop|ideal)\)} [$path tag] -> path_corner]
+        && $path_corner eq $corner} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "ECO: no arrival at [$inst getName]/$pin at the $corner corner"
+  }
+  return $found
+}
+proc term_arrivals {term} {
+  set inst [$term getInst]
+  set pin [[$term getMTerm] getName]
+  return [list [corner_arrival $inst $pin slow] [corner_arrival $inst $pin fast]]
+}
 proc macro_leads {} {
   set block [ord::get_db_block]
   functional_clocks_only
   set handle [open $::env(RESULTS_DIR)/4_held_clock_pins.txt]
   set held [split [string trim [read $handle]] \n]
   close $handle
+  set aim $::env(ECO_MACRO_LEAD)
   set moved 0
   set index 0
   foreach entry $held {
@@ -454,51 +496,68 @@ proc macro_leads {} {
     if {$buffer eq "NULL"} {
       error "ECO: no [macro_driver_name $index $clock] for $inst_name/$pin"
     }
+    if {![dict exists $::before_macro_leads FF $index]} {
+      error "ECO: the child session at FF gave no lead for $inst_name/$pin"
+    }
+    set lead_fast [dict get $::before_macro_leads FF $index]
     incr index
-    set arrival [pin_arrival [$block findInst $inst_name] $pin]
-    set mean [macro_driver_mean $inst_name $clock]
-    set lead [expr {$mean - $arrival}]
-    if {$lead >= $::env(ECO_MACRO_LEAD_MIN) && $lead <= $::env(ECO_MACRO_LEAD_MAX)} {
+    set lead_slow [expr {[macro_driver_mean $inst_name $clock] - [pin_arrival [$block findInst $inst_name] $pin]}]
+    set low [expr {min($lead_slow, $lead_fast)}]
+    set high [expr {max($lead_slow, $lead_fast)}]
+    if {$low >= $::env(ECO_MACRO_LEAD_MIN) && $high <= $::env(ECO_MACRO_LEAD_MAX)} {
       continue
     }
+
+    # Rank the tree nets within reach by their predicted leads
     set current [[clock_input $buffer] getNet]
-    set offset [expr {$arrival - [pin_arrival [[net_driver $current] getInst] [[[net_driver $current] getMTerm] getName]]}]
-    set target [expr {$mean - $::env(ECO_MACRO_LEAD) - $offset}]
     lassign [$buffer getLocation] x y
+    lassign [term_arrivals [clock_input $buffer]] input_slow input_fast
     set best $current
-    set best_arrival [expr {$arrival - $offset}]
-    set best_cost [expr {abs($best_arrival - $target)}]
+    set best_leads [list $lead_slow $lead_fast]
+    set best_cost [expr {max(abs($lead_slow - $aim), abs($lead_fast - $aim))}]
     foreach net [clock_tree_nets] {
       if {$net eq $current} {
         continue
       }
-      # The reach counts to the nearest cell on the net, so that the net ahead of a delay buffer counts as near
       set distance 1e9
+      set nearest ""
       foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
         lassign [[$term getInst] getLocation] tx ty
-        set distance [expr {min($distance, [microns [expr {abs($tx - $x) + abs($ty - $y)}]])}]
+        set term_distance [microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+        if {$term_distance < $distance} {
+          set distance $term_distance
+          set nearest $term
+        }
       }
       if {$distance > $::env(CLOCK_MACRO_REACH)} {
         continue
       }
-      set driver [net_driver_term $net]
-      set driver_arrival [pin_arrival [$driver getInst] [[$driver getMTerm] getName]]
-      set cost [expr {abs($driver_arrival - $target) + 0.5 * $distance}]
+      lassign [term_arrivals $nearest] near_slow near_fast
+      set wire [expr {$::env(ECO_MACRO_WIRE) * $distance}]
+      set slow [expr {$lead_slow + $input_slow - $near_slow - $wire}]
+      set fast [expr {$lead_fast + $input_fast - $near_fast - $wire}]
+      # The wire counts in the prediction, so the distance only breaks ties
+      set cost [expr {max(abs($slow - $aim), abs($fast - $aim)) + 0.1 * $distance}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost
-        set best_arrival $driver_arrival
+        set best_leads [list $slow $fast]
+        set best_site [[$nearest getInst] getLocation]
       }
     }
     if {$best eq $current} {
-      note [format "macro clocks: %s/%s leads by %.1f ps at the slow corner; no tree net within reach does better" \
-        $inst_name $pin $lead]
+      note [format "macro clocks: %s/%s leads by %.1f ps at SS and %.1f ps at FF; no tree net within reach does\
+        better" $inst_name $pin $lead_slow $lead_fast]
       continue
     }
     [clock_input $buffer] connect $best
-    note [format "macro clocks: %s/%s led by %.1f ps at the slow corner; its buffer moves from %s to %s, for a\
-      lead of %.1f ps less the new wire's delay" $inst_name $pin $lead [$current getName] [$best getName] \
-      [expr {$mean - $best_arrival - $offset}]]
+    $buffer setLocation {*}$best_site
+    note [format "macro clocks: %s/%s led by %.1f ps at SS and %.1f ps at FF; its buffer moves from %s to %s, for a\
+      predicted lead of %.1f ps at SS and %.1f ps at FF" $inst_name $pin $lead_slow $lead_fast [$current getName] \
+      [$best getName] {*}$best_leads]
     incr moved
   }
   unset_case_analysis [get_ports scan_mode]
@@ -890,7 +949,16 @@ if {$::env(ECO_VT_PASSES) > 0} {
   }
 }
 summary after
-time_corners $::env(RESULTS_DIR)/5_3_eco.odb $spef after
+time_corners $::env(RESULTS_DIR)/5_3_eco.odb $spef after "" [list ECO_TIMING_MACRO_LEADS=1]
+
+# Report the macro clock leads as routed
+foreach corner {SS FF} {
+  set leads [dict values [dict get $::macro_child_leads $corner]]
+  note [format "macro clocks after the round, %s: leads %.1f to %.1f ps, %d outside %s to %s ps" $corner \
+    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
+    [llength [lmap lead $leads {expr {$lead < $::env(ECO_MACRO_LEAD_MIN) || $lead > $::env(ECO_MACRO_LEAD_MAX) ? 1 : [continue]}}]] \
+    $::env(ECO_MACRO_LEAD_MIN) $::env(ECO_MACRO_LEAD_MAX)]
+}
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_after.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_after.rpt
 close $::report

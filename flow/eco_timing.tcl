@@ -9,6 +9,7 @@
 #   summary <mode> <corner> <worst hold> <hold failing> <worst setup> <setup failing>
 #   hold <pin> <hold slack> <setup slack> <start> <path> <delays> <start delay>
 #   clock_slew <pin> <slew>
+#   macro_lead <index> <lead>
 #   setup <pin> <setup slack> <start> <cells>
 #   cell <instance> <hold slack> <setup slack>
 #   pin_setup <pin> <setup slack>
@@ -16,7 +17,9 @@
 # cell input pins of that path from <start> to the endpoint, comma-separated, and <delays> the delay of each of
 # those pins' cells on the path, in ps, in the same order, and <start delay> the launching register's delay from
 # its clock pin to <start> (- for a port); the clock_slew lines give each register or macro clock
-# pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set; the setup lines the endpoints whose setup slack is
+# pin whose slew exceeds ECO_TIMING_CLOCK_SLEW (ps), when set; the macro_lead lines, in the func mode when
+# ECO_TIMING_MACRO_LEADS is 1, the lead of each macro clock pin that the tree step held (4_held_clock_pins.txt, by
+# its index there) on the mean of the registers that drive the macro, in ps; the setup lines the endpoints whose setup slack is
 # under ECO_TIMING_SETUP_MARGIN (ps, 0 when unset), up to 1000, with <cells> the cells of the worst setup path
 # after its launching register, each as instance:delay in ps, comma-separated, and with ECO_TIMING_SETUP_PATHS set
 # to N, one line for each of up to N paths to the endpoint under the margin; and, when ECO_TIMING_CELL_SLACKS is
@@ -180,6 +183,25 @@ if {[catch {
       }
     }
     puts "eco timing: $pin_count input pins under $::env(ECO_TIMING_PIN_SETUP) ps of setup slack"
+  }
+  if {[info exists ::env(ECO_TIMING_MACRO_LEADS)] && $::env(ECO_TIMING_MACRO_LEADS)
+      && $::env(ECO_TIMING_MODE) eq "func"} {
+    source $::env(FLOW_DIR)/balance.tcl
+    set block [ord::get_db_block]
+    set handle [open $::env(RESULTS_DIR)/4_held_clock_pins.txt]
+    set held [split [string trim [read $handle]] \n]
+    close $handle
+    set index 0
+    foreach entry $held {
+      lassign $entry inst_name pin net_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "no macro $inst_name"
+      }
+      set lead [expr {[macro_driver_mean $inst_name [clock_of_net $net_name]] - [pin_arrival $inst $pin]}]
+      puts $out [format "macro_lead %d %.1f" $index $lead]
+      incr index
+    }
   }
   close $out
   puts "eco timing: $::env(ECO_TIMING_MODE) $::env(ECO_TIMING_CORNER): $count endpoints under\
