@@ -86,6 +86,12 @@ transfer addressed from the third edge after the fall up to the second edge afte
 addressed during the reset. A transfer addressed at the first edge after the fall, or earlier, is served as
 usual.
 
+From the third edge after the fall, ``ahb_hreadyout`` and ``ahb_hresp`` are 0 until the slave leaves the
+reset. A transfer whose data phase is open then waits, and ends once the reset is over as the Resets table of
+the specification gives. The one exception is an ERROR response whose first cycle is on the bus at the third
+edge: the slave gives its second cycle (both outputs 1) there, the transfer ends with ERROR at the fourth
+edge, and both outputs are 0 from the fourth edge until the slave leaves the reset.
+
 Scan mode
 ---------
 

@@ -397,7 +397,9 @@ rst_core_n   ``ingress_ready`` and ``egress_valid`` are 0, the ingress skid buff
              table access and configuration write that the core has not done. An access that an owner
              took as the reset began is answered, and ends with OKAY. ID, STATUS and counter reads still
              work.
-rst_fab_n    ``ahb_hreadyout`` is 0 until the reset ends. A transfer
+rst_fab_n    ``ahb_hreadyout`` and ``ahb_hresp`` are 0 from the third ``clk_fab`` edge after the fall
+             until the reset ends, except that an ERROR response in its first cycle at that edge takes
+             its second cycle first and ends there (interface guide, AHB-Lite slave). A transfer
              that waits when the reset reaches the slave keeps its request with the core through the
              reset and, once the reset is over, ends as it would have without the reset. A transfer
              addressed during the reset (interface guide, AHB-Lite slave) ends with ERROR once it is
@@ -709,7 +711,8 @@ Merged gates                   A divided register that also has a functional clo
                                ``scan_mode``, and its test enable is ``scan_en``, as for every functional gate.
 Macro clock pins               Each gets a BUFx8 beside it, or a copy of the division gate for a ``clk_mac`` pin,
                                fed from the tree net whose arrival puts the pin about 40 ps ahead of the registers
-                               that drive the macro.
+                               that drive the macro. After routing, a pin outside 10 to 75 ps at SS or FF has its
+                               buffer moved beside a cell of an earlier or later tree net.
 ============================== ================================================================================
 
 A merged gate captures its enable at every core edge, but the division enable holds it low at every edge
@@ -827,7 +830,7 @@ open:
   shift (run record "Route5").
 - Early macro clocks: on release9's final database the VLIW slot memories 3, 4 and 5 are clocked 2.8 to 3.4 ps
   after the mean of the registers that drive them at FF, against a lead of 0 to 80 ps; at SS they lead by about
-  16 ps. The ECO round judges the lead at SS only, and their clock runs over a long wire from a tap net to the
+  16 ps. Release9's ECO round judged the lead at SS only, and their clock runs over a long wire from a tap net to the
   north row, whose delay falls less from SS to FF than the registers' cell delays do. Their inputs meet hold in
   sign-off's timing at FF (run record "Release9: clean run of the repaired RTL").
 - The RTL and the build use ``SLOT_COUNT`` = 6 (21 macros), while this document gives 8 as the default. The

@@ -15,7 +15,9 @@ east side.
 
 ## Release 1.1
 
-**Release 1.1 is run `release9`, at commit `0cc3ab4`, and it gives SIGNOFF PASS with one own target missed.**
+**Release 1.1 is run `release9`, at commit `0cc3ab4`. The signoff command gives it SIGNOFF PASS, but it is not
+signed off, because `make clocks` fails at FF** (row `clocks/macro_lead` in `signoff/pending`). Its RTL also
+predates the host's ERROR repair of `dcb76a1` (below).
 A clean clone of `624c9ac` (the host's reset repair) with an empty `build/` ran synthesis to global route. The
 same checkout was then fast-forwarded to `0cc3ab4`, whose changes touch no flow input (only `tb/`, `doc/`,
 `runs/`, `views/` and this file), and `make signoff SIGNOFF_ARGS=--record`, `make handoff`, `make
@@ -28,8 +30,8 @@ handoff-views-commit` and `signoff run --release` went on from the saved global 
   3.4 ps after the registers that drive them, against a macro clock lead of 0 to 80 ps. They lead by about
   16 ps at SS, and sign-off's hold at FF, which covers their inputs, is met.
 
-Release 1.0 is commit `ecd6f2a` (run `release4`, not signed off). Run `release8` (`913b657`, RTL from before
-the reset repair) also signed off, with every own check passing.
+Release 1.0 is commit `ecd6f2a` (run `release4`, not signed off). Run `release8` (`913b657`) gave SIGNOFF PASS
+with every own check passing, on RTL from before the host's reset repair.
 
 ## Divided clocks by clock gating
 
@@ -61,7 +63,7 @@ Least / mean / largest arrival and spread in ps at SS, from the tree step's repo
 
 The RTL is frozen at commit `a53c932`, and after the freeze an RTL change needs a reason from a report, a
 review or a failing test, written in its commit. The clock gating of `fb5b599` gives route9's insertion report as
-its reason, and the host's reset repair of `22d54b5` and `624c9ac` the failing `reset_windows` run. The table
+its reason, and the host's reset repairs of `22d54b5`, `624c9ac` and `dcb76a1` the failing `reset_windows` run. The table
 gives the figures of run `release9` (release 1.1, commit `0cc3ab4`) from the signoff command and `make signoff`,
 unless the row names another run.
 
@@ -105,6 +107,9 @@ Closed:
   check but `make clocks` at FF. Release8 (`913b657`, RTL before the reset repair) met every own check as well.
 - Host writes around a core or fab reset end with ERROR only when nothing took effect (`22d54b5`, `624c9ac`),
   and the `reset_windows` run holds every transfer to the reset windows of the interface guide (AHB-Lite slave).
+- An ERROR response in its first cycle when the fab reset reaches the slave takes its second cycle before the
+  slave holds `ahb_hreadyout` low (`dcb76a1`). The `reset_windows` run sweeps `rst_fab_n` across six kinds of
+  transfer that end with ERROR and checks the response at every `clk_fab` edge; it failed on the RTL before.
 - The merged gates' multicycle paths (design review, D4): a netlist simulation asserts that every merged gate
   pulses only at its divided clock's edges (`make merged-gates-final`, in the final checks since `fd7e510`).
 - Scan capture, not a sign-off mode, is timed by the project's own report (`make capture`, design review C5):
@@ -117,11 +122,12 @@ Closed:
 
 Open (details in the run records and the specification's Known limitations):
 
-- Macro clock lead at FF (release9): VLIW slot memories 3, 4 and 5 are clocked 2.8 to 3.4 ps after the
-  registers that drive them, against 0 to 80 ps; `make clocks` fails at FF. The ECO round's macro-clock step
-  judges the lead at SS only, and it hung these memories' buffers on a tap net whose long wire to the north row
-  keeps its delay at FF while the registers' cell delays fall. The fix is a flow change (judge the lead at FF
-  too, or aim by the routed wire) and a new run.
+- The RTL of `dcb76a1` (the host's ERROR repair) has not been laid out. Release 1.1 has the RTL before it.
+- Macro clock lead at FF (release9, pending row `clocks/macro_lead`): VLIW slot memories 3, 4 and 5 are clocked
+  2.8 to 3.4 ps after the registers that drive them, against 0 to 80 ps, so `make clocks` fails at FF. The ECO
+  round's macro-clock step judged the lead at SS only and hung these memories' buffers on a tap net whose long
+  wire to the north row keeps its delay at FF while the registers' cell delays fall. The step now judges both
+  corners and counts the new wire, which no run has tried yet.
 - Release9's tree is less even than release8's: `clk_core` spread 62.5 ps and `clk_mac` 70.4 ps at SS,
   routed (release8: 56.7 and 40.7), against 80 ps.
 - The ECO round repairs all divided-clock hold paths (3,721 hold buffers in release9, 3,489 in release6 to
