@@ -72,6 +72,47 @@ foreach inst [$block getInsts] {
 puts "Clock: $lifted clock gates moved up to their leaf buffers' inputs, $emptied leaf buffers removed"
 detailed_placement
 
+# 2b. Registers on branch nets behind a buffer of their own
+# The builder hangs a few registers on nets that also drive leaf buffers or clock gates. The leaf balance took
+# such a net's driver for a leaf, and the delay that it gave it for those registers reached every leaf below:
+# the first tree of the host's ERROR repair put the leaves of clkbuf_1_0__f_clock_core_tap_1_3_net_regs 70 ps
+# after the target, for 375.4 ps on clk_core at global route. Each such net's registers move to a
+# CLOCK_BRANCH_BUFFER at their middle, so the driver is no leaf and the new buffer is balanced as one.
+set branch_buffers 0
+foreach net [clock_tree_nets] {
+  set registers {}
+  set others 0
+  foreach term [net_loads $net] {
+    if {[regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+      lappend registers $term
+    } else {
+      incr others
+    }
+  }
+  if {![llength $registers] || !$others} {
+    continue
+  }
+  set name clock_branch_leaf_$branch_buffers
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)] $name]
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  set sum_x 0
+  set sum_y 0
+  foreach term $registers {
+    $term connect $leaf_net
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $leaf setPlacementStatus PLACED
+  incr branch_buffers
+}
+puts "Clock: $branch_buffers branch nets give their registers a buffer of their own"
+detailed_placement
+
 # 3. Balance heads and leaves at placement parasitics, then hang the macros
 # Both are set again after global route, from its parasitics (flow/route_repair.tcl).
 # A merged gate keeps the clock pin of the functional gate that it was made from, which hung below a division gate

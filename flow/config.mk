@@ -96,6 +96,8 @@ export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export CLOCK_HEAD_BUFFER = BUFx8_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+# Buffer for the registers that the builder hangs on a net of leaf buffers or clock gates, as the builder's leaves
+export CLOCK_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 15
 export CLOCK_BALANCE_ROUNDS = 12
 export HOLD_SLACK_MARGIN = 20
