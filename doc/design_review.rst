@@ -189,8 +189,8 @@ Second review
      - A reset pulse of a few core cycles can fall between two ``clk_fab`` edges, so that domain never sees
        it.
      - serious
-     - Every reset lasts at least 16 core cycles, counted from the end of the ``div_sync`` pulse when there is
-       one.
+     - Every reset lasts at least 16 core cycles, and 20 counted from the end of the ``div_sync`` pulse in the
+       initialization sequence.
      - reset_windows run, divsync run, four-state simulation (passes)
 
 Review of the clock tree change

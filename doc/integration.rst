@@ -93,8 +93,9 @@ after every scan test, you must run this sequence:
 
 1. Assert ``rst_core_n``, ``rst_mac_n`` and ``rst_fab_n``.
 2. Pulse ``div_sync`` high for at least one ``clk_core`` cycle.
-3. Keep all three resets asserted for at least 16 ``clk_core`` cycles (four ``clk_fab`` periods, 17.8 ns)
-   after the pulse ends, then release them.
+3. Keep all three resets asserted for at least 20 ``clk_core`` cycles (five ``clk_fab`` periods, 22.2 ns)
+   after the pulse ends, then release them. With fewer, ``ahb_hreadyout`` and ``ahb_hresp`` can still show
+   the second cycle of an ERROR response left from power-up at the release.
 
 Every reset pulse, with or without ``div_sync``, must last at least 16 ``clk_core`` cycles, because a shorter
 pulse can fall between the edges of a divided clock and be missed by that domain. Outside this sequence,

@@ -365,8 +365,13 @@ after every scan test, you must:
    root clock, which carries ``scan_clk`` while ``scan_mode`` is 1;
 2. assert ``rst_core_n``, ``rst_mac_n`` and ``rst_fab_n``;
 3. pulse ``div_sync`` for at least one ``clk_core`` cycle;
-4. keep all three resets asserted for at least 16 ``clk_core`` cycles (four ``clk_fab`` periods) after the
+4. keep all three resets asserted for at least 20 ``clk_core`` cycles (five ``clk_fab`` periods) after the
    pulse ends, and then release them.
+
+The counter restarts two edges after the pulse, so the first ``clk_fab`` edge comes six cycles after it ends,
+and 16 cycles would hold only three. The host's response outputs are known only after four ``clk_fab`` edges
+in reset, because an ERROR response in its first cycle when the reset arrives takes its second cycle (Resets),
+and at power-up that state is unknown.
 
 Every reset pulse, with or without ``div_sync``, lasts at least 16 ``clk_core`` cycles. A shorter pulse may
 fall between the edges of a divided clock and be missed by that domain.

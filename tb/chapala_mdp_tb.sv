@@ -519,13 +519,14 @@ module chapala_mdp_tb;
   end
 
   // The slave's outputs go low at the third clk_fab edge after rst_fab_n falls, which the sample at the
-  // fourth shows, except that an ERROR response in its first cycle there takes its second cycle first. The
-  // host agent checks that second cycle's shape.
+  // fourth shows, except that an ERROR response in its first cycle there takes its second cycle first. At
+  // power-up the state before the reset is random, so that second cycle may follow any first cycle in the
+  // window. The host agent checks the shape of a response to a transfer.
   bit fab_error_first_sampled = 1'b0;
 
   always @(fab_edge) begin
     if (fab_edge_count >= fab_quiet_first && fab_edge_count <= fab_quiet_last) begin
-      if (sampled_hreadyout !== 1'b0 && !(fab_edge_count == fab_quiet_first && fab_error_first_sampled))
+      if (sampled_hreadyout !== 1'b0 && !(fab_error_first_sampled && sampled_hresp === 1'b1))
         fail("ahb_hreadyout is high in a clk_fab reset");
     end
     fab_error_first_sampled = sampled_hreadyout === 1'b0 && sampled_hresp === 1'b1;
@@ -614,7 +615,7 @@ module chapala_mdp_tb;
 
   // Run the initialization sequence
   // All three resets are asserted, div_sync is pulsed so that the pulse finds the divider at
-  // count_state (any state when negative), and the resets are released exactly 16 clk_core cycles
+  // count_state (any state when negative), and the resets are released exactly 20 clk_core cycles
   // after the pulse ends.
   task automatic initialize(int count_state, int pulse_cycles, int lead_cycles);
     @(core_edge);
@@ -631,7 +632,7 @@ module chapala_mdp_tb;
     fab_quiet_first = fab_edge_count + 1;
     fab_quiet_last = 32'h7fffffff;
 
-    repeat (16) @(core_edge);
+    repeat (20) @(core_edge);
     #(RESET_DELAY);
     rst_core_n = 1'b1;
     rst_mac_n = 1'b1;

@@ -37,7 +37,7 @@ module chapala_mdp_fourstate_tb;
   localparam real PERIOD_NS = 1.1111;
   localparam real INPUT_DELAY_NS = 0.1;
   localparam int LEAD_CYCLES = 8;
-  localparam int HOLD_CYCLES = 16;
+  localparam int HOLD_CYCLES = 20;
   localparam int WATCH_CYCLES = 64;
 
   logic         clk_core;
