@@ -193,7 +193,7 @@ set spef [extract $::env(RESULTS_DIR)/5_2_route.odb before]
 est::set_parasitics_src placement
 summary before
 time_corners $::env(RESULTS_DIR)/5_2_route.odb $spef before "" [list ECO_TIMING_MACRO_LEADS=1]
-set before_macro_leads $::macro_child_leads
+set ::before_macro_leads $::macro_child_leads
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_hold_before.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/5_3_eco_setup_before.rpt
 
