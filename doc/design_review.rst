@@ -251,16 +251,17 @@ estimates on cell chains, not measurements on the block.
        clock gates replaced the divider flops, so the divided clocks reach their registers through gate copies
        on the same taps as ``clk_core`` in capture too. ``scripts/report_capture.tcl`` times capture from
        sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift, at SS, TT and FF.
-     - ``make capture`` (in the final checks from ``4b63525``) on release9's final database: setup met by over
-       4.9 ns, hold by 23.9, 12.3 and 2.0 ps at SS, TT and FF, every clock gate enable timed; its bad input
+     - ``make capture`` (in the final checks from ``4b63525``) on release10's final database: setup met by over
+       4.9 ns, hold by 14.6, 12.5 and 2.1 ps at SS, TT and FF, every clock gate enable timed; its bad input
        (100 ps of hold uncertainty) fails
    * - C6
      - Macros were joined to the tree before the balance, so unequal head delays could move a macro's lead
        outside 0 to 80 ps.
      - minor
      - Macro clock pins are joined after the balance, and joined again after the balance at global route.
-     - the macro rows of ``make clocks``: on release9's final database they pass at SS and fail at FF for VLIW
-       slots 3 to 5 (-3.4 ps at worst), which stays open (specification, Known limitations)
+     - the macro rows of ``make clocks``: on release10's final database they fail at SS for VLIW slots 1 and 2
+       and at FF for both directory ways and slots 1, 2 and 4 (-17.3 ps at worst), which stays open
+       (specification, Known limitations)
    * - C7
      - The initialization sequence did not require ``scan_mode`` at 0 before ``div_sync``, and ``div_sync`` is
        registered on the root clock, which carries ``scan_clk`` in scan mode.

@@ -19,7 +19,8 @@ You build the views with ``make handoff``, which reads the final database of ``m
 every view to ``build/handoff/``. The abstract LEF and the two Liberty models are also committed under
 ``views/``, with the pin order, the scan chains and the skew reports, and each of the LEF and Liberty views
 begins with a line that names the command that generated it. The current database passes the signoff command
-but misses the macro clock lead at FF on three memories (see `Known limitations`_), and every view carries it.
+but misses the macro clock lead on five memories and the ``clk_core`` skew at SS (see `Known limitations`_), and
+every view carries both.
 
 =================== ===========================================================================================
 View                Contents and use
@@ -279,23 +280,23 @@ estimates:
 Known limitations
 -----------------
 
-The views under ``views/`` are those of run ``release9``, the repaired RTL of ``624c9ac`` laid out in one checkout
-and build (run record "Release9: clean run of the repaired RTL"). Its final database passes every check of the
-signoff command. Its figures, and what still matters on the chip, are these:
+The views under ``views/`` are those of run ``release10``, the host's ERROR repair of ``dcb76a1`` laid out in
+one checkout and build (run record "Release10"). Its final database passes every check of the signoff command.
+Its figures, and what still matters on the chip, are these:
 
-- Setup is met by 4.9 ps at SS in ``func`` mode, into ``u_aligner.cand_s_lane``. TT and FF meet setup with
-  room.
-- Hold is met by 2.7 ps at FF in ``func`` and 2.0 ps at FF in ``shift``, by 19.7 ps (``func``) and 6.5 ps
-  (``shift``) at SS. The block's hold is read in its own sessions only, so time the block flat at the chip, or
-  keep margin for it.
-- Insertion, skew within each clock and at every crossing, clock-pin slew, data slew and capacitance are within
-  their limits at both corners (table below). The worst crossing skew is -56.3 ps, ``clk_mac`` into
-  ``clk_core`` at SS.
-- The macro clock leads are 6.2 to 49.5 ps at SS and -3.4 to 31.8 ps at FF. At FF the VLIW slot memories 3, 4
-  and 5 are clocked 2.8 to 3.4 ps after the mean of the registers that drive them, against the specification's
-  window of 0 to 80 ps. Their inputs meet hold in the signoff command's timing at FF, which holds every path
-  to 2.7 ps or more in ``func``, but the window's margin is not there.
-- The static drop is 2.17% on ``VDD`` and 1.43% on ``VSS``, within the 3% limit but over the block's 2% share on
+- Setup is met by 7.6 ps at SS in ``func`` mode. TT and FF meet setup with room.
+- Hold is met by 2.1 ps at FF in ``func`` and in ``shift``, by 16.7 ps (``func``) and 9.6 ps (``shift``) at SS.
+  The block's hold is read in its own sessions only, so time the block flat at the chip, or keep margin for it.
+- Insertion, skew at every crossing, clock-pin slew, data slew and capacitance are within their limits at both
+  corners (table below). The worst crossing skew is -56.1 ps, ``clk_mac`` into ``clk_core`` at SS.
+- The ``clk_core`` spread at SS is 84.9 ps against 80, counting the six single-port ``clk_core`` macros with
+  the registers. The least arrival is the slot 0 constants' clock pin, which the flow clocks 47.4 ps early.
+- The macro clock leads are -4.7 to 58.2 ps at SS and -17.3 to 36.2 ps at FF. VLIW slot memories 1 and 2 are
+  clocked after the mean of the registers that drive them at both corners, and the directory ways and slot
+  memory 4 at FF, by up to 17.3 ps, against the specification's window of 0 to 80 ps. Their inputs meet hold
+  in the signoff command's timing at FF, which holds every path to 2.1 ps or more, but the window's margin is
+  not there.
+- The static drop is 2.23% on ``VDD`` and 1.34% on ``VSS``, within the 3% limit but over the block's 2% share on
   ``VDD``, which leaves you about 0.8% in place of 1%. No check holds the block to its share.
 - ``drc`` ran the kit's deck on 87 of the die's 432 windows and does not judge the rules that stock blocks
   break too. ``lvs`` traced metal and vias to cell pins, since the kit has no LVS deck, with the macros taken
@@ -306,12 +307,12 @@ signoff command. Its figures, and what still matters on the chip, are these:
 - The abstract obstructs M1 to M6, M8 and M9 over the whole block, pin layers included, and lists the
   threshold-voltage implant layers as obstructions, as OpenROAD writes them.
 
-Insertion at the ``release9`` database, in ps:
+Insertion at the ``release10`` database, in ps:
 
 ========== ================ =============== =============== =========== ============
 Clock      SS mean          SS largest      FF largest      Limit       SS spread
 ========== ================ =============== =============== =========== ============
-clk_core   300.5            328.0           221.6           350         62.5
-clk_mac    303.1            323.2           219.7           420         70.4
-clk_fab    300.6            312.9           211.0           420         26.9
+clk_core   300.0            336.8           216.7           350         84.9
+clk_mac    301.7            328.9           214.0           420         53.0
+clk_fab    298.5            309.4           204.5           420         19.2
 ========== ================ =============== =============== =========== ============

@@ -817,7 +817,7 @@ open:
   unit bench saw 120 and 121. The reference model does not predict this, and no top-level case reaches it.
 - Scan capture (``scan_mode`` 1, ``scan_en`` 0) is not among the sign-off modes. The project's own report
   (``make capture``) times it from sign-off's shift sessions with ``scan_en`` at 0 and the SI pins left to shift.
-  On release9's final database it met setup by over 4.9 ns and hold by 23.9, 12.3 and 2.0 ps at SS, TT and FF
+  On release10's final database it met setup by over 4.9 ns and hold by 14.6, 12.5 and 2.1 ps at SS, TT and FF
   (design review, C5). With the divider flops, shift's reading of the same register-to-D paths had found 137
   failing at FF at global-route parasitics (design review, L2).
 - Insertion was over its limits after three attempts: the tree builder's own tree (route2, 425.1 ps largest on
@@ -833,17 +833,20 @@ open:
   latency up to its mux was read at SS for FF too. Its hold repair therefore left the paths from ``clk_core``
   into the divided clocks to sign-off's one-corner timing, and over-read the input paths into ``clk_mac`` in
   shift (run record "Route5").
-- Early macro clocks: on release9's final database the VLIW slot memories 3, 4 and 5 are clocked 2.8 to 3.4 ps
-  after the mean of the registers that drive them at FF, against a lead of 0 to 80 ps; at SS they lead by about
-  16 ps. Release9's ECO round judged the lead at SS only, and their clock runs over a long wire from a tap net to the
-  north row, whose delay falls less from SS to FF than the registers' cell delays do. Their inputs meet hold in
-  sign-off's timing at FF (run record "Release9: clean run of the repaired RTL").
+- Early macro clocks: on release10's final database VLIW slot memories 1 and 2 are clocked 4.7 and 1.3 ps
+  after the mean of the registers that drive them at SS, and at FF the directory ways and slot memories 1, 2
+  and 4 are clocked 3.6 to 17.3 ps after it, against a lead of 0 to 80 ps. For the north row the ECO round
+  finds no tree net within its reach that arrives early enough, and its wires there took 8 to 24 ps more than
+  the round predicted. Every macro input meets hold in sign-off's timing at FF (run record "Release10").
+- Skew within ``clk_core`` at SS is 84.9 ps on release10's final database against 80. The skew report counts
+  the six single-port ``clk_core`` macros with the registers, and the constants of slot 0, clocked 47.4 ps
+  ahead of their registers for the lead above, set the least arrival (run record "Release10").
 - The RTL and the build use ``SLOT_COUNT`` = 6 (21 macros), while this document gives 8 as the default. The
   macro area, the power table and the IR figures of `Sizes and margins`_ are the plan's at 8 slots. The
   workload run has since been run, and the routed block draws 59.8 mW in it (run release4).
 - The synthesized block has 86,189 cells at ``SLOT_COUNT`` = 6 against the planned 50,000, about 72% over,
-  and 87,265 with the RTL changes after the freeze, the clock gating and the host's reset repair among them (run
-  release9). The excess is mostly in registers (run record "Sizing: SLOT_COUNT at the first synthesis").
+  and 87,575 with the RTL changes after the freeze, the clock gating and the host's reset repairs among them
+  (run release10). The excess is mostly in registers (run record "Sizing: SLOT_COUNT at the first synthesis").
 - Mutant 96 of the sign-off draw survives, and it is equivalent under the block's own clocking. It lets the
   aligner write a beat while ``fifo_flush`` is high. ``fifo_flush`` is the mac reset registered on
   ``clk_core``, and the aligner writes only in a core cycle that begins with a ``clk_mac`` edge. The skid

@@ -39,6 +39,7 @@ release6  bcb837f    sign-off    +3.5      0           +2.9       0         1,80
 release7  47bfb88    sign-off    -0.5      -0.5        +2.7       0         1,643   not read
 release8  913b657    sign-off    +3.4      0           +2.7       0         1,643   not read
 release9  624c9ac    sign-off    +4.9      0           +2.0       0         2,012   not read
+release10 8d2c813    sign-off    +7.6      0           +2.1       0         5,451   not read
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
 Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``, ``cts1/cts1.rst``,
@@ -46,7 +47,7 @@ Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/
 ``release2/release2.rst``, ``route3/route3.rst``, ``cts3/cts3.rst``, ``route4/route4.rst``,
 ``clock5/clock5.rst`` (runs ``leg``, ``heads2`` and ``legsc``), ``release3/release3.rst``, ``route5/route5.rst``, ``route6/route6.rst``,
 ``release4/release4.rst``, ``eco1/eco1.rst``, ``eco2/eco2.rst``, ``route7/route7.rst``, ``route8/route8.rst``, ``route9/route9.rst``,
-``clock6/clock6.rst``, ``release5/release5.rst``, ``release6/release6.rst``, ``release7/release7.rst``, ``release8/release8.rst``, ``release9/release9.rst``. The ``cts1`` and ``cts2`` rows are the tree step's own report
+``clock6/clock6.rst``, ``release5/release5.rst``, ``release6/release6.rst``, ``release7/release7.rst``, ``release8/release8.rst``, ``release9/release9.rst``, ``release10/release10.rst``. The ``cts1`` and ``cts2`` rows are the tree step's own report
 with placement parasitics, after its bounded repair, and their overflow is that of the global route that
 followed. The sign-off rows are the signoff command's figures on the final database at SS in func mode; their DRC
 column is the detailed router's count. ``release1`` and ``release2`` are ``make signoff`` from a clean checkout;
@@ -92,6 +93,10 @@ global route from a clean clone of ``624c9ac``, then detailed route, the ECO rou
 checkout and build at ``0cc3ab4``, whose flow inputs equal ``624c9ac``'s. Its hold column is the worst over both
 modes and all corners (shift at FF), and its DRC column the ECO round's router count, as for ``release5`` to
 ``release8``. Its ``make clocks`` misses the macro clock lead at FF on three VLIW slot memories (-3.4 ps at worst).
+The ``release10`` row is the same kind of figure for the host's ERROR repair: synthesis to placement from a
+clean clone of ``dcb76a1``, the tree step and global route at ``b61e0b6``, and the rest at ``8d2c813`` in the
+same checkout and build. Its hold column is the worst over both modes and all corners (FF), and its ``make
+clocks`` misses the macro clock lead at SS and FF and the ``clk_core`` spread at SS.
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
 ``signoff.csv`` is written by the signoff command (``make signoff SIGNOFF_ARGS=--record``, or ``signoff run
