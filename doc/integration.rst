@@ -289,8 +289,9 @@ Its figures, and what still matters on the chip, are these:
   The block's hold is read in its own sessions only, so time the block flat at the chip, or keep margin for it.
 - Insertion, skew at every crossing, clock-pin slew, data slew and capacitance are within their limits at both
   corners (table below). The worst crossing skew is -56.1 ps, ``clk_mac`` into ``clk_core`` at SS.
-- The ``clk_core`` spread at SS is 84.9 ps against 80, counting the six single-port ``clk_core`` macros with
-  the registers. The least arrival is the slot 0 constants' clock pin, which the flow clocks 47.4 ps early.
+- The ``clk_core`` spread at SS is 84.9 ps against 80, counting 13 macro clock pins with the registers. The
+  least arrival is the slot 0 constants' clock pin, which the flow clocks 47.4 ps early. The registers alone
+  span 50.9 ps.
 - The macro clock leads are -4.7 to 58.2 ps at SS and -17.3 to 36.2 ps at FF. VLIW slot memories 1 and 2 are
   clocked after the mean of the registers that drive them at both corners, and the directory ways and slot
   memory 4 at FF, by up to 17.3 ps, against the specification's window of 0 to 80 ps. Their inputs meet hold

@@ -839,8 +839,8 @@ open:
   finds no tree net within its reach that arrives early enough, and its wires there took 8 to 24 ps more than
   the round predicted. Every macro input meets hold in sign-off's timing at FF (run record "Release10").
 - Skew within ``clk_core`` at SS is 84.9 ps on release10's final database against 80. The skew report counts
-  the six single-port ``clk_core`` macros with the registers, and the constants of slot 0, clocked 47.4 ps
-  ahead of their registers for the lead above, set the least arrival (run record "Release10").
+  13 macro clock pins with the registers, and the constants of slot 0, clocked 47.4 ps ahead of their registers
+  for the lead above, set the least arrival. The registers alone span 50.9 ps (run record "Release10").
 - The RTL and the build use ``SLOT_COUNT`` = 6 (21 macros), while this document gives 8 as the default. The
   macro area, the power table and the IR figures of `Sizes and margins`_ are the plan's at 8 slots. The
   workload run has since been run, and the routed block draws 59.8 mW in it (run release4).

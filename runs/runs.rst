@@ -39,7 +39,7 @@ release6  bcb837f    sign-off    +3.5      0           +2.9       0         1,80
 release7  47bfb88    sign-off    -0.5      -0.5        +2.7       0         1,643   not read
 release8  913b657    sign-off    +3.4      0           +2.7       0         1,643   not read
 release9  624c9ac    sign-off    +4.9      0           +2.0       0         2,012   not read
-release10 8d2c813    sign-off    +7.6      0           +2.1       0         5,451   not read
+release10 15f59e1    sign-off    +7.6      0           +2.1       0         5,451   not read
 ========= ========== =========== ========= =========== ========== ========= ======= ==============
 
 Records: ``sizing.rst``, ``place1/place1.rst``, ``place2/place2.rst``, ``place3/place3.rst``, ``cts1/cts1.rst``,
@@ -94,8 +94,8 @@ checkout and build at ``0cc3ab4``, whose flow inputs equal ``624c9ac``'s. Its ho
 modes and all corners (shift at FF), and its DRC column the ECO round's router count, as for ``release5`` to
 ``release8``. Its ``make clocks`` misses the macro clock lead at FF on three VLIW slot memories (-3.4 ps at worst).
 The ``release10`` row is the same kind of figure for the host's ERROR repair: synthesis to placement from a
-clean clone of ``dcb76a1``, the tree step and global route at ``b61e0b6``, and the rest at ``8d2c813`` in the
-same checkout and build. Its hold column is the worst over both modes and all corners (FF), and its ``make
+clean clone of ``dcb76a1``, the tree step and global route at ``b61e0b6``, and the rest at ``15f59e1`` in the
+same checkout and build. The flow inputs of every stage are those of ``15f59e1``. Its hold column is the worst over both modes and all corners (FF), and its ``make
 clocks`` misses the macro clock lead at SS and FF and the ``clk_core`` spread at SS.
 Area is the placed design area, cells and macros, except for the synthesis rows.
 
